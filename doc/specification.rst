@@ -1,0 +1,467 @@
+Station correlator specification
+================================
+
+The station correlator is the phi-eta matcher of one wheel of the barrel muon
+trigger processor. The processor holds five of them, one per wheel. In every
+bunch crossing (40.08 MHz, 28 core cycles) each of the 12 sectors of the wheel
+sends up to two 32-bit phi candidates and one 128-bit theta word. For every
+candidate the correlator looks up a window of roads, votes the 64 stored
+patterns of that window against the sector's live hit mask, claims the hits of
+the winning pattern so that the sector's second candidate cannot use them again,
+and returns one 48-bit result. It is built in ASAP7 as one flat level named
+``station_correlator`` with 18 SRAM macros.
+
+The ports, the register map and the behaviour at resets are given in the
+interface description. This document gives the function, the pipeline, the
+floorplan and the clocking.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 891 ps (28 x 40.08 MHz = 1.12224 GHz, rounded down)
+     - aligner, pipeline, all 18 SRAMs, error counters
+   * - ``axi_clk``
+     - 1782 ps
+     - AXI4-Lite port and register file
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift only
+
+``axi_clk`` comes from the same source as ``clk``, and its rising edges
+coincide with every second rising edge of ``clk``. Every path between the two
+is timed in one ``clk`` period, without a multicycle path. Data that crosses is
+held stable by a request and acknowledge pair of level signals, so neither side
+needs to know the phase.
+
+In the functional mode (``func``) ``test_mode`` and ``scan_enable`` are 0. In
+the shift mode (``shift``) both are 1, a clock mux in front of each tree
+selects ``scan_clk``, and both domains shift on that one clock. ``test_mode``
+also holds both internal resets inactive.
+
+Data words
+----------
+
+Road, pattern and table entries are stored and read as 32-bit words. Bits not
+listed below are stored and read back as written, and have no effect.
+
+Phi candidate (``phi_data``, 32 bits per sector)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - pt bin
+   * - 7:5
+     - station class
+   * - 19:8
+     - phi
+   * - 21:20
+     - quality
+   * - 22
+     - charge
+   * - 24:23
+     - crossing number
+   * - 31:25
+     - unused
+
+Theta word (``theta_data``, 128 bits per sector)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 62:0
+     - hit bit of position q
+   * - 125:63
+     - quality bit of position q (bit 63 + q)
+   * - 127:126
+     - crossing number
+
+Position q = 21 s + p names station s (0 to 2) and position p (0 to 20)
+within that station. Positions 0 to 6 belong to the neighbour wheel below,
+7 to 13 to this wheel and 14 to 20 to the neighbour wheel above.
+
+Road-select entry (road-select table, addressed by phi bits 7:0, that is
+station class and pt bin)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - road base B (0 to 1023)
+   * - 11:10
+     - claim threshold T, the minimum number of matched stations (0 acts as 1)
+
+Pattern (eight per road)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - position in station 0 (0 to 20; 21 to 31 never match, 31 is the usual
+       code for a station that the pattern leaves out)
+   * - 9:5
+     - position in station 1
+   * - 14:10
+     - position in station 2
+   * - 22:15
+     - fine eta
+   * - 26:23
+     - pattern class
+   * - 27
+     - valid
+
+Output-table entry (output table, addressed by fine eta)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - global eta
+   * - 13:10
+     - eta quality
+
+Result (``result_data``, 48 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - sector (0 to 11)
+   * - 4
+     - candidate index (0 first, 1 second)
+   * - 5
+     - found
+   * - 7:6
+     - stations matched by the winning pattern (0 when not found)
+   * - 11:8
+     - pattern class of the winner (0 when not found)
+   * - 21:12
+     - global eta (0 when not found)
+   * - 25:22
+     - eta quality (0 when not found)
+   * - 37:26
+     - phi of the candidate
+   * - 42:38
+     - pt bin of the candidate
+   * - 43
+     - charge of the candidate
+   * - 45:44
+     - quality of the candidate
+   * - 47:46
+     - crossing number of the candidate
+
+Receiving
+---------
+
+The aligner keeps two buffers for each sector. Each holds the two phi words,
+the theta word, a valid bit for each of the three, and a link-error flag.
+Data that arrives during crossing n is written into the receive buffer, and is
+issued during crossing n+1 from the same buffer, which is then the issue
+buffer. The buffers swap at the start of slot 0, and the valid bits and
+link-error flags of the buffer that becomes the receive buffer are cleared
+then.
+
+Slot counter
+~~~~~~~~~~~~
+
+One slot counter (0 to 27) drives the receive buffers and the issue sequencer.
+After a core reset it stands still and nothing is received or issued. The
+cycle in which ``bx_start`` is first high after the reset is slot 0 of the
+first crossing, and from then on the counter advances by one every cycle and
+wraps from 27 to 0. Afterwards ``bx_start`` is only compared with the counter.
+In every cycle after the first crossing starts, ``bx_start`` high outside
+slot 0, or low in slot 0, adds one to the strobe-error counter. A late strobe
+therefore counts twice (the missing one and the one off its slot). A strobe
+error never moves the counter and never makes a candidate absent.
+
+Crossing number
+~~~~~~~~~~~~~~~
+
+Every received word is compared with a local crossing number (2 bits). The
+reference is not loaded after a core reset. It is loaded in the first cycle,
+at or after the start of the first crossing, in which some sector's
+``theta_valid`` is high, from the crossing number of the theta word of the
+lowest-numbered such sector. It then advances by one at every slot 0. The
+words of the loading cycle are compared with the loaded value. Until it is
+loaded, no crossing number is compared. A wrong load is recovered by the
+resynchronize command (interface description, COMMAND register), which
+unloads the reference, so that the next theta word loads it again, or by a
+core reset.
+
+Link errors
+~~~~~~~~~~~
+
+For each sector and cycle a link error is seen when any of these holds:
+
+- a phi word arrives when two have already arrived in this crossing (third
+  candidate);
+- a first phi word arrives without ``theta_valid`` in the same cycle;
+- a theta word arrives in a cycle without a first phi word of that sector
+  (this includes a second theta word);
+- a phi or theta word of that cycle carries a crossing number that differs
+  from the loaded reference.
+
+A sector with one or more link errors in a crossing issues both of its
+candidates of that crossing as absent. Each cycle with a link error adds one
+to that sector's link-error counter, so that one cycle counts once however
+many of the conditions hold.
+
+The counters (12 link-error counters and one strobe-error counter) are 8 bits
+wide, saturate at 255, and are cleared by a core reset or by the clear
+command. A count that falls in the same cycle as the clear is lost.
+
+Hit mask
+~~~~~~~~
+
+The hit mask of a sector is bits 62:0 of its theta word. When QUALITY_ONLY is
+set in the CONTROL register, position q is live only when both its hit bit and
+its quality bit are set. A candidate whose theta word is missing is absent in
+any case.
+
+Issue schedule
+--------------
+
+The issue sequencer is stage 0 of the pipeline. Each cycle it issues exactly
+one operation: a candidate, a table access, or nothing. Whether the crossing is
+issued is decided from the ENABLE bit as it stands in slot 0, so that a
+crossing is issued whole or not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Operation
+   * - 4p
+     - first candidate of sector 2p (p = 0 to 5)
+   * - 4p + 1
+     - first candidate of sector 2p + 1
+   * - 4p + 2
+     - second candidate of sector 2p
+   * - 4p + 3
+     - second candidate of sector 2p + 1
+   * - 24 to 27
+     - free for one table access
+
+A sector's second candidate is thus issued two cycles after its first. A
+candidate is present when its phi word was received and its sector had no
+link error in that crossing. An absent candidate still takes its slot but
+reads nothing, claims nothing and gives no result.
+
+Table accesses from the AXI port take a free slot: slots 24 to 27 of an
+enabled crossing, and every slot of a crossing that is not enabled, or before
+the slot counter has started. A table access never displaces a candidate.
+
+Pipeline
+--------
+
+The operation issued in S0 travels down a delay line, and each stage acts on
+its own tap without looking back. This is the control sequencer of
+J.-L. Floquet, "VHDL, Modélisation des processus", section IX.L
+("Séquenceur de contrôle à N étages"). Each stage
+holds exactly one operation, so no SRAM is ever asked for twice in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Register at its end
+   * - S0 issue
+     - candidate or table address to the road-select SRAM
+     - road-select SRAM input latch
+   * - S1 select
+     - road base, per-bank word address, bank enables and rank, threshold
+     - bank address registers
+   * - S2 fetch
+     - addresses and enables to the 16 bank SRAMs
+     - bank SRAM input latches
+   * - S3 read
+     - SRAM a or b selected per bank; hit mask fetched from the issue buffer
+     - pattern registers (8 x 256 bits), live mask
+   * - S4 vote
+     - 64 matchers, station counts, best of eight in each bank, clear mask of
+       each bank winner
+     - eight bank winners with their clear masks, copy of the voted mask
+   * - S5 claim
+     - best of eight banks by count and rank, clear mask applied to the copy
+     - winner, next live mask
+   * - S6 lookup
+     - fine eta to the output-table SRAM
+     - output-table SRAM input latch
+   * - S7 format
+     - table data and carried fields into the result
+     - result register
+
+A result leaves in the cycle after S7, eight cycles after its candidate was
+issued, whatever the data. Results leave in issue order, so the result of the
+candidate issued in slot s appears in slot s + 8 (wrapping into the next
+crossing). One spare stage is left within the limit of nine cycles. It may only
+go between S0 and S3 or after S5.
+
+Road window
+~~~~~~~~~~~
+
+Road r (0 to 1023) is held in bank r mod 8 at word r div 8. Bit 6 of the word
+selects SRAM b (1) or a (0) of the bank, and bits 5:0 address it. Each road
+holds eight patterns, pattern j in bits 32j + 31 to 32j of the SRAM word.
+
+A candidate with road base B reads the N roads B, B + 1 to B + N - 1, modulo
+1024, where N is BANKS_READ (6 to 8, built as 8). For bank b the road offset
+is k = (b - B) mod 8. The bank is read when k < N, at road B + k modulo 1024.
+Banks outside the window are not enabled and their votes count as no match.
+
+Matching and claim
+~~~~~~~~~~~~~~~~~~
+
+A pattern matches station s when its position p for that station is at most 20
+and bit 21 s + p of the live mask is set. Its count is the number of stations
+matched, and an invalid pattern counts 0.
+
+The winner is the pattern with the highest count, then the lowest road offset
+k, then the lowest pattern index j. The candidate is found when the winner's
+count is at least the threshold T of its road-select entry, and at least 1.
+
+When a present candidate is found, the positions of the winner's stations
+(those at most 20) are cleared from the mask it voted on. A candidate that is
+absent, is not found, or falls below its threshold clears nothing.
+
+Live mask
+~~~~~~~~~
+
+The live mask register feeds the matchers in S4, and S5 writes it for the
+operation that will be in S4 in the next cycle, which is the one now in S3.
+That operation gets:
+
+- when it is a second candidate whose first candidate was present: the mask
+  that its first candidate voted on (S4 keeps a copy of it beside the bank
+  winners), with the first candidate's claim applied. The first candidate is
+  in S5 at that moment, because it was issued two cycles earlier;
+- otherwise: its own sector's hit mask, fetched in S3 from the issue buffer
+  whose index travels on the delay line.
+
+Two sectors are in flight at once, so the claim is always applied to the copy
+of the voted mask and never to the live register, which by then holds the
+other sector's mask. A second candidate therefore votes in the cycle right
+after its first candidate's claim.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+A table access uses the stage of its SRAM and passes the others without
+effect. It completes in the cycle after S7, like a candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Stage of effect
+   * - road-select table read or write
+     - S0 (SRAM), read data taken in S1
+   * - road commit (staging register into a bank SRAM)
+     - S2
+   * - road read (one pattern of a road)
+     - S2 (SRAM), S3 (pattern register), S4 (return bus), S5 (read holding
+       register)
+   * - output table read or write
+     - S6 (SRAM), read data taken in S7
+   * - clear error counters, resynchronize crossing number
+     - S0
+
+A road read loads the whole road into its bank's pattern register, and the
+tile puts the addressed pattern on a 32-bit return bus. The eight tiles'
+outputs are ORed, with one register per hop, into the read holding register.
+Candidates issued before an access see the old contents, and those issued
+after it see the new ones.
+
+Floorplan
+---------
+
+The die is about 2:1, wider than tall, at 56% utilization over the core,
+macros included. The 16 bank SRAMs (33.25 x 46.8 um each) and the two table
+SRAMs (8.36 x 42.0 um each) take 25,600 um2. At the planned 50,000 cells of
+about 0.12 um2 the standard cells need about 6,000 um2, which puts the core at
+about (25,600 + 6,000) / 0.56 = 56,400 um2, or 336 x 168 um. This trial core
+is recomputed at RTL freeze from the measured cell area.
+
+The eight bank tiles and the claim unit form a 3 x 3 grid with the claim unit
+in the centre. A tile holds its two SRAMs with their pin edges facing each
+other across a channel of about 24 um, one mirrored (MY) and one as drawn. The
+read select, pattern register, matchers and local priority sit in that
+channel. Tiles in one row stand back to back. The SRAM pins are on M4 on one
+vertical edge, so the macros are never rotated by 90 degrees. The live mask
+goes out from the centre to the eight channels, and the bank winners come
+back, over the macros on M5 to M7.
+
+A strip along the west edge holds the 12 sectors' pins in sector order, the
+aligner behind them, the issue sequencer and road-select SRAM near mid-height,
+and the AXI port at its south end. A narrow east strip holds the output-table
+SRAM, the output stage and the result pins. The west edge carries about 1,945
+pins, so they go on M4 and M6 alternately. The AXI port, clocks, resets and
+test pins are on the south edge.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C one ``clk`` cycle of 891 ps leaves about 730 ps for
+logic, after clock-to-output (about 75 ps), setup (about 20 ps), 25 ps of
+uncertainty and 5% derates. An LVT gate with a realistic load costs about
+35 ps there, so a stage holds about 20 gates, fewer where a long wire crosses
+the die. A corner tile's winner register is about 140 to 160 um from the claim
+unit, about 115 ps of buffered wire. S5 therefore only selects masks that S4
+has decoded, and S1 works out the rank order of the banks, so that S5 does no
+subtraction. SLVT cells are spent in S4 and S5 first, within 25% of all cells.
+
+The SRAM Liberty views are typical only, so their arcs carry 10% extra derate,
+and figures that rest on them are estimates. The SRAM's read data appears
+about 218 ps (240 ps with the derate) after its clock.
+
+The kit update raises the wire capacitance of M1 to M7 by 10% and bans the
+full-adder, half-adder and majority cells. The frozen design keeps at least
+40 ps of setup slack at SS on the endpoints of the claim loop, which covers
+the extra capacitance (about 15 ps) and a majority cell in the station count
+replaced by an AO222 (about 20 ps).
+
+Clock tree, power and test
+--------------------------
+
+Both trees start at their pins on the south edge. The SRAM clock pins are
+balanced with the registers, not put on a tree of their own. The SRAM hold
+time of 50 ps (55 ps with its derate) does not shrink at FF, so the roughly
+150 address and enable pins fed from registers beside the SRAMs get hold
+buffers. The write data pins are fed from the staging register and need none.
+The ``axi_clk`` tree is balanced to the ``clk`` tree within 20 ps at the
+registers that cross. Clock-path transition is limited to 80 ps, and the tree
+is built with the SS libraries to meet it, which leaves about 55 ps at the
+typical corner against the sign-off limit of 60 ps.
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has followpin
+rails, M5 straps over and between the macros to reach their M4 supply pins,
+and a mesh on M6 to M9 with block pins on M9. The static drop is at most 3% of
+the supply on each rail, with 4 mW in each 64x256 SRAM and 1 mW in each 256x32
+SRAM.
+
+Every flip-flop is a scan flip-flop, in 16 chains balanced within 10%,
+stitched by location after the first global placement, each within one clock
+domain and none ending on the first stage of a synchronizer. The SRAM
+wrappers hold chip enable and write enable low while ``scan_enable`` is high,
+so shifting never writes a table. Clock gates take ``scan_enable`` on their
+test pin.

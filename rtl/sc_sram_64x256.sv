@@ -1,0 +1,27 @@
+module sc_sram_64x256 (
+  input  logic         clk,
+  input  logic         scan_enable,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  // shifting must never write or read a road
+  logic chip_enable_gated;
+  logic write_enable_gated;
+
+  assign chip_enable_gated = chip_enable & ~scan_enable;
+  assign write_enable_gated = write_enable & ~scan_enable;
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable_gated),
+    .we_in   (write_enable_gated),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// simulation model: a write replaces the word, and the output holds while
+// chip enable is low; the kit's model ORs a write into the old word and
+// gives X after a cycle without chip enable
+module fakeram7_256x32 (
+  output reg [31:0]  rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [31:0]  wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [31:0]  mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
