@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading and by
+hand calculation from the kit's Liberty and LEF files. Nothing was
+synthesized, placed or simulated for either review. Each row below gives the
+failing case as it was shown, its severity, the fix that the specification
+now carries (or the reason for none), and the test or run that shows the fix
+working. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sector 2's first candidate votes in cycle 8 on mask M2 and sector 3's
+       first in cycle 9 on M3. When sector 2 claims in cycle 9 the live
+       register already holds M3, so sector 2's second candidate would vote
+       on sector 3's hits.
+     - high
+     - S4 keeps a copy of the mask it voted on, and S5 clears from the copy.
+     - bench ``claim``: adjacent sectors with different masks, two
+       candidates each, in every slot pair
+   * - R2
+     - A spare register between S4 and S5 makes the claim three cycles long,
+       so a second candidate votes before its first has claimed.
+     - high
+     - The spare stage may only go between S0 and S3 or after S5.
+     - bench ``claim``: a second candidate whose best pattern its first
+       claimed takes the next best
+   * - R3
+     - A bank read had no way back to the AXI port, and the staging register
+       would have had a second writer in the other clock domain.
+     - medium
+     - 32-bit return bus from the tiles, ORed and registered per hop, into a
+       read holding register in the core domain. Only AXI writes the staging
+       register.
+     - bench ``tables``: roads 0 and 1021 read back after commits, in slots
+       24 to 27 with candidates in flight
+   * - R4
+     - An AXI reset after the core has issued a road commit cleared the
+       staging register, so zeros were written, and the old acknowledge was
+       then taken for the next request.
+     - high
+     - Staging, address and write-data registers have no reset, an issued
+       access always completes, and after its reset the AXI side accepts
+       nothing until the core is idle.
+     - bench ``axi_reset``: AXI reset in each cycle from request to
+       acknowledge, then a commit in the first cycle after it
+   * - R5
+     - ENABLE set in slot 1 issued sector 0's second candidate without its
+       first, voting on a mask left from sector 11.
+     - high
+     - ENABLE is sampled at slot 0 only, and a "first present" flag on the
+       delay line makes an orphan second candidate take its own fresh mask.
+     - bench ``enable``: ENABLE toggled in every slot of a crossing
+   * - R6
+     - An early ``bx_start`` swapped the buffers under candidates in flight,
+       and a missing one issued candidates twice.
+     - high
+     - One free-running slot counter drives the sequencer and the swap, the
+       strobe is compared and counted only, the buffer index rides the delay
+       line, valid bits clear at the swap, and a sector with a link error is
+       issued as absent.
+     - bench ``links``: early, late and missing strobes, third candidate,
+       missing theta word, wrong crossing number
+   * - R7
+     - The kit's 256x32 model ORs a write into the old word and gives X after
+       an idle cycle, and the 64x256 has only a stub.
+     - high
+     - The project's own model of each macro, named for every simulation and
+       for sign-off; votes of disabled banks are forced to no match.
+     - bench ``tables``: two writes to one address, table load from an
+       unknown state. BANKS_READ of 6 and 7 is not simulated, because the
+       bench may not override parameters.
+   * - R8
+     - Error events last one ``clk`` cycle, so counters on ``axi_clk`` would
+       miss about half of them, and 12 sectors can err in one cycle.
+     - medium
+     - Counters in the ``clk`` domain, read across on timed paths, cleared
+       through the table handshake.
+     - bench ``links``: errors in odd and even cycles, several sectors at
+       once, clear in the cycle of an increment
+   * - R9
+     - S5 from a corner tile came to about 923 ps with derates against about
+       826 ps available.
+     - high
+     - 35 ps per LVT stage in the budget, clear masks decoded in S4 and the
+       rank order worked out early, so that S5 only selects; SLVT in S4 and
+       S5 first.
+     - placed timing at SS (run records in runs/)
+   * - R10
+     - S4 to the farthest channel had about 27 ps of slack in LVT, which the
+       kit update (about 15 ps of wire and 20 ps for a replaced majority
+       cell) turns into about -8 ps.
+     - high
+     - The frozen design keeps at least 40 ps of setup slack at SS on the
+       claim loop's endpoints.
+     - frozen sign-off run and the ECO's sign-off run
+   * - R11
+     - A tree built for 60 ps slew at TT shows 85 to 92 ps at SS and fails
+       a clock-path limit at every leaf.
+     - medium
+     - The SDC limits clock-path transition to 80 ps, and the tree is built
+       with the SS libraries to meet it.
+     - own script: slew at every clock-tree pin, every corner and mode
+   * - R12
+     - A 60 ps SRAM clock lead built at SS shrinks to about 29 ps at FF while
+       the SRAM hold stays 55 ps, so address and enable registers beside the
+       SRAMs miss hold by about 9 ps.
+     - medium
+     - No useful skew on the SRAMs; their clock pins are balanced with the
+       registers, and the short address and enable paths get hold buffers.
+     - routed run: hold at FF on SRAM inputs
+   * - R13
+     - With matchers in the tiles, BANKS_READ of 6 removes none of the 64
+       matchers or 2,048 pattern flops, so it is no size lever.
+     - medium
+     - Recorded: N trades power only, and the planned size is corrected from
+       the first synthesis, never padded or cut.
+     - first synthesis cell count in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An output-table write issued in cycle 0 acknowledges in cycle 8. An
+       AXI-only reset in cycles 2 and 3 lets the port accept a new write in
+       cycle 4, because the acknowledge is still low. The old write then
+       stores the new data and its acknowledge completes the new request,
+       which never runs.
+     - high
+     - The core drives a busy level from issue until its acknowledge has
+       fallen, and after its reset the AXI side accepts nothing until busy
+       and acknowledge are both low. Each reset has a stated minimum length.
+     - bench ``axi_reset``: AXI-only reset during an output-table write,
+       then a new write
+   * - S2
+     - The crossing number had no defined reference. Compared between phi
+       and theta, a link 28 cycles late passes; compared with a local count
+       started at 0, a mid-run core reset makes every sector absent.
+     - high
+     - Every word is compared with a local crossing number loaded from the
+       first theta word after the slot counter starts (lowest sector), and
+       the resynchronize command or a core reset reloads it.
+     - bench ``links``: a link 28 cycles late; bench ``core_reset``: reset
+       in mid-run with the senders' numbers not at 0
+   * - S3
+     - A strobe off its slot was listed both as counted only and as a link
+       error that makes every sector absent.
+     - medium
+     - A strobe error only counts in STROBE_ERRORS and makes no candidate
+       absent.
+     - bench ``links``: one ``bx_start`` in slot 1
+   * - S4
+     - Paths between ``clk`` and ``axi_clk`` had no allowance for skew between
+       the two clock pins at chip level, so a 40 ps later ``axi_clk`` breaks
+       hold on paths closed at zero slack.
+     - medium
+     - The interface description limits the skew between the pins to 20 ps,
+       and the constraints add it to setup and hold uncertainty between the
+       clocks in both directions.
+     - constraints: inter-clock uncertainty, checked in every timing run
