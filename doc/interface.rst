@@ -300,7 +300,10 @@ reset.
      - the effects of both
 
 No port accepts a transfer while the logic behind it is in reset. The links
-are not received, and the AXI port accepts nothing, while either domain is in
+are not received while the core is in reset, and the AXI port accepts nothing
+while either domain is in reset. The AXI port reads the core's reset at its
+own clock edges, so a transfer whose handshake ends in the ``clk`` cycle in
+which the core enters reset is held as a pending request and runs after the
 reset.
 
 Integration

@@ -1,0 +1,35 @@
+include = "signoff/station_correlator.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two at the source, timed together in one period
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/station_correlator.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

@@ -1,0 +1,18 @@
+// behavioural model of the kit's clock gate for the project's own simulations;
+// the sign-off bench makes its own from the Liberty view
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
