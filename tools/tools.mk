@@ -1,0 +1,20 @@
+# synthesis
+SYNTHESIZE = DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	SDC_FILE=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl
+
+# equivalence
+EQ_LIBERTY = $(wildcard $(KIT_DIR)/lib/asap7sc7p5t_*_LVT_SS_*.lib $(KIT_DIR)/lib/asap7sc7p5t_*_SLVT_SS_*.lib) \
+	$(wildcard $(KIT_DIR)/lib/fakeram7_*.lib)
+REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
+	--findings $(EQ_REFERENCE).findings -o $(EQ_REFERENCE) $(RTL_FILES)
+EQUIVALENCE = THREADS=$(THREADS) tools/eqcheck/prove.sh $(EQ_DIR) $(TOP) $(EQ_REFERENCE) $(EQ_NETLIST) \
+	"$(EQ_HINTS)" "$(EQ_CONSTANTS)" "$(EQ_REMOVED_PORTS)" $(EQ_LIBERTY)
+
+# layout: $(call LAYOUT,script,log)
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# simulation: $(call SIMULATE,top,files,seed)
+SIMULATE = poppy sim --top $(1) --seed $(3) $(2)
+
+# layout checks: tests/place_global_bad.sh takes the command line without the script
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
