@@ -31,8 +31,8 @@ module sc_aligner
   output logic          s1_present,
   output logic          s1_first_present,
 
-  input  logic [3:0]    s3_sector,
-  input  logic          s3_buffer,
+  input  logic [3:0]    s2_sector,
+  input  logic          s2_buffer,
   output logic [62:0]   s3_fresh_mask,
 
   input  logic          clear_errors,
@@ -253,20 +253,24 @@ module sc_aligner
   assign s1_first_present = first_present[s1_buffer];
   assign s1_present = s1_index ? second_present[s1_buffer] : first_present[s1_buffer];
 
-  // hit mask fetch at S3
+  // hit mask fetch
+  // The mask is fetched on the S2 tap and registered for S3, because the
+  // buffers sit in the west strip and the live mask in the centre. The issue
+  // buffer does not change before the swap, so S2 and S3 read the same word.
   logic [THETA_BITS-1:0] fetched_theta;
 
   always_comb begin
     fetched_theta = '0;
     for (int s = 0; s < SECTORS; s++) begin
-      if (s3_sector == 4'(s)) begin
-        fetched_theta = theta[s][s3_buffer];
+      if (s2_sector == 4'(s)) begin
+        fetched_theta = theta[s][s2_buffer];
       end
     end
   end
 
-  assign s3_fresh_mask = fetched_theta[MASK_BITS-1:0]
-                       & (fetched_theta[THETA_BITS-1:MASK_BITS] | {MASK_BITS{~control_quality_only}});
+  always_ff @(posedge clk) begin
+    s3_fresh_mask <= fetched_theta[MASK_BITS-1:0] & (fetched_theta[THETA_BITS-1:MASK_BITS] | {MASK_BITS{~control_quality_only}});
+  end
 
   // Link events are registered at the pins and judged in the next cycle, so the
   // crossing number and the error flags run one cycle behind the links, and the

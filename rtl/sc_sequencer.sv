@@ -34,8 +34,8 @@ module sc_sequencer
   output logic        s1_road_commit,
   input  logic [31:0] select_read_data,
 
-  output logic [3:0]  s3_sector,
-  output logic        s3_buffer,
+  output logic [3:0]  s2_sector,
+  output logic        s2_buffer,
   output logic        s3_take_claimed,
 
   output logic        s5_candidate,
@@ -171,9 +171,11 @@ module sc_sequencer
   assign s1_road_read = stage_control[1].code == TABLE_ROAD_READ;
   assign s1_road_commit = stage_control[1].code == TABLE_ROAD_COMMIT;
 
+  // S2
+  assign s2_sector = stage_data[2].sector;
+  assign s2_buffer = stage_data[2].buffer;
+
   // S3
-  assign s3_sector = stage_data[3].sector;
-  assign s3_buffer = stage_data[3].buffer;
   assign s3_take_claimed = stage_data[3].index & stage_control[3].first_present;
 
   // S5

@@ -136,8 +136,8 @@ module station_correlator
   logic [2:0]   s2_base_low;
   logic [1:0]   s2_threshold;
 
-  logic [3:0]   s3_sector;
-  logic         s3_buffer;
+  logic [3:0]   s2_sector;
+  logic         s2_buffer;
   logic         s3_take_claimed;
   logic [62:0]  s3_fresh_mask;
 
@@ -189,8 +189,8 @@ module station_correlator
     .s1_buffer            (s1_buffer),
     .s1_present           (s1_present),
     .s1_first_present     (s1_first_present),
-    .s3_sector            (s3_sector),
-    .s3_buffer            (s3_buffer),
+    .s2_sector            (s2_sector),
+    .s2_buffer            (s2_buffer),
     .s3_fresh_mask        (s3_fresh_mask),
     .clear_errors         (clear_errors),
     .unload_crossing      (unload_crossing),
@@ -229,8 +229,8 @@ module station_correlator
     .s1_road_read      (s1_road_read),
     .s1_road_commit    (s1_road_commit),
     .select_read_data  (select_read_data),
-    .s3_sector         (s3_sector),
-    .s3_buffer         (s3_buffer),
+    .s2_sector         (s2_sector),
+    .s2_buffer         (s2_buffer),
     .s3_take_claimed   (s3_take_claimed),
     .s5_candidate      (s5_candidate),
     .s6_return_data    (s6_return_data),
