@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := station_correlator
+THREADS ?= 4
+
+KIT_VARIANT ?= frozen
+KIT_DIR := build/kit/$(KIT_VARIANT)
+SYNTH_DIR := build/synth
+EQ_DIR := build/eq
+LAYOUT_DIR := build/pnr
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))' 2>/dev/null)
+RTL_FILES ?= $(call design_list,d["files"])
+BENCH_TOP ?= $(call design_list,[d["bench"]["top"]])
+BENCH_FILES ?= $(call design_list,d["bench"]["files"])
+
+include tools/tools.mk
+
+.PHONY: all kit synth reference equivalence sim floorplan pdn place_global place
+
+all: synth
+
+# kit views
+$(KIT_DIR)/kit.tcl: scripts/kit_views.py
+	python3 scripts/kit_views.py --variant $(KIT_VARIANT) --out $(KIT_DIR)
+
+kit: $(KIT_DIR)/kit.tcl
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(KIT_DIR)/kit.tcl tools/synth.tcl tools/tools.mk
+	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json names no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/$(TOP).cells.txt
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of a netlist with the RTL (EQ_NETLIST, by default the synthesis
+# netlist; scan netlists add EQ_CONSTANTS and EQ_REMOVED_PORTS)
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_CONSTANTS ?=
+EQ_REMOVED_PORTS ?=
+space := $() $()
+EQ_REFERENCE := $(EQ_DIR)/reference$(if $(EQ_REMOVED_PORTS),_without_$(subst $(space),_,$(strip $(EQ_REMOVED_PORTS)))).v
+
+$(EQ_REFERENCE): $(RTL_FILES) $(KIT_DIR)/kit.tcl tools/tools.mk
+	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json names no RTL files"; exit 1; }
+	mkdir -p $(EQ_DIR)
+	$(REFERENCE)
+
+reference: $(EQ_REFERENCE)
+
+equivalence: $(EQ_REFERENCE) $(EQ_NETLIST)
+	$(EQUIVALENCE)
+
+# simulation of the testbench named in design.json, with the models of the
+# SRAMs and the clock gate
+SEED ?= 1
+SIM_MODELS := $(wildcard sim/*.sv sim/*.v)
+
+sim: $(RTL_FILES) $(BENCH_FILES)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "simulation: design.json names no bench"; exit 1; }
+	$(call SIMULATE,$(BENCH_TOP),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(SEED))
+
+# layout stages, each a script in flow/
+export FLOW_NETLIST := $(SYNTH_NETLIST)
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_RESULTS := $(LAYOUT_DIR)
+export FLOW_KIT := $(KIT_DIR)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl
+	mkdir -p $(LAYOUT_DIR)
+	$(call LAYOUT,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call LAYOUT,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl
+	$(call LAYOUT,flow/scan_swap.tcl,$(LAYOUT_DIR)/3_scan_swap.log)
+
+$(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/place_global.tcl
+	$(call LAYOUT,flow/place_global.tcl,$(LAYOUT_DIR)/4_place_global.log)
+
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb flow/scan_stitch.tcl
+	$(call LAYOUT,flow/scan_stitch.tcl,$(LAYOUT_DIR)/5_scan_stitch.log)
+
+$(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb flow/place_detail.tcl
+	$(call LAYOUT,flow/place_detail.tcl,$(LAYOUT_DIR)/6_place_detail.log)
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+place_global: $(LAYOUT_DIR)/5_scan_stitch.odb
+place: $(LAYOUT_DIR)/6_place_detail.odb

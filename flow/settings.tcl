@@ -1,0 +1,223 @@
+# design and inputs
+set design_name station_correlator
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+set netlist_file build/synth/station_correlator.v
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist_file $::env(FLOW_NETLIST)
+}
+set sdc_file constraints/func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+  set sdc_file $::env(FLOW_SDC)
+}
+set results_dir build/pnr
+if {[info exists ::env(FLOW_RESULTS)]} {
+  set results_dir $::env(FLOW_RESULTS)
+}
+file mkdir $results_dir
+
+# kit views, slow corner
+set kit_dir build/kit/frozen
+if {[info exists ::env(FLOW_KIT)]} {
+  set kit_dir $::env(FLOW_KIT)
+}
+if {![file exists $kit_dir/kit.tcl]} {
+  error "no kit views in $kit_dir"
+}
+source $kit_dir/kit.tcl
+set tech_lef $kit(tech_lef)
+set cell_lefs [list $kit(lef,LVT) $kit(lef,RVT) $kit(lef,SLVT)]
+set macro_lefs $kit(macro_lefs)
+set liberty_files [concat $kit(lib,SS,LVT) $kit(lib,SS,RVT) $kit(lib,SS,SLVT) $kit(macro_libs)]
+set bank_master fakeram7_64x256
+set table_master fakeram7_256x32
+set dont_use_cells [concat $kit(dont_use) DFFHQx4* *_ASAP7_75t_R]
+
+proc read_libraries {} {
+  foreach lib $::liberty_files {
+    read_liberty $lib
+  }
+}
+
+# floorplan
+set place_site asap7sc7p5t
+set core_utilization 0.56
+set core_aspect 0.5
+set core_margin 2.16
+
+# bank tiles in a 3 x 3 grid around the claim unit, bank b at {column row}
+set tile_channel 24.0
+set tile_positions {{0 0} {1 0} {2 0} {0 1} {2 1} {0 2} {1 2} {2 2}}
+set bank_pattern {g_tile*[0-7]*u_tile*u_sram_[ab]*u_ram}
+set road_select_pattern {*u_road_select*u_sram*u_ram}
+set output_table_pattern {*u_output*u_sram*u_ram}
+set east_strip_logic 12.0
+# rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, which puts the SRAM pins on track
+set macro_y_grid 2.16
+
+# keep-outs
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set pin_edge_depth 3.0
+set pin_edge_density 40
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set west_pin_layers {M4 M6}
+set east_pin_layer M4
+set south_pin_layer M5
+set pin_corner_keepout 4.0
+set sector_count 12
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set macro_strap {M5 0.12 5.4 1.0}
+set core_straps {
+  M5 0.12 10.8 2.7
+  M6 0.288 10.8 1.35
+  M7 0.544 10.8 4.05
+  M8 1.6 21.6 5.4
+  M9 1.6 21.6 10.8
+}
+set supply_pin_layer M9
+# the platform gives M8 and M9 no resistance, which stops power grid analysis
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+proc set_estimate_rc {} {
+  source $::kit(set_rc)
+  foreach {layer resistance} $::upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+# scan
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_count 16
+set scan_balance 0.10
+set scan_clocks {clk axi_clk}
+set reset_ports {rst_n axi_rst_n}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_buffer_fanout 24
+
+# placement and routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+
+# checks of the placement stages
+proc read_checked_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -line {^\[WARNING} $log]
+  if {$warnings > 0} {
+    error "$::sdc_file: $warnings warnings while reading the constraints"
+  }
+  set_dont_use $::dont_use_cells
+  set_estimate_rc
+}
+
+# an endpoint counts as constrained once it has a setup check, so inputs whose hold is cut on
+# purpose pass; scan inputs that are not stitched yet may stay open
+proc check_constrained {open_scan_inputs} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set log [utl::redirectStringEnd]
+  set open {}
+  set unstitched 0
+  foreach line [split $log \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+      continue
+    }
+    if {$open_scan_inputs && [regexp {^(.*)/SI$} $pin_name -> inst_name]} {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr unstitched
+        continue
+      }
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin ne "" && [get_property $pin slack_max] ne "INF"} {
+      continue
+    }
+    lappend open $pin_name
+  }
+  puts "constraints: [llength $open] unconstrained endpoints, $unstitched scan inputs not stitched yet"
+  if {[llength $open] > 0} {
+    error "unconstrained endpoints: [lrange $open 0 19]"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts "macros: [llength $macros] checked, [llength $faults] faults"
+  if {[llength $faults] > 0} {
+    error "illegal macros: [lrange $faults 0 9]"
+  }
+}
+
+proc check_supplies {floorplanning} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  puts "supplies: [llength $faults] supply pins off their net"
+  if {[llength $faults] > 0} {
+    error "unconnected supply pins: [lrange $faults 0 9]"
+  }
+  foreach net [list $::power_net $::ground_net] {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
