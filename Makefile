@@ -100,3 +100,46 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place_global: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_place_detail.odb
+
+# open layout tool for checks and pictures
+OPEN_LAYOUT := openroad -exit -no_init
+
+# checks of the placed design against the floorplan and scan targets
+CHECK_DEF ?= $(LAYOUT_DIR)/5_scan_stitch.def
+
+check_floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) scripts/check_floorplan.tcl
+
+check_floorplan_faults: $(LAYOUT_DIR)/6_place_detail.def
+	bash tests/check_floorplan_bad.sh
+
+place_global_faults: $(LAYOUT_DIR)/3_scan_swap.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" bash tests/place_global_bad.sh
+
+# layout picture for the README
+picture: $(LAYOUT_DIR)/6_place_detail.odb
+	LAYOUT_PICTURE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) scripts/layout_picture.tcl
+
+# equivalence of the last netlist of the flow through global placement
+equivalence_placed: $(LAYOUT_DIR)/5_scan_stitch.odb
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_scan_stitch.v EQ_CONSTANTS="{scan_enable: 0}" EQ_REMOVED_PORTS=scan_out
+
+# sign-off: function checks on the sources, and the early checks on the placed design
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+signoff_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff_early: $(LAYOUT_DIR)/5_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def --out build/signoff/early
+
+model_test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# the checks of continuous integration, in order
+CI_STEPS := model_test signoff_function place_global equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+
+ci:
+	bash scripts/run_steps.sh $(CI_STEPS)
+
+.PHONY: check_floorplan check_floorplan_faults place_global_faults picture equivalence_placed signoff_function signoff_early model_test ci

@@ -23,3 +23,4 @@ report_design_area
 
 write_db $results_dir/6_place_detail.odb
 write_def $results_dir/6_place_detail.def
+write_verilog $results_dir/6_place_detail.v

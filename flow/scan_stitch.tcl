@@ -296,3 +296,4 @@ check_supplies 1
 
 write_db $results_dir/5_scan_stitch.odb
 write_def $results_dir/5_scan_stitch.def
+write_verilog $results_dir/5_scan_stitch.v

@@ -28,12 +28,37 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# open items: a failing check listed in signoff/pending as floorplan_NAME is
+# reported as open, and a listed check that passes fails, so the row goes
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+set pending {}
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^floorplan_(\S+)\s} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $channel
+}
+
 set passed 0
 set failed 0
+set open_items 0
 proc report {name faults} {
-  if {[llength $faults] == 0} {
+  set listed [expr {$name in $::pending}]
+  if {[llength $faults] == 0 && !$listed} {
     puts "PASS $name"
     incr ::passed
+  } elseif {[llength $faults] == 0} {
+    puts "FAIL $name: passes, but signoff/pending still lists floorplan_$name"
+    incr ::failed
+  } elseif {$listed} {
+    puts "OPEN $name: [llength $faults] faults, [join [lrange $faults 0 4] {; }]"
+    incr ::open_items
   } else {
     puts "FAIL $name: [llength $faults] faults, [join [lrange $faults 0 4] {; }]"
     incr ::failed
@@ -362,10 +387,13 @@ if {$stitched != $flop_count} {
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {$longest > 0 ? double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest : 1.0}]
 puts [format "chains: %d to %d flops, spread %.1f%%" [tcl::mathfunc::min {*}$lengths] $longest [expr {100 * $spread}]]
+report scan $faults
+
+set faults {}
 if {$spread > $target_balance} {
   lappend faults [format "chain lengths spread %.1f%%" [expr {100 * $spread}]]
 }
-report scan $faults
+report scan_balance $faults
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open_items open"
 exit [expr {$failed > 0}]

@@ -11,10 +11,12 @@ if {[info exists ::env(LAYOUT_PICTURE)]} {
   set picture $::env(LAYOUT_PICTURE)
 }
 
-# cells and macros, without the supply mesh, which hides them
+# macros, pins and the placement density; single cells are below a pixel at
+# this width, and the supply mesh would hide them
 save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $picture
 puts "layout picture: $picture"

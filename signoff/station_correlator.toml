@@ -25,6 +25,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan_enable is 0 in the functional mode, so the scan ports carry nothing
+# there; they are timed like the link ports on their edges
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at SS in
+``func``, in ps, including the 40 ps claim-loop margin of the constraints.
+Placement runs time with ideal clocks and estimated parasitics, and every
+figure that includes an SRAM arc rests on the typical-only SRAM views, so
+these are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 568b995 (RTL), flow as 012f5f6
+     - detailed placement
+     - -11.7
+     - -38.8
+     - not timed
+     - 0.099 (placer)
+     - not run
+     - 31,595 (57%)
+     - ``p1_p2_first_placement.rst``
+   * - P2
+     - 012f5f6
+     - detailed placement
+     - 0.0
+     - 0.0
+     - not timed
+     - 0.099 (placer)
+     - not run
+     - 31,616 (57%)
+     - ``p1_p2_first_placement.rst``
