@@ -67,6 +67,10 @@ equivalence: $(EQ_REFERENCE) $(EQ_NETLIST)
 SEED ?= 1
 SIM_MODELS := $(wildcard sim/*.sv sim/*.v)
 
+# four-state run in which no control output may be unknown after reset
+xcheck: $(RTL_FILES) tb/xcheck_tb.sv
+	$(call SIMULATE,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tb/xcheck_tb.sv,1)
+
 sim: $(RTL_FILES) $(BENCH_FILES)
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "simulation: design.json names no bench"; exit 1; }
 	$(call SIMULATE,$(BENCH_TOP),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(SEED))
@@ -137,9 +141,9 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test signoff_function place_global equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+CI_STEPS := model_test xcheck signoff_function place_global equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
-.PHONY: check_floorplan check_floorplan_faults place_global_faults picture equivalence_placed signoff_function signoff_early model_test ci
+.PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture equivalence_placed signoff_function signoff_early model_test ci

@@ -50,13 +50,26 @@
   ],
   "bench": {
     "top": "station_correlator_tb",
-    "files": [],
+    "files": [
+      "tb/station_correlator_scoreboard.sv",
+      "tb/station_correlator_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=claim",
+      "+test=tables",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=enable",
+      "+test=link_errors",
+      "+test=counters",
+      "+test=vectors +cases=claim_conflicts,crossing_numbers,link_errors,quality_only,random_full,random_mixed,road_wrap,thresholds"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/station_correlator.py",

@@ -70,7 +70,7 @@ First review
        strobe is compared and counted only, the buffer index rides the delay
        line, valid bits clear at the swap, and a sector with a link error is
        issued as absent.
-     - bench ``links``: early, late and missing strobes, third candidate,
+     - bench ``link_errors``: early, late and missing strobes, third candidate,
        missing theta word, wrong crossing number
    * - R7
      - The kit's 256x32 model ORs a write into the old word and gives X after
@@ -87,7 +87,7 @@ First review
      - medium
      - Counters in the ``clk`` domain, read across on timed paths, cleared
        through the table handshake.
-     - bench ``links``: errors in odd and even cycles, several sectors at
+     - bench ``counters``: errors in odd and even cycles, several sectors at
        once, clear in the cycle of an increment
    * - R9
      - S5 from a corner tile came to about 923 ps with derates against about
@@ -96,7 +96,8 @@ First review
      - 35 ps per LVT stage in the budget, clear masks decoded in S4 and the
        rank order worked out early, so that S5 only selects; SLVT in S4 and
        S5 first.
-     - placed timing at SS (run records in runs/)
+     - placed timing at SS, run P2 (ideal clocks); routed timing not
+       run yet
    * - R10
      - S4 to the farthest channel had about 27 ps of slack in LVT, which the
        kit update (about 15 ps of wire and 20 ps for a replaced majority
@@ -104,14 +105,17 @@ First review
      - high
      - The frozen design keeps at least 40 ps of setup slack at SS on the
        claim loop's endpoints.
-     - frozen sign-off run and the ECO's sign-off run
+     - constraint: 40 ps more setup uncertainty on the claim-loop
+       endpoints, met in run P2; the frozen and ECO sign-off runs are not
+       run yet
    * - R11
      - A tree built for 60 ps slew at TT shows 85 to 92 ps at SS and fails
        a clock-path limit at every leaf.
      - medium
      - The SDC limits clock-path transition to 80 ps, and the tree is built
        with the SS libraries to meet it.
-     - own script: slew at every clock-tree pin, every corner and mode
+     - constraint: clock-path transition 80 ps; the own script for slew at
+       every clock-tree pin is not written yet (no clock tree yet)
    * - R12
      - A 60 ps SRAM clock lead built at SS shrinks to about 29 ps at FF while
        the SRAM hold stays 55 ps, so address and enable registers beside the
@@ -119,14 +123,14 @@ First review
      - medium
      - No useful skew on the SRAMs; their clock pins are balanced with the
        registers, and the short address and enable paths get hold buffers.
-     - routed run: hold at FF on SRAM inputs
+     - routed run: hold at FF on SRAM inputs (not run yet)
    * - R13
      - With matchers in the tiles, BANKS_READ of 6 removes none of the 64
        matchers or 2,048 pattern flops, so it is no size lever.
      - medium
      - Recorded: N trades power only, and the planned size is corrected from
        the first synthesis, never padded or cut.
-     - first synthesis cell count in runs/
+     - first synthesis, 30,502 cells, run record P1 and P2
 
 Second review
 -------------
@@ -160,7 +164,7 @@ Second review
      - Every word is compared with a local crossing number loaded from the
        first theta word after the slot counter starts (lowest sector), and
        the resynchronize command or a core reset reloads it.
-     - bench ``links``: a link 28 cycles late; bench ``core_reset``: reset
+     - bench ``link_errors``: a link 28 cycles late; bench ``core_reset``: reset
        in mid-run with the senders' numbers not at 0
    * - S3
      - A strobe off its slot was listed both as counted only and as a link
@@ -168,7 +172,7 @@ Second review
      - medium
      - A strobe error only counts in STROBE_ERRORS and makes no candidate
        absent.
-     - bench ``links``: one ``bx_start`` in slot 1
+     - bench ``link_errors``: one ``bx_start`` in slot 1
    * - S4
      - Paths between ``clk`` and ``axi_clk`` had no allowance for skew between
        the two clock pins at chip level, so a 40 ps later ``axi_clk`` breaks

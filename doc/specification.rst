@@ -411,6 +411,17 @@ vertical edge, so the macros are never rotated by 90 degrees. The live mask
 goes out from the centre to the eight channels, and the bank winners come
 back, over the macros on M5 to M7.
 
+Across the die the three tile columns take 3 x (2 x 33.25 + 24) = 271.5 um.
+The rest of the core width goes to the west strip (about 36 um, for the
+aligner's 4,600 flip-flops and the road-select SRAM) and the east strip
+(about 25 um, for the output-table SRAM and the output stage). Up the die the
+three tile rows take 3 x 46.8 = 140.4 um, which leaves gaps of 5 to 7 um
+between the rows and at the core edges for the wires between the channels.
+Macro positions sit on a 2.16 um grid in y, where the 0.27 um rows and the
+0.048 um M4 tracks meet, so that the SRAM pins lie on tracks. The floorplan
+script derives all of these from the netlist's cell area and the macro
+sizes.
+
 A strip along the west edge holds the 12 sectors' pins in sector order, the
 aligner behind them, the issue sequencer and road-select SRAM near mid-height,
 and the AXI port at its south end. A narrow east strip holds the output-table
