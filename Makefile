@@ -105,16 +105,39 @@ pdn: $(LAYOUT_DIR)/2_pdn.odb
 place_global: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_place_detail.odb
 
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb flow/cts.tcl
+	$(call LAYOUT,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
+
+$(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb flow/route_global.tcl
+	$(call LAYOUT,flow/route_global.tcl,$(LAYOUT_DIR)/8_route_global.log)
+
+$(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb flow/route_detail.tcl
+	$(call LAYOUT,flow/route_detail.tcl,$(LAYOUT_DIR)/9_route_detail.log)
+
+$(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/9_route_detail.odb flow/finish.tcl
+	$(call LAYOUT,flow/finish.tcl,$(LAYOUT_DIR)/10_final.log)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --kit $(KIT_DIR) --def $(LAYOUT_DIR)/final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+
+cts: $(LAYOUT_DIR)/7_cts.odb
+route_global: $(LAYOUT_DIR)/8_route_global.odb
+route_detail: $(LAYOUT_DIR)/9_route_detail.odb
+finish: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
+
+.PHONY: cts route_global route_detail finish gds
+
 # open layout tool for checks and pictures
 OPEN_LAYOUT := openroad -exit -no_init
 
 # checks of the placed design against the floorplan and scan targets
-CHECK_DEF ?= $(LAYOUT_DIR)/5_scan_stitch.def
+CHECK_DEF ?= $(LAYOUT_DIR)/6_place_detail.def
 
-check_floorplan: $(CHECK_DEF)
+check_floorplan: $(LAYOUT_DIR)/6_place_detail.odb
 	CHECK_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) scripts/check_floorplan.tcl
 
-check_floorplan_faults: $(LAYOUT_DIR)/6_place_detail.def
+check_floorplan_faults: $(LAYOUT_DIR)/6_place_detail.odb
 	bash tests/check_floorplan_bad.sh
 
 place_global_faults: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -124,24 +147,24 @@ place_global_faults: $(LAYOUT_DIR)/3_scan_swap.odb
 picture: $(LAYOUT_DIR)/6_place_detail.odb
 	LAYOUT_PICTURE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) scripts/layout_picture.tcl
 
-# equivalence of the last netlist of the flow through global placement
-equivalence_placed: $(LAYOUT_DIR)/5_scan_stitch.odb
-	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_scan_stitch.v EQ_CONSTANTS="{scan_enable: 0}" EQ_REMOVED_PORTS=scan_out
+# equivalence of the placed netlist, with scan
+equivalence_placed: $(LAYOUT_DIR)/6_place_detail.odb
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/6_place_detail.v EQ_CONSTANTS="{scan_enable: 0}" EQ_REMOVED_PORTS=scan_out
 
 # sign-off: function checks on the sources, and the early checks on the placed design
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 signoff_function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff_early: $(LAYOUT_DIR)/5_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def --out build/signoff/early
+signoff_early: $(LAYOUT_DIR)/6_place_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def --out build/signoff/early
 
 model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test xcheck signoff_function place_global equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+CI_STEPS := model_test xcheck signoff_function place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)

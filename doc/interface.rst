@@ -232,6 +232,14 @@ data for a read, and drops the request, and the core drops the acknowledge.
 A table access takes between 10 and about 40 ``clk`` cycles, the longer when
 it waits for slot 24 of an enabled crossing.
 
+The ready signals come from registers. In a cycle in which the port is idle
+and a write (``s_axi_awvalid`` and ``s_axi_wvalid`` both high) or a read is
+offered, it raises ``s_axi_awready`` and ``s_axi_wready`` together, or
+``s_axi_arready``, for exactly one ``axi_clk`` cycle. A register access
+answers in the cycle after the handshake, and a table access in the cycle
+after the port sees the acknowledge. A write whose address or data alone is
+offered does not hold back a read.
+
 The port takes one transfer at a time. It accepts a new write address and
 write data (together) or a new read address only when no response is pending,
 no table access is outstanding, the core's busy level is low, and neither

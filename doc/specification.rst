@@ -200,8 +200,9 @@ Every received word is compared with a local crossing number (2 bits). The
 reference is not loaded after a core reset. It is loaded in the first cycle,
 at or after the start of the first crossing, in which some sector's
 ``theta_valid`` is high, from the crossing number of the theta word of the
-lowest-numbered such sector. It then advances by one at every slot 0. The
-words of the loading cycle are compared with the loaded value. Until it is
+lowest-numbered such sector. It then advances by one at every later slot 0
+(a load in a slot-0 cycle is not advanced in that cycle). The words of the
+loading cycle are compared with the loaded value. Until it is
 loaded, no crossing number is compared. A wrong load is recovered by the
 resynchronize command (interface description, COMMAND register), which
 unloads the reference, so that the next theta word loads it again, or by a
@@ -220,10 +221,20 @@ For each sector and cycle a link error is seen when any of these holds:
 - a phi or theta word of that cycle carries a crossing number that differs
   from the loaded reference.
 
+Every phi strobe counts as an arrived word, also one that is itself in
+error, so the sector's first phi strobe of a crossing is its first candidate.
+The theta condition is judged cycle by cycle: a theta word in the cycle of
+the sector's first phi strobe is never an error under it.
+
 A sector with one or more link errors in a crossing issues both of its
 candidates of that crossing as absent. Each cycle with a link error adds one
 to that sector's link-error counter, so that one cycle counts once however
 many of the conditions hold.
+
+Link events are registered at the pins and judged in the next cycle, so a
+link error reaches its counter two cycles after the word, and the STATUS
+fields of the crossing number follow the pins by one cycle. The clear command
+acts on the same delayed count.
 
 The counters (12 link-error counters and one strobe-error counter) are 8 bits
 wide, saturate at 255, and are cleared by a core reset or by the clear
@@ -312,7 +323,10 @@ holds exactly one operation, so no SRAM is ever asked for twice in a cycle.
      - result register
 
 A result leaves in the cycle after S7, eight cycles after its candidate was
-issued, whatever the data. Results leave in issue order, so the result of the
+issued, whatever the data. The first crossing after the slot counter starts
+issues nothing, since both buffers are empty, so the result of slot s of
+crossing n (counted from 0 at the first ``bx_start``) appears in cycle
+28 n + s + 8. Results leave in issue order, so the result of the
 candidate issued in slot s appears in slot s + 8 (wrapping into the next
 crossing). One spare stage is left within the limit of nine cycles. It may only
 go between S0 and S3 or after S5.

@@ -61,11 +61,14 @@ Verilator and Python 3 with pytest. The build folder is `build/`.
     make place       # floorplan, power grid, scan, placement (build/pnr/)
     make picture     # layout picture of the placed design
 
-`make ci` runs the reference model's unit tests, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with scan, the
-equivalence proof of that netlist against the RTL, `signoff run --early` on
-the placed design, and the floorplan and scan check with its fault cases. It
-ends with a line that counts the steps that passed and failed.
+`make ci` runs the reference model's unit tests, the four-state check,
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through
+global and detailed placement with scan (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the equivalence proof of the placed netlist against the
+RTL, `signoff run --early` on the placed design, and the floorplan and scan
+check with the fault cases of these checks. It ends with a line that counts
+the steps that passed and failed, and takes about 7 minutes.
 
 ## Documents
 
