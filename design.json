@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=claim",
+      "+test=claim_sweep",
       "+test=tables",
       "+test=axi_reset",
       "+test=core_reset",

@@ -234,6 +234,69 @@ class link_plan;
     end
   endfunction
 
+  // claim sweep
+  localparam int SWEEP_PAIRS = 168;
+  localparam logic [31:0] EMPTY_PATTERN = 32'h0800_7fff;
+
+  // pattern i of bank b takes position (i + s b) mod 21 of station s, so two patterns share at most one position
+  function int sweep_position(int bank, int i, int station);
+    return 21 * station + (i + station * bank) % 21;
+  endfunction
+
+  // the spare position stays live for the second candidate and comes last in its window
+  function int sweep_spare(int bank, int i);
+    return sweep_position(bank, i, 2) == 62 ? 7 : 62;
+  endfunction
+
+  function logic [31:0] sweep_pattern(int bank, int i);
+    logic [31:0] p;
+    p = 0;
+    for (int s = 0; s < 3; s++)
+      p[5*s +: 5] = sweep_position(bank, i, s) - 21 * s;
+    p[22:15] = 192 + bank;
+    p[26:23] = 8 + bank;
+    p[27] = 1;
+    return p;
+  endfunction
+
+  // one station at one position, fine eta 128 + q
+  function logic [31:0] spare_pattern(int q);
+    logic [31:0] p;
+    p = EMPTY_PATTERN;
+    p[5*(q/21) +: 5] = q % 21;
+    p[22:15] = 128 + q;
+    p[26:23] = 1 + q / 21;
+    return p;
+  endfunction
+
+  // pair n = 21 b + i runs in sector n mod 12 of crossing n / 12 and carries n in its phi field.
+  // select first_select + w reads claim window w, and the next two read the spare window as loaded and rotated
+  function void plan_sweep(int start, int first_select);
+    int bank;
+    int i;
+    int c;
+    int s;
+    logic [31:0] phi;
+    logic [62:0] mask;
+    for (int n = 0; n < SWEEP_PAIRS; n++) begin
+      bank = n / 21;
+      i = n % 21;
+      c = start + (n / SECTORS) * SLOTS;
+      s = n % SECTORS;
+      mask = '0;
+      for (int t = 0; t < 3; t++) mask[sweep_position(bank, i, t)] = 1'b1;
+      mask[sweep_spare(bank, i)] = 1'b1;
+      phi = phi_word(first_select + i / 8, sender_number);
+      phi[19:8] = n;
+      put_phi(c + s, s, phi);
+      put_theta(c + s, s, {sender_number, random_bits(quality_percent), mask});
+      phi = phi_word(first_select + (sweep_spare(bank, i) == 62 ? 3 : 4), sender_number);
+      phi[19:8] = n;
+      put_phi(c + s + 14, s, phi);
+      if (s == SECTORS - 1) sender_number = sender_number + 2'd1;
+    end
+  endfunction
+
 endclass
 
 module station_correlator_tb;
@@ -930,6 +993,97 @@ module station_correlator_tb;
       fail("no candidate was found");
   endtask
 
+  // claim sweep
+  // a second candidate that finds more than its spare position saw part of its first candidate's claim left live
+
+  localparam int SWEEP_SELECT = 16;
+  localparam int SWEEP_CLAIM_ROAD = 512;
+  localparam int SWEEP_SPARE_ROAD = 600;
+
+  bit sweep_phase = 0;
+  int sweep_checked = 0;
+
+  always @(posedge clk)
+    if (sweep_phase && result_valid === 1'b1) check_sweep(result_data);
+
+  function automatic void check_sweep(logic [47:0] result);
+    int n;
+    int bank;
+    int i;
+    int spare;
+    logic [19:0] want;
+    logic [19:0] got;
+    n = int'(result[37:26]);
+    if (n >= link_plan::SWEEP_PAIRS) begin
+      fail($sformatf("claim sweep: result %h carries no pair number", result));
+      return;
+    end
+    bank = n / 21;
+    i = n % 21;
+    spare = plan.sweep_spare(bank, i);
+    got = {result[5], result[7:6], result[11:8], result[21:12]};
+    if (!result[4])
+      want = {1'b1, 2'd3, 4'(8 + bank), 10'(192 + bank)};
+    else
+      want = {1'b1, 2'd1, 4'(1 + spare / 21), 10'(128 + spare)};
+    if (got !== want) begin
+      if (result[4] && result[5] && result[21:12] >= 128 && result[21:12] < 191)
+        fail($sformatf("claim sweep: bank %0d pattern %0d left position %0d live for the second candidate (spare %0d)",
+                       bank, i, int'(result[21:12]) - 128, spare));
+      else
+        fail($sformatf("claim sweep: bank %0d pattern %0d candidate %0d gave %h, expected %h", bank, i, result[4],
+                       got, want));
+    end
+    sweep_checked++;
+  endfunction
+
+  task automatic test_claim_sweep();
+    int start;
+    int mattered;
+    logic [255:0] r;
+    reset_both(8, 4);
+    check(BANKS_READ);
+
+    // global eta equal to fine eta
+    for (int e = 128; e < 200; e++) write(OUTPUT_TABLE + 4*e, e);
+
+    // claim window w holds patterns 8w to 8w + 7 of every bank
+    for (int w = 0; w < 3; w++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int j = 0; j < 8; j++)
+          r[32*j +: 32] = 8*w + j < 21 ? plan.sweep_pattern(bank, 8*w + j) : link_plan::EMPTY_PATTERN;
+        load_road(SWEEP_CLAIM_ROAD + 8*w + bank, r);
+      end
+      write(ROAD_SELECT + 4*(SWEEP_SELECT + w), {20'd0, 2'd1, 10'(SWEEP_CLAIM_ROAD + 8*w)});
+    end
+
+    // spare window, position q at offset q / 8 and pattern q mod 8
+    // the last road repeats the first to put positions 0 to 7 last in the window one road on
+    for (int k = 0; k <= 8; k++) begin
+      for (int j = 0; j < 8; j++)
+        r[32*j +: 32] = (8*k + j) % 64 < 63 ? plan.spare_pattern((8*k + j) % 64) : link_plan::EMPTY_PATTERN;
+      load_road(SWEEP_SPARE_ROAD + k, r);
+    end
+    write(ROAD_SELECT + 4*(SWEEP_SELECT + 3), {20'd0, 2'd1, 10'(SWEEP_SPARE_ROAD)});
+    write(ROAD_SELECT + 4*(SWEEP_SELECT + 4), {20'd0, 2'd1, 10'(SWEEP_SPARE_ROAD + 1)});
+
+    set_control(1, 0);
+    mattered = scoreboard.claim_mattered;
+    start = now + 20;
+    start_strobes(start);
+    plan.plan_sweep(start, SWEEP_SELECT);
+    wait_until(start + SLOTS);
+    sweep_phase = 1;
+    wait_until(start + 16 * SLOTS);
+    sweep_phase = 0;
+
+    if (sweep_checked != 2 * link_plan::SWEEP_PAIRS)
+      fail($sformatf("claim sweep: %0d results checked, expected %0d", sweep_checked, 2 * link_plan::SWEEP_PAIRS));
+    if (scoreboard.claim_mattered - mattered != link_plan::SWEEP_PAIRS)
+      fail($sformatf("claim sweep: the claim changed %0d second candidates, expected %0d",
+                     scoreboard.claim_mattered - mattered, link_plan::SWEEP_PAIRS));
+  endtask
+
   // tables
 
   task automatic write_and_read_together(logic [11:0] address, logic [31:0] data);
@@ -1015,6 +1169,20 @@ module station_correlator_tb;
       check(unmapped_addresses[i]);
     end
     check(ROAD_SELECT + 4*select + 2);
+
+    // register writes between loading STAGING and the commit leave STAGING alone
+    for (int j = 0; j < 8; j++) write(STAGING + 4*j, 32'hc3a5_0f00 | j);
+    write(ROAD_ADDR, 611);
+    write(CONTROL, 32'h2);
+    write(COMMAND, 32'h0);
+    write(STATUS, 32'h0000_00ff);
+    write(BANKS_READ, 32'h0000_0006);
+    write(12'h018, 32'h0000_0018);
+    write(12'h01c, 32'h0000_001c);
+    write(ROAD_COMMIT, 0);
+    write(CONTROL, 32'h0);
+    check_road(611);
+    for (int j = 0; j < 8; j++) check(STAGING + 4*j);
 
     // a write and a read offered in the same cycle
     write_and_read_together(ROAD_SELECT + 4*select, 32'h0bad_cafe);
@@ -1473,6 +1641,7 @@ module station_correlator_tb;
     case (test_name)
       "workload": test_workload();
       "claim": test_claim();
+      "claim_sweep": test_claim_sweep();
       "tables": test_tables();
       "axi_reset": test_axi_reset();
       "core_reset": test_core_reset();
