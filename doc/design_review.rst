@@ -35,7 +35,8 @@ First review
      - high
      - The spare stage may only go between S0 and S3 or after S5.
      - bench ``claim``: a second candidate whose best pattern its first
-       claimed takes the next best
+       claimed takes the next best; bench ``claim_sweep``: every position of
+       every bank is claimed once and seen cleared by the second candidate
    * - R3
      - A bank read had no way back to the AXI port, and the staging register
        would have had a second writer in the other clock domain.
