@@ -221,3 +221,73 @@ proc check_supplies {floorplanning} {
     }
   }
 }
+
+# timing corners after placement, slow first so that the tree is built at SS
+set timing_corners {SS FF}
+
+proc read_corner_libraries {} {
+  define_corners {*}[lmap corner $::timing_corners {string tolower $corner}]
+  foreach corner $::timing_corners {
+    set libs [concat $::kit(lib,$corner,LVT) $::kit(lib,$corner,RVT) $::kit(lib,$corner,SLVT) $::kit(macro_libs)]
+    foreach lib $libs {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+
+# clock tree
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+# aim under the 80 ps limit so that the typical corner stays under 60 ps
+set clock_max_slew 65
+set clock_max_skew 30
+set sram_clock_pin clk
+set crossing_skew_limit 20
+set hold_margin 5
+set setup_margin 5
+set hold_buffer_percent 40
+
+# global route
+set route_layer_adjustment {M2 0.0 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+
+# detailed route and fill
+set route_time_limit 3600
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# constraints behind the tree, with clock wires priced as M5
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_dont_use $::dont_use_cells
+  set_estimate_rc
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc report_corners {} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_clock_skew -digits 1
+  report_design_area
+}
+set route_congestion_iterations 100
+
+proc count_route_violations {report} {
+  utl::teeStringBegin
+  detailed_route -check_only -output_drc $report
+  set log [utl::teeStringEnd]
+  set count ""
+  foreach {line number} [regexp -all -inline {Number of violations = (\d+)} $log] {
+    set count $number
+  }
+  if {$count eq ""} {
+    error "the router's check gave no count"
+  }
+  return $count
+}

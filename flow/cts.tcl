@@ -1,0 +1,187 @@
+source [file dirname [info script]]/settings.tcl
+
+read_db $results_dir/6_place_detail.odb
+read_corner_libraries
+read_checked_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# port buffers
+# buffer_ports passes over the clock inputs and the ports under case analysis,
+# so those get their buffer by hand
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {clk axi_clk scan_clk test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+repair_design
+detailed_placement
+
+# sram clock pins leave the clock net until the register tree stands
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  lappend sram_clocks [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# tree at SS, clock wires priced as M5
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+
+# each sram clock pin joins the nearest leaf net that the same clock net feeds through buffers alone
+proc buffered_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set leaf_drivers [$net getName] $iterm
+    }
+  }
+}
+set leaf_roots {}
+dict for {net_name driver} $leaf_drivers {
+  dict set leaf_roots $net_name [buffered_root [$block findNet $net_name]]
+}
+
+foreach entry $sram_clocks {
+  lassign $entry inst root
+  set pin [$inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {net_name driver} $leaf_drivers {
+    if {[dict get $leaf_roots $net_name] ne $root} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root for [$inst getName]"
+  }
+  $pin connect [$block findNet $best]
+  puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] $best [expr {$best_distance / 1000.0}]]
+}
+
+# port budgets follow the tree once the constraints are read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_estimate_rc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# axi_clk against clk at the registers that cross, delay added at the axi_clk pin
+proc clock_pins_of {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set fast_registers {}
+foreach cell [all_registers -clock [get_clocks clk] -cells] {
+  dict set fast_registers [get_full_name $cell] $cell
+}
+set fast_crossing {}
+set slow_crossing {}
+foreach cell [all_registers -clock [get_clocks axi_clk] -cells] {
+  set neighbours {}
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    lappend neighbours {*}[get_fanout -from $pin -endpoints_only -only_cells]
+  }
+  lappend neighbours {*}[get_fanin -to [get_pins [get_full_name $cell]/D] -startpoints_only -only_cells]
+  set crosses 0
+  foreach other $neighbours {
+    set name [get_full_name $other]
+    if {[dict exists $fast_registers $name]} {
+      dict set fast_crossing $name [dict get $fast_registers $name]
+      set crosses 1
+    }
+  }
+  if {$crosses} {
+    lappend slow_crossing $cell
+  }
+}
+set fast_pins [clock_pins_of [dict values $fast_crossing]]
+set slow_pins [clock_pins_of $slow_crossing]
+
+proc port_buffer_net {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    return [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+
+for {set step 0} {$step < 40} {incr step} {
+  set gap [expr {[mean_latency $fast_pins] - [mean_latency $slow_pins]}]
+  puts [format "cts: crossing registers %d clk, %d axi_clk, axi_clk %.1f ps early" \
+    [llength $fast_pins] [llength $slow_pins] $gap]
+  if {$gap < $crossing_skew_limit / 2.0} {
+    break
+  }
+  insert_buffer -buffer_cell $port_buffer -net [[port_buffer_net axi_clk] getName] \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay
+  estimate_parasitics -placement
+}
+
+report_clock_skew
+report_clock_skew -hold
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+global_connect
+check_supplies 0
+
+write_db $results_dir/7_cts.odb
+write_def $results_dir/7_cts.def
+write_verilog $results_dir/7_cts.v

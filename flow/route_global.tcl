@@ -1,0 +1,64 @@
+source [file dirname [info script]]/settings.tcl
+
+read_db $results_dir/7_cts.odb
+read_corner_libraries
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the router only warns on overflow, so each route is judged from its own report
+proc route_without_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set log [utl::teeStringEnd]
+  set overflow 0
+  foreach {line total} [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $log] {
+    set overflow $total
+  }
+  foreach {line edges} [regexp -all -inline {(\d+) gcell edges exceed} $log] {
+    set overflow [expr {max($overflow, $edges)}]
+  }
+  puts "route_global: overflow $overflow"
+  if {$overflow > 0} {
+    error "global route left an overflow of $overflow"
+  }
+}
+
+# first route, judged for overflow before any repair
+route_without_overflow -congestion_iterations $route_congestion_iterations -congestion_report_file $results_dir/8_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners
+
+# repair on the routes, then route the whole design again
+repair_design
+
+# hold buffers from the placement estimate that now cost setup on the long routes go,
+# and hold repair below puts back what the routed wires still need
+set late_hold_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/Y]
+  if {$pin ne "" && [get_property $pin slack_max] < 0 && [get_property $pin slack_min] > $hold_margin} {
+    lappend late_hold_buffers [$inst getName]
+  }
+}
+puts "route_global: [llength $late_hold_buffers] hold buffers on late paths removed"
+if {[llength $late_hold_buffers] > 0} {
+  remove_buffers {*}$late_hold_buffers
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+route_without_overflow -congestion_iterations $route_congestion_iterations -congestion_report_file $results_dir/8_congestion_repaired.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners
+
+write_db $results_dir/8_route_global.odb
+write_def $results_dir/8_route_global.def
