@@ -99,3 +99,12 @@ if {[info exists ::env(CLAIM_LOOP_MARGIN)]} {
 }
 set claim_loop_clock_pins [get_pins {*u_claim.live_mask*/CLK *u_tile.winner_count*/CLK *u_tile.winner_clear*/CLK}]
 set_clock_uncertainty -setup [expr {25 + $claim_loop_margin}] $claim_loop_clock_pins
+
+# staging to the bank SRAMs
+# The AXI port takes no STAGING write while a table access is outstanding, so
+# the staging register never changes at an edge where a bank SRAM writes, and
+# the write data pins ignore it at every other edge. The hold check from the
+# staging register to those pins is dropped; setup stays timed. An assertion
+# in the bank tile (staging_still_after_write) checks this in every
+# simulation.
+set_false_path -hold -from [get_cells {*u_staging.*word_data*}] -to [get_pins {*u_sram_*.u_ram/wd_in*}]

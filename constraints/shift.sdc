@@ -45,3 +45,9 @@ set_input_delay {*}$shift_edge -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$shift_edge -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$shift_edge -max 3000 [all_outputs]
 set_output_delay {*}$shift_edge -min 0 [all_outputs]
+
+# staging to the bank SRAMs
+# The SRAM wrappers hold chip enable and write enable low while scan_enable is
+# high, so the write data pins are never sampled in this mode. The hold check
+# from the staging register to those pins is dropped; setup stays timed.
+set_false_path -hold -from [get_cells {*u_staging.*word_data*}] -to [get_pins {*u_sram_*.u_ram/wd_in*}]

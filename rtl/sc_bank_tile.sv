@@ -23,6 +23,12 @@ module sc_bank_tile #(
   // the bank index names one of the eight banks
   bank_in_range : assert property (@(posedge clk) BANK >= 0 && BANK < BANKS);
 
+  // staging holds still across a commit
+  // The constraints drop the hold check from the staging register to the SRAM
+  // write data, because the AXI port takes no STAGING write while a table
+  // access is outstanding. This assertion holds every simulation to that.
+  staging_still_after_write : assert property (@(posedge clk) disable iff (reset) s2_write |=> $stable(staging));
+
   // road srams
   logic         access;
   logic         enable_a;
