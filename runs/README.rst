@@ -40,3 +40,13 @@ these are estimates.
      - not run
      - 31,616 (57%)
      - ``p1_p2_first_placement.rst``
+   * - R1
+     - cc35dff
+     - GDS, filled
+     - +5.8 (func)
+     - 0.0
+     - +5.1 at FF (func); -52.6 at SS (shift)
+     - 0 (global route C)
+     - 0 (router)
+     - 57% before the tree, 23,910 hold buffers added
+     - ``r1_first_route.rst``

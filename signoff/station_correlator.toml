@@ -4,10 +4,13 @@ design = "design.json"
 # axi_clk is clk divided by two at the source, timed together in one period
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/station_correlator.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
