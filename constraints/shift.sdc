@@ -40,11 +40,26 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set shift_edge [at_mean_arrival scan_clk]
 
-# every port
-set_input_delay {*}$shift_edge -max 3000 [all_inputs -no_clocks]
-set_input_delay {*}$shift_edge -min 0 [all_inputs -no_clocks]
+# every port but the resets
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n axi_rst_n}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}$shift_edge -max 3000 $shift_inputs
+set_input_delay {*}$shift_edge -min 0 $shift_inputs
 set_output_delay {*}$shift_edge -max 3000 [all_outputs]
 set_output_delay {*}$shift_edge -min 0 [all_outputs]
+
+# resets
+# rst_n and axi_rst_n are asynchronous at the pins and feed only the first
+# stage of their two-stage synchronizers. Each gets a bound of one cycle of
+# its own functional clock in place of a port budget, and no hold check.
+set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1782 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports axi_rst_n]
 
 # staging to the bank SRAMs
 # The SRAM wrappers hold chip enable and write enable low while scan_enable is

@@ -68,29 +68,76 @@ dict for {net_name driver} $leaf_drivers {
   dict set leaf_roots $net_name [buffered_root [$block findNet $net_name]]
 }
 
+# a leaf of the pin's own tile comes first. A pin that no leaf driver stands near gets a
+# buffer of its own by the pin, fed from the level above that leaf, so that it arrives
+# with the registers and not behind a long leaf wire.
+proc tile_of {name} {
+  if {[regexp {^(g_tile\\?\[\d+\\?\])} $name -> tile]} {
+    return $tile
+  }
+  return ""
+}
+
+set leaf_tiles {}
+dict for {net_name driver} $leaf_drivers {
+  set tiles {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict incr tiles [tile_of [[$iterm getInst] getName]]
+    }
+  }
+  dict set leaf_tiles $net_name $tiles
+}
+
+set reach [expr {$sram_clock_reach * [$block getDbUnitsPerMicron]}]
 foreach entry $sram_clocks {
   lassign $entry inst root
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
+  set tile [tile_of [$inst getName]]
   set best ""
   set best_distance 0
-  dict for {net_name driver} $leaf_drivers {
-    if {[dict get $leaf_roots $net_name] ne $root} {
-      continue
+  foreach own_tile [list 1 0] {
+    dict for {net_name driver} $leaf_drivers {
+      if {[dict get $leaf_roots $net_name] ne $root} {
+        continue
+      }
+      if {$own_tile && ($tile eq "" || ![dict exists $leaf_tiles $net_name $tile])} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net_name
+        set best_distance $distance
+      }
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net_name
-      set best_distance $distance
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
     error "no leaf of $root for [$inst getName]"
   }
-  $pin connect [$block findNet $best]
-  puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] $best [expr {$best_distance / 1000.0}]]
+  if {$best_distance <= $reach} {
+    $pin connect [$block findNet $best]
+    puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] $best [expr {$best_distance / 1000.0}]]
+    continue
+  }
+  set leaf_driver [[dict get $leaf_drivers $best] getInst]
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clock_buffer]
+  set clock_net [odb::dbNet_create $block ${name}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on a buffer of its own, fed from the net above %s (driver %.1f um away)" \
+    [$inst getName] $best [expr {$best_distance / 1000.0}]]
 }
+detailed_placement
 
 # port budgets follow the tree once the constraints are read again
 set ::clock_tree_built 1
@@ -99,7 +146,7 @@ set_estimate_rc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# axi_clk against clk at the registers that cross, delay added at the axi_clk pin
+# axi_clk against clk at the registers that cross
 proc clock_pins_of {cells} {
   set pins {}
   foreach cell $cells {
@@ -144,11 +191,10 @@ foreach cell [all_registers -clock [get_clocks axi_clk] -cells] {
 set fast_pins [clock_pins_of [dict values $fast_crossing]]
 set slow_pins [clock_pins_of $slow_crossing]
 
-proc port_buffer_net {port} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    return [[[$iterm getInst] findITerm Y] getNet]
-  }
-}
+# the delay goes on the net that the clock mux drives, so that the shift mode sees it too
+set axi_root_net [[[clock_mux axi_clk] findITerm Y] getNet]
+set axi_root_net [$axi_root_net getName]
+puts "cts: axi_clk delay goes on $axi_root_net"
 
 for {set step 0} {$step < 40} {incr step} {
   set gap [expr {[mean_latency $fast_pins] - [mean_latency $slow_pins]}]
@@ -157,11 +203,12 @@ for {set step 0} {$step < 40} {incr step} {
   if {$gap < $crossing_skew_limit / 2.0} {
     break
   }
-  insert_buffer -buffer_cell $port_buffer -net [[port_buffer_net axi_clk] getName] \
+  insert_buffer -buffer_cell $port_buffer -net $axi_root_net \
     -buffer_name axi_clk_delay -net_name axi_clk_delay
   estimate_parasitics -placement
 }
 
+read_shift_constraints
 report_clock_skew
 report_clock_skew -hold
 

@@ -9,7 +9,7 @@ detailed_route -output_drc $results_dir/9_route_drc.rpt -droute_time_limit $rout
 
 # timing on extracted wires, repaired and routed again where it misses
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $kit(rcx_rules)]
+  -design_args [list -slew_margin $slew_margin] -extract_args [list -ext_model_file $kit(rcx_rules)]
 
 puts "route_detail: [count_route_violations $results_dir/9_route_drc_check.rpt] violations"
 

@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 report_corners
 
 # repair on the routes, then route the whole design again
-repair_design
+repair_design -slew_margin $slew_margin
 
 # hold buffers from the placement estimate that now cost setup on the long routes go,
 # and hold repair below puts back what the routed wires still need

@@ -233,6 +233,7 @@ proc read_corner_libraries {} {
       read_liberty -corner [string tolower $corner] $lib
     }
   }
+  set_mode func
 }
 
 # clock tree
@@ -244,22 +245,69 @@ set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
 set sram_clock_pin clk
+set sram_clock_reach 20.0
 set crossing_skew_limit 20
 set hold_margin 5
 set setup_margin 5
 set hold_buffer_percent 40
 
 # global route
+# repairs on routes keep 10% of each slew limit in hand
+set slew_margin 10
 set route_layer_adjustment {M2 0.0 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 
 # detailed route and fill
 set route_time_limit 3600
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# the clock mux that a clock port feeds through its buffers
+proc clock_mux {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "no clock mux behind $port"
+    }
+    if {![string match BUF* [[$next getMaster] getName]]} {
+      return $next
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# shift mode
+# Behind the tree the shift mode is timed beside the functional one, so that every hold
+# repair covers both. The clock muxes see clk and axi_clk as data in this mode, and their
+# inferred gating checks are turned off so that no hold buffer lands on a clock input.
+set shift_sdc_file constraints/shift.sdc
+if {[info exists ::env(FLOW_SHIFT_SDC)]} {
+  set shift_sdc_file $::env(FLOW_SHIFT_SDC)
+}
+
+proc read_shift_constraints {} {
+  set_mode shift
+  foreach corner $::timing_corners {
+    set libs [concat $::kit(lib,$corner,LVT) $::kit(lib,$corner,RVT) $::kit(lib,$corner,SLVT) $::kit(macro_libs)]
+    define_scene shift_[string tolower $corner] -mode shift -liberty $libs
+  }
+  read_sdc $::shift_sdc_file
+  foreach port {clk axi_clk} {
+    set_disable_inferred_clock_gating [get_cells [[clock_mux $port] getName]]
+  }
+  set_mode func
+}
+
 # constraints behind the tree, with clock wires priced as M5
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::sdc_file
+  read_shift_constraints
   set_dont_use $::dont_use_cells
   set_estimate_rc
   set_wire_rc -clock -layer $::clock_wire_layer
