@@ -50,3 +50,23 @@ these are estimates.
      - 0 (router)
      - 57% before the tree, 23,910 hold buffers added
      - ``r1_first_route.rst``
+   * - S1
+     - 09489a3 (layout of R1)
+     - sign-off, all but clocks
+     - +1.3 (func)
+     -
+     - -52.6 (shift, SS)
+     - 0
+     - 0 (deck)
+     - 8,166 cells, 61.3%
+     - ``s1_r2_signoff.rst``
+   * - R2
+     - 5ef30fa
+     - GDS, filled
+     - +22.3 (sign-off)
+     - 0.0
+     - +7.2 at FF, both modes (sign-off)
+     - 0
+     - 0 (router)
+     - 7,711 cells, 19,933 hold buffers
+     - ``s1_r2_signoff.rst``
