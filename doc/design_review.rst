@@ -97,8 +97,8 @@ First review
      - 35 ps per LVT stage in the budget, clear masks decoded in S4 and the
        rank order worked out early, so that S5 only selects; SLVT in S4 and
        S5 first.
-     - placed timing at SS, run P2 (ideal clocks); routed timing not
-       run yet
+     - placed timing at SS, run P2; routed sign-off timing, run R2
+       (+22.3 ps with the claim-loop margin)
    * - R10
      - S4 to the farthest channel had about 27 ps of slack in LVT, which the
        kit update (about 15 ps of wire and 20 ps for a replaced majority
@@ -107,7 +107,7 @@ First review
      - The frozen design keeps at least 40 ps of setup slack at SS on the
        claim loop's endpoints.
      - constraint: 40 ps more setup uncertainty on the claim-loop
-       endpoints, met in run P2; the frozen and ECO sign-off runs are not
+       endpoints, met in runs P2 and R2; the ECO's sign-off run is not
        run yet
    * - R11
      - A tree built for 60 ps slew at TT shows 85 to 92 ps at SS and fails
@@ -124,7 +124,9 @@ First review
      - medium
      - No useful skew on the SRAMs; their clock pins are balanced with the
        registers, and the short address and enable paths get hold buffers.
-     - routed run: hold at FF on SRAM inputs (not run yet)
+     - routed run R2: hold at FF +7.2 ps in both modes, SRAM inputs
+       included; the own script for insertion delay at the SRAM clock pins
+       is not written yet
    * - R13
      - With matchers in the tiles, BANKS_READ of 6 removes none of the 64
        matchers or 2,048 pattern flops, so it is no size lever.

@@ -12,43 +12,56 @@ is one flat block, `station_correlator`, in ASAP7 at 891 ps (1.122 GHz), with
 
 ![placed layout: macros, pins and placement density](runs/layout.png)
 
-**Status: not signed off.** The design is placed on its floorplan at full
-size. The clock tree, routing, GDS and the full sign-off run are not done yet.
-Figures below are from commit `aa1a5ed` and the runs named, and placement
-timing rests on ideal clocks and the typical-only SRAM views, so it is an
-estimate.
+**Status: not signed off.** The design is placed, routed, filled and
+streamed to GDS at full size, and most sign-off checks pass on it; the
+misses are listed below and in `signoff/pending`. Figures come from the runs
+named (records in [runs/](runs/README.rst)), on commit `5ef30fa` for R2 and
+earlier commits for the others. Every timing, power and IR figure rests on
+the typical-only SRAM views, so it is an estimate. The block is one flat
+level, so its flat timing is the sign-off timing itself.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps, 0 ps slack | 0 ps worst slack after detailed placement, ideal clocks | P2 |
-| Claim-loop margin | 40 ps setup slack at SS | met inside the 0 ps above (constraint adds 40 ps there); bank winners +1.2 ps over it | P2 |
-| AXI clock | 1782 ps | +392 ps | P2 |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | not run (no clock tree yet) | |
-| Throughput | 24 results per crossing | bench not yet run | |
-| Latency | fixed, at most 9 cycles | 8 cycles by design; bench not yet run | |
-| Cells | about 50,000 (estimate) | 30,502 after synthesis, 36,416 placed with taps and scan | P2 |
-| SLVT share | at most 25% | 4.9% after synthesis | P2 |
-| Utilization | 56%, about 2:1 | 57.1%, die 337.1 x 170.6 um | P2 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +22.3 ps at SS, both modes, sign-off timing | R2 |
+| Claim-loop margin | 40 ps setup slack at SS | in the constraints as 40 ps more uncertainty on the loop's endpoints, so included in the +22.3 ps | R2 |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +7.2 ps, both modes | R2 |
+| AXI clock | 1782 ps, synchronous | timed with clk, 20 ps more uncertainty between them; included above | R2 |
+| Throughput | 24 results per crossing | 24 | F1 |
+| Latency | fixed, at most 9 cycles | 8 in every run | F1 |
+| Cells | about 50,000 (estimate) | 30,502 after synthesis (planned size corrected); 58,375 routed, of which 19,933 hold buffers | P2, R2 |
+| SLVT share | at most 25% | 4.9% after synthesis, 1.9% routed | P2, R2 |
+| Utilization | 56%, about 2:1 | 57.1% placed, 61.3% after the tree and repair; die 337.1 x 170.6 um | P2, S1 |
 | Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes | P2 |
-| Routing layers | signals M1 to M7, M8 and M9 power | settings check passes; not routed yet | P2 |
-| Scan | 16 chains within 10%, one clock domain each | 16 chains, 372 to 546 flip-flops (open) | P2 |
-| Static IR drop | 3% per rail | not run | |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes with M7 as top signal layer | R2 |
+| Scan | 16 chains within 10%, one clock domain each | 16 chains, 372 to 546 flip-flops, 31.9% (open) | P2 |
+| Static IR drop | 3% per rail | 1.68% (11.8 mV) | S1 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 4 pins over 320 ps by up to 9.6 ps on one net (open) | R2 |
+| DRC, LVS | no class beyond a stock block's | pass | S1 |
 
 ## Closed and open
 
 Closed: the specification and interface description, the reference model
-with its unit tests and replay cases, the RTL at full size, constraints for
-both modes, synthesis, the floorplan, power grid, scan swap and stitching,
-placement at 891 ps, and the equivalence of the placed scan netlist with the
-RTL.
+with its unit tests and replay cases, the RTL at full size, the testbench
+(bench, coverage and all 30 + 20 mutants pass), constraints for both modes,
+synthesis, floorplan, power grid, scan, placement, clock tree, routing,
+fill and GDS, and the equivalence of the placed scan netlist with the RTL.
+Sign-off's equiv, rtl, gatesim, structure, crossings, drc, lvs, ir, power,
+grid, macros, routing and slack checks pass on the routed layouts named.
 
-Open, each listed in `signoff/pending` where it is a sign-off item:
+Open, each listed in `signoff/pending`:
 
 - Scan balance. The `axi_clk` domain has 372 flip-flops, fewer than one chain
   of the 16, and every chain stays within one clock domain, so the chains
   spread by 32% against the 10% target.
-- Clock tree, routing, GDS, hand-off views and the full sign-off run.
-- The kit-update ECO.
+- One net over the slew limit in sign-off (R2), where the layout tool sees a
+  fast edge; not yet explained.
+- The clocks check of sign-off did not finish within 23 minutes on R1.
+- 19,933 hold buffers, mostly on the input ports and the aligner's gated
+  receive buffers, which a minimum input delay of 0 at the mean clock arrival
+  asks for.
+- The own sign-off scripts of the plan (clock-tree slew at every pin and
+  corner, tree skew and insertion, SLVT share, the scan shift simulation),
+  the hand-off views, `make signoff`, and the kit-update ECO.
 
 ## Building and testing
 
@@ -59,7 +72,12 @@ Verilator and Python 3 with pytest. The build folder is `build/`.
     make ci          # the test command: everything continuous integration runs
     make synth       # synthesis
     make place       # floorplan, power grid, scan, placement (build/pnr/)
+    make gds         # clock tree, routing, fill, final DEF, netlist and GDS
     make picture     # layout picture of the placed design
+
+The full sign-off runs as `signoff run signoff/station_correlator.toml`
+(about an hour, most of it in the constraint audit) on `build/pnr/final.def`
+and `final.gds`; `-D layout=FOLDER` points it at another layout folder.
 
 `make ci` runs the reference model's unit tests, the four-state check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
