@@ -18,3 +18,6 @@ SIMULATE = poppy sim --top $(1) --seed $(3) $(2)
 
 # layout checks: tests/place_global_bad.sh takes the command line without the script
 LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# gate-level simulation with the cells' specify blocks off: $(call SIMULATE_NETLIST,top,files,seed)
+SIMULATE_NETLIST = poppy sim --top $(1) --seed $(3) -nospecify $(2)
