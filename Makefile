@@ -170,3 +170,79 @@ ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
 .PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture equivalence_placed signoff_function signoff_early model_test ci
+
+# own checks of the routed design, beside sign-off
+# Like sign-off they judge what is built and build nothing, so a missing layout fails them.
+OWN_CHECKS_DIR := build/own_checks
+CELL_MODELS_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHAIN_FILE := $(LAYOUT_DIR)/5_scan_chains.txt
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+need_layout = @for file in $(1); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
+
+# slew, insertion delay and axi_clk balance of the clock trees, one run a corner and mode
+check_clock_tree:
+	$(call need_layout,$(LAYOUT_DIR)/10_final.odb)
+	mkdir -p $(OWN_CHECKS_DIR)/clock_tree
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    log=$(OWN_CHECKS_DIR)/clock_tree/$${corner}_$${mode}.log; \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode $(LAYOUT_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 \
+	      || { echo "clock tree check $$corner $$mode: exit $$?"; failed=1; }; \
+	    grep -E '^(tree|slew|insertion|crossing|PASS|FAIL)' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+check_clock_tree_faults:
+	$(call need_layout,$(LAYOUT_DIR)/10_final.odb)
+	LAYOUT_RUN="$(LAYOUT_RUN)" bash tests/check_clock_tree_bad.sh
+
+# SLVT share of the routed netlist
+check_slvt:
+	$(call need_layout,$(LAYOUT_DIR)/final.v)
+	python3 scripts/check_slvt.py $(LAYOUT_DIR)/final.v
+
+check_slvt_faults:
+	$(call need_layout,$(LAYOUT_DIR)/final.v)
+	bash tests/check_slvt_bad.sh
+
+# scan shift through every chain of the routed netlist
+# The platform's cell models are RVT only, so run-time copies are renamed to the LVT and
+# SLVT cells. The SLVT copy also renames the shared primitives and their guards, which
+# would otherwise be skipped as already defined.
+SCAN_DIR := $(OWN_CHECKS_DIR)/scan
+SCAN_CELLS := $(SCAN_DIR)/cells_lvt.v $(SCAN_DIR)/cells_slvt.v
+SCAN_FILES = $(SCAN_CELLS) $(wildcard sim/fakeram7_*.sv) $(LAYOUT_DIR)/final.v tb/scan_shift_tb.sv
+
+$(SCAN_DIR)/cells_lvt.v:
+	mkdir -p $(SCAN_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS_DIR)/asap7sc7p5t_*.v $(CELL_MODELS_DIR)/empty.v > $@
+
+$(SCAN_DIR)/cells_slvt.v:
+	mkdir -p $(SCAN_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g; s/altos_/slvt_altos_/g' $(CELL_MODELS_DIR)/asap7sc7p5t_*.v $(CELL_MODELS_DIR)/empty.v > $@
+
+scan_shift: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
+	$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_FILES) +chains=$(CHAIN_FILE),1) 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+scan_shift_faults: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
+	SIMULATE_SCAN="$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_FILES),1)" bash tests/scan_shift_bad.sh
+
+# full sign-off, then the own checks and the floorplan check; every step runs, and any failure fails
+signoff_full:
+	signoff run $(SIGNOFF_CONFIG)
+
+# the floorplan check on the placement as it stands, which is never rebuilt for sign-off
+check_floorplan_built:
+	$(call need_layout,$(LAYOUT_DIR)/6_place_detail.odb $(CHECK_DEF))
+	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/6_place_detail.odb check_floorplan
+
+# rebuilds what is out of date from the sources to GDS first
+signoff: $(LAYOUT_DIR)/final.gds
+	bash scripts/run_steps.sh signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built
+
+.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built signoff

@@ -1,0 +1,49 @@
+#!/bin/bash
+# The clock tree check must fail on each of these inputs. LAYOUT_RUN is the layout tool's
+# command line without the script (tools/tools.mk).
+set -u
+results=${FLOW_RESULTS:-build/pnr}
+work=build/own_checks/clock_tree_bad
+mkdir -p $work
+if [ -z "${LAYOUT_RUN:-}" ] || [ ! -f $results/10_final.odb ]; then
+  echo "needs LAYOUT_RUN and $results/10_final.odb"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+expect_failure() {
+  local name=$1 message=$2
+  shift 2
+  env "$@" $LAYOUT_RUN scripts/check_clock_tree.tcl > $work/$name.log 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q "$message" $work/$name.log; then
+    echo "ok $name: $(grep -m 1 "$message" $work/$name.log | cut -c 1-200)"
+    passed=$((passed + 1))
+  else
+    echo "not ok $name: exit $status, no '$message'"
+    failed=$((failed + 1))
+  fi
+}
+
+# clock-path transition limit cut to 40 ps at corners that meet 80 ps
+sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/func.sdc > $work/func_tight_slew.sdc
+expect_failure tight_slew "^FAIL slew TT func" CHECK_CORNER=TT CHECK_MODE=func FLOW_SDC=$work/func_tight_slew.sdc
+
+# the same in shift mode
+sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/shift.sdc > $work/shift_tight_slew.sdc
+expect_failure tight_slew_shift "^FAIL slew FF shift" CHECK_CORNER=FF CHECK_MODE=shift FLOW_SHIFT_SDC=$work/shift_tight_slew.sdc
+
+# constraints without a clock-path limit
+grep -v '^set_max_transition' constraints/func.sdc > $work/func_no_limit.sdc
+expect_failure no_limit "sets no clock-path transition limit" CHECK_CORNER=TT CHECK_MODE=func FLOW_SDC=$work/func_no_limit.sdc
+
+# axi_clk balance held to 2 ps
+expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_BALANCE_LIMIT=2
+
+# no database
+expect_failure no_database "10_final.odb" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/10_final.odb
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
