@@ -36,6 +36,9 @@ level, so its flat timing is the sign-off timing itself.
 | Scan | 16 chains within 10%, one clock domain each | 16 chains, 372 to 546 flip-flops, 31.9% (open) | P2 |
 | Static IR drop | 3% per rail | 1.68% (11.8 mV) | S1 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 4 pins over 320 ps by up to 9.6 ps on one net (open) | R2 |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 86.8 ps at SS on 101 pins (open), 61.1 ps at TT | R2, own check |
+| axi_clk to clk balance at crossing registers | 20 ps | 5.4 ps at SS, 3.2 ps at FF | R2, own check |
+| Scan shift through every chain | all 16 chains | 16 of 16 pass on the routed netlist | R2, own check |
 | DRC, LVS | no class beyond a stock block's | pass | S1 |
 
 ## Closed and open
@@ -59,9 +62,11 @@ Open, each listed in `signoff/pending`:
 - 19,933 hold buffers, mostly on the input ports and the aligner's gated
   receive buffers, which a minimum input delay of 0 at the mean clock arrival
   asks for.
-- The own sign-off scripts of the plan (clock-tree slew at every pin and
-  corner, tree skew and insertion, SLVT share, the scan shift simulation),
-  the hand-off views, `make signoff`, and the kit-update ECO.
+- Clock-tree slew at SS: 101 pins over the 80 ps limit, worst 86.8 ps, on
+  long leaf nets (own check on R2); the tree was built to the limit on
+  placement estimates and routing added the rest.
+- The hand-off views (LEF, Liberty, SPEF, SDC), RTL freeze and the
+  kit-update ECO.
 
 ## Building and testing
 
@@ -74,6 +79,7 @@ Verilator and Python 3 with pytest. The build folder is `build/`.
     make place       # floorplan, power grid, scan, placement (build/pnr/)
     make gds         # clock tree, routing, fill, final DEF, netlist and GDS
     make picture     # layout picture of the placed design
+    make signoff     # rebuilds to GDS, then sign-off and the own checks
 
 The full sign-off runs as `signoff run signoff/station_correlator.toml`
 (about an hour, most of it in the constraint audit) on `build/pnr/final.def`
