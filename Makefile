@@ -114,8 +114,12 @@ $(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb flow/route_global.tcl
 $(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb flow/route_detail.tcl
 	$(call LAYOUT,flow/route_detail.tcl,$(LAYOUT_DIR)/9_route_detail.log)
 
-$(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/9_route_detail.odb flow/finish.tcl
+$(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &: $(LAYOUT_DIR)/9_route_detail.odb flow/finish.tcl
 	$(call LAYOUT,flow/finish.tcl,$(LAYOUT_DIR)/10_final.log)
+
+# last violations mended on the routed database
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb flow/eco.tcl
+	$(call LAYOUT,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --kit $(KIT_DIR) --def $(LAYOUT_DIR)/final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
@@ -123,10 +127,11 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 cts: $(LAYOUT_DIR)/7_cts.odb
 route_global: $(LAYOUT_DIR)/8_route_global.odb
 route_detail: $(LAYOUT_DIR)/9_route_detail.odb
-finish: $(LAYOUT_DIR)/final.def
+finish: $(LAYOUT_DIR)/10_final.odb
+eco: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 
-.PHONY: cts route_global route_detail finish gds
+.PHONY: cts route_global route_detail finish eco gds
 
 # open layout tool for checks and pictures
 OPEN_LAYOUT := openroad -exit -no_init
@@ -182,7 +187,7 @@ need_layout = @for file in $(1); do test -f $$file || { echo "FAIL: no $$file"; 
 
 # slew, insertion delay and axi_clk balance of the clock trees, one run a corner and mode
 check_clock_tree:
-	$(call need_layout,$(LAYOUT_DIR)/10_final.odb)
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
 	mkdir -p $(OWN_CHECKS_DIR)/clock_tree
 	failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -196,7 +201,7 @@ check_clock_tree:
 	exit $$failed
 
 check_clock_tree_faults:
-	$(call need_layout,$(LAYOUT_DIR)/10_final.odb)
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
 	LAYOUT_RUN="$(LAYOUT_RUN)" bash tests/check_clock_tree_bad.sh
 
 # SLVT share of the routed netlist

@@ -42,8 +42,8 @@ puts "finish: [count_route_violations $results_dir/10_final_drc.rpt] routing vio
 
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $results_dir/10_final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+write_def $results_dir/10_final.def
+write_verilog $results_dir/10_final.v
 
 extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 report_corners

@@ -8,7 +8,7 @@ set mode func
 if {[info exists ::env(CHECK_MODE)]} {
   set mode $::env(CHECK_MODE)
 }
-set db_file $results_dir/10_final.odb
+set db_file $results_dir/11_eco.odb
 if {[info exists ::env(CHECK_DB)]} {
   set db_file $::env(CHECK_DB)
 }

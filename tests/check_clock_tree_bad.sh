@@ -5,8 +5,8 @@ set -u
 results=${FLOW_RESULTS:-build/pnr}
 work=build/own_checks/clock_tree_bad
 mkdir -p $work
-if [ -z "${LAYOUT_RUN:-}" ] || [ ! -f $results/10_final.odb ]; then
-  echo "needs LAYOUT_RUN and $results/10_final.odb"
+if [ -z "${LAYOUT_RUN:-}" ] || [ ! -f $results/11_eco.odb ]; then
+  echo "needs LAYOUT_RUN and $results/11_eco.odb"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -43,7 +43,7 @@ expect_failure no_limit "sets no clock-path transition limit" CHECK_CORNER=TT CH
 expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_BALANCE_LIMIT=2
 
 # no database
-expect_failure no_database "10_final.odb" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/10_final.odb
+expect_failure no_database "11_eco.odb" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/11_eco.odb
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,191 @@
+source [file dirname [info script]]/settings.tcl
+
+set eco_input $results_dir/10_final.odb
+if {[info exists ::env(FLOW_ECO_INPUT)]} {
+  set eco_input $::env(FLOW_ECO_INPUT)
+}
+read_db $eco_input
+read_corner_libraries
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+
+# slew limit of the slow libraries
+set liberty_slew_limit ""
+foreach lib [concat $kit(lib,SS,LVT) $kit(lib,SS,RVT) $kit(lib,SS,SLVT)] {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  foreach {line value} [regexp -all -inline {max_transition\s*:\s*([0-9.]+)} $text] {
+    if {$liberty_slew_limit eq "" || $value < $liberty_slew_limit} {
+      set liberty_slew_limit $value
+    }
+  }
+}
+if {$liberty_slew_limit eq ""} {
+  error "no max_transition in the slow libraries"
+}
+set slew_target [expr {$liberty_slew_limit * (1.0 - $slew_margin / 100.0)}]
+puts [format "eco: Liberty slew limit %.0f ps, target %.0f ps" $liberty_slew_limit $slew_target]
+
+# The scan controls are tied by case analysis in both modes, which leaves their nets without
+# a transition, while sign-off judges slew on every net. The ties stay lifted to the end.
+unset_case_analysis [get_ports {test_mode scan_enable scan_clk}]
+set_mode shift
+unset_case_analysis [get_ports {test_mode scan_enable}]
+set_mode func
+
+# The SRAM pins are left out, because their views carry limits of their own.
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc slow_nets {limit} {
+  set names {}
+  foreach net [get_nets *] {
+    if {[net_slew $net] > $limit} {
+      lappend names [get_full_name $net]
+    }
+  }
+  return $names
+}
+
+# nets over the limit, clock nets included
+set slow_nets [slow_nets $liberty_slew_limit]
+puts "eco: [llength $slow_nets] nets over $liberty_slew_limit ps"
+foreach name $slow_nets {
+  puts [format "  %s %.1f ps" $name [net_slew [get_nets $name]]]
+}
+
+# open the edit
+remove_fillers
+global_route -start_incremental
+
+# upsize each driver to the smallest size that meets the target
+set block [ord::get_db_block]
+set resized {}
+foreach name $slow_nets {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "$name has [llength $driver] drivers"
+  }
+  set inst [get_cells -of_objects $driver]
+  set inst_name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set family [regsub {x[0-9p]+f?_} $master {x*_}]
+  set sizes {}
+  foreach cell [get_lib_cells */$family] {
+    set cell_name [get_name $cell]
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $cell_name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp {x([0-9]+)f?_} $cell_name -> drive]} {
+      lappend sizes [list $drive $cell_name]
+    }
+  }
+  regexp {x([0-9]+)f?_} $master -> present
+  set chosen ""
+  foreach size [lsort -integer -index 0 -unique $sizes] {
+    lassign $size drive cell_name
+    if {$drive <= $present} {
+      continue
+    }
+    replace_cell $inst_name $cell_name
+    if {[net_slew $net] <= $slew_target} {
+      set chosen $cell_name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "no size of $master brings $name under $slew_target ps"
+  }
+  puts [format "eco: %s %s -> %s, %.1f ps" $inst_name $master $chosen [net_slew $net]]
+  lappend resized $inst_name
+}
+
+# legalize the resized cells with every other cell held in place
+set held {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of the resized and moved cells
+set touched_nets {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set was_moved [expr {[dict get $locations $name] ne [$inst getLocation]}]
+  if {$was_moved} {
+    lappend moved $name
+  }
+  if {$name in $resized || $was_moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "eco: [llength $resized] cells resized, [llength $moved] moved, [dict size $touched_nets] nets to reroute"
+set strays [lmap name $moved {expr {$name in $resized ? [continue] : $name}}]
+if {[llength $strays] > 0} {
+  error "legalization moved cells that were not resized: [lrange $strays 0 9]"
+}
+
+# reroute the touched nets
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results_dir/11_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# refill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies 0
+check_macros
+puts "eco: [count_route_violations $results_dir/11_eco_drc_check.rpt] routing violations"
+
+write_db $results_dir/11_eco.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# slews on the extracted wires
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+foreach name $slow_nets {
+  puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
+}
+set left [slow_nets $liberty_slew_limit]
+puts "eco: [llength $left] nets over $liberty_slew_limit ps after the edit"
+if {[llength $left] > 0} {
+  error "nets still over the slew limit: [lrange $left 0 9]"
+}
