@@ -70,3 +70,13 @@ these are estimates.
      - 0 (router)
      - 7,711 cells, 19,933 hold buffers
      - ``s1_r2_signoff.rst``
+   * - R3
+     - 31f8b8e
+     - GDS after the ECO stage
+     - +22.3 (sign-off)
+     - 0.0
+     - +7.2 at FF, both modes (sign-off)
+     - 0
+     - 0 (router)
+     - 7,711 cells, 2 cells resized
+     - ``r3_eco.rst``

@@ -15,16 +15,16 @@ is one flat block, `station_correlator`, in ASAP7 at 891 ps (1.122 GHz), with
 **Status: not signed off.** The design is placed, routed, filled and
 streamed to GDS at full size, and most sign-off checks pass on it; the
 misses are listed below and in `signoff/pending`. Figures come from the runs
-named (records in [runs/](runs/README.rst)), on commit `5ef30fa` for R2 and
+named (records in [runs/](runs/README.rst)), on commit `31f8b8e` for R3 and
 earlier commits for the others. Every timing, power and IR figure rests on
 the typical-only SRAM views, so it is an estimate. The block is one flat
 level, so its flat timing is the sign-off timing itself.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +22.3 ps at SS, both modes, sign-off timing | R2 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +22.3 ps at SS, both modes, sign-off timing | R2, R3 |
 | Claim-loop margin | 40 ps setup slack at SS | in the constraints as 40 ps more uncertainty on the loop's endpoints, so included in the +22.3 ps | R2 |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +7.2 ps, both modes | R2 |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +7.2 ps, both modes | R2, R3 |
 | AXI clock | 1782 ps, synchronous | timed with clk, 20 ps more uncertainty between them; included above | R2 |
 | Throughput | 24 results per crossing | 24 | F1 |
 | Latency | fixed, at most 9 cycles | 8 in every run | F1 |
@@ -32,14 +32,14 @@ level, so its flat timing is the sign-off timing itself.
 | SLVT share | at most 25% | 4.9% after synthesis, 1.9% routed | P2, R2 |
 | Utilization | 56%, about 2:1 | 57.1% placed, 61.3% after the tree and repair; die 337.1 x 170.6 um | P2, S1 |
 | Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes | P2 |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes with M7 as top signal layer | R2 |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes with M7 as top signal layer | R3 |
 | Scan | 16 chains within 10%, one clock domain each | 16 chains, 372 to 546 flip-flops, 31.9% (open) | P2 |
 | Static IR drop | 3% per rail | 1.68% (11.8 mV) | S1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 4 pins over 320 ps by up to 9.6 ps on one net (open) | R2 |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 86.8 ps at SS on 101 pins (open), 61.1 ps at TT | R2, own check |
-| axi_clk to clk balance at crossing registers | 20 ps | 5.4 ps at SS, 3.2 ps at FF | R2, own check |
-| Scan shift through every chain | all 16 chains | 16 of 16 pass on the routed netlist | R2, own check |
-| DRC, LVS | no class beyond a stock block's | pass | S1 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass, after the ECO stage resized two drivers | R3 |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 86.8 ps at SS on 101 pins (open), 61.1 ps at TT (open) | R3, own check |
+| axi_clk to clk balance at crossing registers | 20 ps | 5.4 ps at SS, 3.2 ps at FF | R3, own check |
+| Scan shift through every chain | all 16 chains | 16 of 16 pass on the routed netlist | R3, own check |
+| DRC, LVS | no class beyond a stock block's | pass (DRC on S1, LVS on S1 and R3) | S1, R3 |
 
 ## Closed and open
 
@@ -49,15 +49,14 @@ with its unit tests and replay cases, the RTL at full size, the testbench
 synthesis, floorplan, power grid, scan, placement, clock tree, routing,
 fill and GDS, and the equivalence of the placed scan netlist with the RTL.
 Sign-off's equiv, rtl, gatesim, structure, crossings, drc, lvs, ir, power,
-grid, macros, routing and slack checks pass on the routed layouts named.
+grid, macros, routing, electrical and slack checks pass on the routed
+layouts named.
 
 Open, each listed in `signoff/pending`:
 
 - Scan balance. The `axi_clk` domain has 372 flip-flops, fewer than one chain
   of the 16, and every chain stays within one clock domain, so the chains
   spread by 32% against the 10% target.
-- One net over the slew limit in sign-off (R2), where the layout tool sees a
-  fast edge; not yet explained.
 - The clocks check of sign-off did not finish within 23 minutes on R1.
 - 19,933 hold buffers, mostly on the input ports and the aligner's gated
   receive buffers, which a minimum input delay of 0 at the mean clock arrival
