@@ -80,3 +80,13 @@ these are estimates.
      - 0 (router)
      - 7,711 cells, 2 cells resized
      - ``r3_eco.rst``
+   * - S2
+     - 5ef30fa (layout of R2)
+     - sign-off: exceptions, sdc, constrained, clocks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r3_eco.rst``

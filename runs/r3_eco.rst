@@ -29,6 +29,23 @@ Sign-off on R3 (``--only electrical,slack,routing,placement,equiv,drc,lvs``)::
    PASS  slack        36 of 36 items passed
    PASS  equiv        6 of 6 items passed
    PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+S2 ran sign-off's constraint and clock checks on the layout of R2 (the same
+as R3 but for the two resized cells) in 45 minutes::
+
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 60.404 ps (at most 60), u_aligner.event_theta_number[7][0]$_DFF_P_/CLK; 4 of 8558 pins over
+         fail slew/shift/TT: 60.404 ps (at most 60), u_aligner.event_theta_number[7][0]$_DFF_P_/CLK; 4 of 8558 pins over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+
+The exceptions check notes the hold false path from STAGING to the SRAM
+write data in shift mode as one inside one clock that needs the project's
+proof. The proof is by construction: both SRAM wrappers AND chip enable and
+write enable with the inverse of ``scan_enable``, so no bank SRAM writes in
+shift mode.
 
 The own checks on R3: SLVT 1.91% of 58,357 standard cells; the scan shift
 passes in all 16 chains; ``axi_clk`` meets ``clk`` at the crossing registers
