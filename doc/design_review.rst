@@ -115,8 +115,9 @@ First review
      - medium
      - The SDC limits clock-path transition to 80 ps, and the tree is built
        with the SS libraries to meet it.
-     - constraint: clock-path transition 80 ps; the own script for slew at
-       every clock-tree pin is not written yet (no clock tree yet)
+     - constraint: clock-path transition 80 ps; own script
+       ``check_clock_tree`` reads every clock-tree pin at every corner and
+       mode (R3: 86.8 ps at SS on 101 pins, still open)
    * - R12
      - A 60 ps SRAM clock lead built at SS shrinks to about 29 ps at FF while
        the SRAM hold stays 55 ps, so address and enable registers beside the
@@ -125,8 +126,8 @@ First review
      - No useful skew on the SRAMs; their clock pins are balanced with the
        registers, and the short address and enable paths get hold buffers.
      - routed run R2: hold at FF +7.2 ps in both modes, SRAM inputs
-       included; the own script for insertion delay at the SRAM clock pins
-       is not written yet
+       included; own script ``check_clock_tree`` gives the SRAM clock
+       arrival against the registers (R3: +8 to +15 ps by corner)
    * - R13
      - With matchers in the tiles, BANKS_READ of 6 removes none of the 64
        matchers or 2,048 pattern flops, so it is no size lever.
