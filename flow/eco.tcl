@@ -61,9 +61,58 @@ proc slow_nets {limit} {
   return $names
 }
 
-# nets over the limit, clock nets included
+# clock-path limit of the constraints, met with the same margin
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^\s*set_max_transition\s+(\S+)\s+-clock_path} $sdc_text -> clock_slew_limit]} {
+  error "$sdc_file sets no clock-path transition limit"
+}
+set clock_slew_target [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}]
+puts [format "eco: clock-path slew limit %.0f ps, target %.0f ps" $clock_slew_limit $clock_slew_target]
+
+# nets of the clock trees: those that CTS marked, and every net at a register's clock pin
+proc clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set names [$net getName] 1
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set names [get_full_name $net] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc slow_clock_nets {limit} {
+  set names {}
+  foreach name [clock_nets] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 1 && [net_slew $net] > $limit} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# nets over the limit, clock nets included; each net keeps the target of its own limit
 set slow_nets [slow_nets $liberty_slew_limit]
-puts "eco: [llength $slow_nets] nets over $liberty_slew_limit ps"
+set targets {}
+foreach name $slow_nets {
+  dict set targets $name $slew_target
+}
+# Clock nets are taken from the target up, since the typical corner's 60 ps of sign-off
+# binds at about 76 ps at SS on the long leaf wires.
+foreach name [slow_clock_nets $clock_slew_target] {
+  if {![dict exists $targets $name]} {
+    lappend slow_nets $name
+  }
+  dict set targets $name $clock_slew_target
+}
+puts "eco: [llength $slow_nets] nets over $liberty_slew_limit ps, or over $clock_slew_target ps on the clock trees"
 foreach name $slow_nets {
   puts [format "  %s %.1f ps" $name [net_slew [get_nets $name]]]
 }
@@ -106,13 +155,13 @@ foreach name $slow_nets {
       continue
     }
     replace_cell $inst_name $cell_name
-    if {[net_slew $net] <= $slew_target} {
+    if {[net_slew $net] <= [dict get $targets $name]} {
       set chosen $cell_name
       break
     }
   }
   if {$chosen eq ""} {
-    error "no size of $master brings $name under $slew_target ps"
+    error "no size of $master brings $name under [dict get $targets $name] ps"
   }
   puts [format "eco: %s %s -> %s, %.1f ps" $inst_name $master $chosen [net_slew $net]]
   lappend resized $inst_name
@@ -184,8 +233,8 @@ extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 foreach name $slow_nets {
   puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
 }
-set left [slow_nets $liberty_slew_limit]
-puts "eco: [llength $left] nets over $liberty_slew_limit ps after the edit"
+set left [concat [slow_nets $liberty_slew_limit] [slow_clock_nets $clock_slew_target]]
+puts "eco: [llength $left] nets over $liberty_slew_limit ps, or over $clock_slew_target ps on the clock trees, after the edit"
 if {[llength $left] > 0} {
   error "nets still over the slew limit: [lrange $left 0 9]"
 }
