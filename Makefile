@@ -239,7 +239,7 @@ scan_shift_faults: $(SCAN_CELLS)
 
 # full sign-off, then the own checks and the floorplan check; every step runs, and any failure fails
 signoff_full:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # the floorplan check on the placement as it stands, which is never rebuilt for sign-off
 check_floorplan_built:
