@@ -21,12 +21,29 @@ BENCH_FILES ?= $(call design_list,d["bench"]["files"])
 
 include tools/tools.mk
 
+# A stage is redone when the content of a source that it reads changes, not its date, so
+# that a checkout laid anew over an old build folder redoes nothing. Each source gets a
+# stamp under build/stamps that is rewritten only when its checksum differs.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D); sum=$$(sha1sum < $<); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+FORCE:
+
+# all stamps at once, as after a build whose sources are known to be the ones checked out
+stamps: $(call content,$(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl scripts/*.py tools/*.tcl) tools/tools.mk)
+
+.PHONY: stamps
+
 .PHONY: all kit synth reference equivalence sim floorplan pdn place_global place
 
 all: synth
 
 # kit views
-$(KIT_DIR)/kit.tcl: scripts/kit_views.py
+$(KIT_DIR)/kit.tcl: $(call content,scripts/kit_views.py)
 	python3 scripts/kit_views.py --variant $(KIT_VARIANT) --out $(KIT_DIR)
 
 kit: $(KIT_DIR)/kit.tcl
@@ -34,7 +51,7 @@ kit: $(KIT_DIR)/kit.tcl
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(KIT_DIR)/kit.tcl tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk) $(KIT_DIR)/kit.tcl
 	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json names no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
@@ -52,7 +69,7 @@ EQ_REMOVED_PORTS ?=
 space := $() $()
 EQ_REFERENCE := $(EQ_DIR)/reference$(if $(EQ_REMOVED_PORTS),_without_$(subst $(space),_,$(strip $(EQ_REMOVED_PORTS)))).v
 
-$(EQ_REFERENCE): $(RTL_FILES) $(KIT_DIR)/kit.tcl tools/tools.mk
+$(EQ_REFERENCE): $(call content,$(RTL_FILES) tools/tools.mk) $(KIT_DIR)/kit.tcl
 	@test -n "$(RTL_FILES)" || { echo "equivalence: design.json names no RTL files"; exit 1; }
 	mkdir -p $(EQ_DIR)
 	$(REFERENCE)
@@ -81,23 +98,23 @@ export FLOW_SDC := $(FUNC_SDC)
 export FLOW_RESULTS := $(LAYOUT_DIR)
 export FLOW_KIT := $(KIT_DIR)
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,$(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl)
 	mkdir -p $(LAYOUT_DIR)
 	$(call LAYOUT,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call content,flow/pdn.tcl)
 	$(call LAYOUT,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
 
-$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_pdn.odb $(call content,flow/scan_swap.tcl)
 	$(call LAYOUT,flow/scan_swap.tcl,$(LAYOUT_DIR)/3_scan_swap.log)
 
-$(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/place_global.tcl
+$(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_swap.odb $(call content,flow/place_global.tcl)
 	$(call LAYOUT,flow/place_global.tcl,$(LAYOUT_DIR)/4_place_global.log)
 
-$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb flow/scan_stitch.tcl
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call content,flow/scan_stitch.tcl)
 	$(call LAYOUT,flow/scan_stitch.tcl,$(LAYOUT_DIR)/5_scan_stitch.log)
 
-$(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb flow/place_detail.tcl
+$(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb $(call content,flow/place_detail.tcl)
 	$(call LAYOUT,flow/place_detail.tcl,$(LAYOUT_DIR)/6_place_detail.log)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -105,24 +122,55 @@ pdn: $(LAYOUT_DIR)/2_pdn.odb
 place_global: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_place_detail.odb
 
-$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb flow/cts.tcl
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call content,flow/cts.tcl $(SHIFT_SDC))
 	$(call LAYOUT,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
 
-$(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb flow/route_global.tcl
+$(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb $(call content,flow/route_global.tcl)
 	$(call LAYOUT,flow/route_global.tcl,$(LAYOUT_DIR)/8_route_global.log)
 
-$(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb flow/route_detail.tcl
+$(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb $(call content,flow/route_detail.tcl)
 	$(call LAYOUT,flow/route_detail.tcl,$(LAYOUT_DIR)/9_route_detail.log)
 
-$(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &: $(LAYOUT_DIR)/9_route_detail.odb flow/finish.tcl
+$(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &: $(LAYOUT_DIR)/9_route_detail.odb $(call content,flow/finish.tcl)
 	$(call LAYOUT,flow/finish.tcl,$(LAYOUT_DIR)/10_final.log)
 
 # last violations mended on the routed database
-$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb flow/eco.tcl
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl)
 	$(call LAYOUT,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gds.py)
 	python3 scripts/merge_gds.py --kit $(KIT_DIR) --def $(LAYOUT_DIR)/final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+
+# hand-off views: GDS, abstract LEF, netlist, one timing model a corner (each written in a
+# session of its own), SPEF and the constraints of both modes
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(patsubst %,$(VIEWS_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEWS_DIR)/$(TOP).spef \
+	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/11_eco.odb $(call content,flow/views.tcl)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=lef $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/lef.log)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/11_eco.odb $(call content,flow/views.tcl $(FUNC_SDC))
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=lib VIEW_CORNER=$* $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/lib_$*.log)
+
+$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc &: $(LAYOUT_DIR)/11_eco.odb \
+		$(call content,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=spef_sdc $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/spef_sdc.log)
+
+views: $(VIEW_FILES)
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 route_global: $(LAYOUT_DIR)/8_route_global.odb
@@ -131,7 +179,7 @@ finish: $(LAYOUT_DIR)/10_final.odb
 eco: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 
-.PHONY: cts route_global route_detail finish eco gds
+.PHONY: cts route_global route_detail finish eco gds views
 
 # open layout tool for checks and pictures
 OPEN_LAYOUT := openroad -exit -no_init
@@ -247,7 +295,7 @@ check_floorplan_built:
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/6_place_detail.odb check_floorplan
 
 # rebuilds what is out of date from the sources to GDS first
-signoff: $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
 	bash scripts/run_steps.sh signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built
 
 .PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built signoff
