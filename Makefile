@@ -294,8 +294,18 @@ check_floorplan_built:
 	$(call need_layout,$(LAYOUT_DIR)/6_place_detail.odb $(CHECK_DEF))
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/6_place_detail.odb check_floorplan
 
+# cell and macro area of the placed and the routed layout
+AREA_STAGES := 6_place_detail 11_eco
+area:
+	$(call need_layout,$(patsubst %,$(LAYOUT_DIR)/%.odb,$(AREA_STAGES)))
+	mkdir -p $(OWN_CHECKS_DIR)
+	for stage in $(AREA_STAGES); do \
+	  AREA_DB=$(LAYOUT_DIR)/$$stage.odb $(LAYOUT_RUN) scripts/area_report.tcl > $(OWN_CHECKS_DIR)/area_$$stage.log 2>&1 || exit 1; \
+	  sed -n '/^area of/,$$p' $(OWN_CHECKS_DIR)/area_$$stage.log; \
+	done
+
 # rebuilds what is out of date from the sources to GDS first
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
-	bash scripts/run_steps.sh signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built
+	bash scripts/run_steps.sh signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area
 
-.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built signoff
+.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area signoff
