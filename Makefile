@@ -43,8 +43,8 @@ stamps: $(call content,$(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.t
 all: synth
 
 # kit views
-$(KIT_DIR)/kit.tcl: $(call content,scripts/kit_views.py)
-	python3 scripts/kit_views.py --variant $(KIT_VARIANT) --out $(KIT_DIR)
+build/kit/%/kit.tcl: $(call content,scripts/kit_views.py)
+	python3 scripts/kit_views.py --variant $* --out build/kit/$*
 
 kit: $(KIT_DIR)/kit.tcl
 
@@ -304,8 +304,55 @@ area:
 	  sed -n '/^area of/,$$p' $(OWN_CHECKS_DIR)/area_$$stage.log; \
 	done
 
-# rebuilds what is out of date from the sources to GDS first
-signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
-	bash scripts/run_steps.sh signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area
+# kit-update ECO on the frozen routed database, timed without the claim-loop margin that
+# the frozen design keeps for it
+UPDATE_KIT := build/kit/update
+UPDATE_DIR := build/pnr_update
+UPDATE_ENV := CLAIM_LOOP_MARGIN=0 FLOW_KIT=$(UPDATE_KIT) FLOW_RESULTS=$(UPDATE_DIR)
+
+$(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl $(call content,eco/kit_update.tcl)
+	mkdir -p $(UPDATE_DIR)
+	$(UPDATE_ENV) FLOW_ECO_START=$(LAYOUT_DIR)/11_eco.odb $(call LAYOUT,eco/kit_update.tcl,$(UPDATE_DIR)/10_kit_update.log)
+
+$(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl)
+	$(UPDATE_ENV) FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
+
+$(UPDATE_DIR)/final.gds: $(UPDATE_DIR)/final.def $(call content,scripts/merge_gds.py)
+	python3 scripts/merge_gds.py --kit $(UPDATE_KIT) --def $(UPDATE_DIR)/final.def --out $@ 2>&1 | tee $(UPDATE_DIR)/final_gds.log
+
+kit_update: $(UPDATE_DIR)/final.gds
+
+# the own checks and views again on the ECO's layout
+ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_FILE) \
+	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/update CLAIM_LOOP_MARGIN=0
+ECO_BUILT := -o $(UPDATE_DIR)/11_eco.odb -o $(UPDATE_DIR)/final.def -o $(UPDATE_DIR)/final.v -o $(UPDATE_DIR)/final.gds
+
+eco_views: $(UPDATE_DIR)/final.gds
+	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) $(ECO_BUILT)
+
+eco_check_clock_tree eco_check_slvt eco_scan_shift: eco_%:
+	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES) $(ECO_BUILT)
+
+check_kit_update:
+	$(call need_layout,$(LAYOUT_DIR)/final.def $(UPDATE_DIR)/final.def)
+	python3 scripts/check_kit_update.py --start $(LAYOUT_DIR)/final.def --eco $(UPDATE_DIR)/final.def \
+	  --macros fakeram7_64x256 fakeram7_256x32
+
+check_kit_update_faults:
+	START_LAYOUT=$(LAYOUT_DIR) ECO_LAYOUT=$(UPDATE_DIR) bash tests/check_kit_update_bad.sh
+
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+signoff_eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS)
+
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift check_kit_update check_kit_update_faults signoff_eco
+
+# rebuilds what is out of date from the sources to GDS first, the ECO included
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area \
+	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift check_kit_update
+
+signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
+	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area signoff

@@ -1,0 +1,216 @@
+# kit-update ECO on the frozen routed database: banned cells replaced in place, timing
+# repaired by sizing under the raised wire capacitance, only the changed cells legalized
+# and only their nets routed again
+source [file dirname [info script]]/../flow/settings.tcl
+
+set start_db build/pnr/11_eco.odb
+if {[info exists ::env(FLOW_ECO_START)]} {
+  set start_db $::env(FLOW_ECO_START)
+}
+if {$kit(variant) ne "update"} {
+  error "the kit-update ECO needs the update views, not $kit(variant)"
+}
+set moved_share_limit 0.05
+# the frozen flow's hold margin would pad every end again; the ECO aims only past zero
+set eco_hold_margin 1
+
+read_db $start_db
+read_corner_libraries
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+  puts "kit_update: $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# start state, timed with the update's extraction rules
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+report_slack "start, raised capacitance"
+proc is_fill {master_name} {
+  foreach pattern $::filler_cells {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[is_fill [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock]]
+}
+
+# banned cells and their equivalents
+# A majority gate is AB + BC + AC, which AO222 forms with each input on two pins.
+proc replacement_of {master_name} {
+  if {[regexp {^MAJx[0-9]+_ASAP7_75t_(\w+)$} $master_name -> flavour]} {
+    return [list AO222x2_ASAP7_75t_$flavour {A1 A A2 B B1 B B2 C C1 A C2 C Y Y}]
+  }
+  return ""
+}
+
+set banned {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(FA|HA|MAJ)} $master_name]} {
+    lappend banned $inst
+  }
+}
+puts "kit_update: [llength $banned] banned cells"
+
+remove_fillers
+global_route -start_incremental
+
+set replaced {}
+foreach inst $banned {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  lassign [replacement_of $master_name] new_master_name pin_map
+  if {$new_master_name eq ""} {
+    error "no replacement for $master_name ($name)"
+  }
+  set new_master [[ord::get_db] findMaster $new_master_name]
+  if {$new_master eq "NULL"} {
+    error "no cell $new_master_name"
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set new_inst [odb::dbInst_create $block $new_master $name]
+  foreach {new_pin old_pin} $pin_map {
+    if {![dict exists $nets $old_pin]} {
+      error "$name has no net on $old_pin"
+    }
+    [$new_inst findITerm $new_pin] connect [dict get $nets $old_pin]
+  }
+  $new_inst setOrient $orient
+  $new_inst setLocation $x $y
+  $new_inst setPlacementStatus PLACED
+  lappend replaced $name
+  puts "kit_update: $name $master_name -> $new_master_name"
+}
+global_connect
+
+# timing under the update, repaired in place: sizing first, then every other move but
+# cell moves, then hold
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+report_slack "banned cells replaced"
+repair_timing -setup -sequence size -setup_margin $setup_margin
+report_slack "after sizing"
+repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+report_slack "after setup repair"
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+report_slack "after hold repair"
+
+# changed cells: new, replaced or resized; every other cell is held where it stands
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    dict set changed $name new
+  } elseif {$name in $replaced} {
+    dict set changed $name replaced
+  } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name resized
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# movement against the start, macros apart
+set moved {}
+set standard_cells 0
+foreach {name entry} $start_cells {
+  lassign $entry master_name location is_macro
+  set inst [$block findInst $name]
+  if {!$is_macro} {
+    incr standard_cells
+  }
+  if {$inst eq "NULL"} {
+    error "$name is gone from the database"
+  }
+  if {[$inst getLocation] ne $location} {
+    if {$is_macro} {
+      error "macro $name moved"
+    }
+    lappend moved $name
+  }
+}
+set counts {}
+dict for {name kind} $changed {
+  dict incr counts $kind
+}
+puts "kit_update: changed cells $counts"
+set moved_share [expr {double([llength $moved]) / $standard_cells}]
+puts [format "kit_update: %d of %d standard cells moved (%.2f%%)" [llength $moved] $standard_cells [expr {100.0 * $moved_share}]]
+if {$moved_share >= $moved_share_limit} {
+  error "the ECO moved [llength $moved] cells, over [expr {100 * $moved_share_limit}]%"
+}
+
+# nets of the changed and moved cells routed again
+set touched_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed $name] || $name in $moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "kit_update: [dict size $touched_nets] nets to route again"
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results_dir/10_kit_update_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies 0
+check_macros
+puts "kit_update: [count_route_violations $results_dir/10_kit_update_drc_check.rpt] routing violations"
+
+set left {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FA|HA|MAJ)} [[$inst getMaster] getName]]} {
+    lappend left [$inst getName]
+  }
+}
+if {[llength $left] > 0} {
+  error "banned cells left: [lrange $left 0 9]"
+}
+
+write_db $results_dir/10_kit_update.odb
+
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+report_slack "routed"
+report_corners
