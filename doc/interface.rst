@@ -341,3 +341,13 @@ registers.
      - input and output 890 ps
    * - all, in ``shift``
      - input and output 3 ns
+
+The views for integration are built by ``make views`` from the frozen layout
+and by ``make eco_views`` from the layout after the kit-update ECO, into
+``views/`` beside each layout. They are the GDS, an abstract LEF, the netlist,
+a Liberty timing model for each of SS, TT and FF, one SPEF and the constraints
+of both modes as the layout is timed with them. Each corner's model is written
+in a session that holds only that corner's libraries, and from a copy of the
+constraints without the driving cell, so its arcs start at the pins and the
+integrating level adds its own drivers. The kit has one set of extraction
+rules, so one SPEF serves every corner.

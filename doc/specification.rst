@@ -413,8 +413,13 @@ The die is about 2:1, wider than tall, at 56% utilization over the core,
 macros included. The 16 bank SRAMs (33.25 x 46.8 um each) and the two table
 SRAMs (8.36 x 42.0 um each) take 25,600 um2. At the planned 50,000 cells of
 about 0.12 um2 the standard cells need about 6,000 um2, which puts the core at
-about (25,600 + 6,000) / 0.56 = 56,400 um2, or 336 x 168 um. This trial core
-is recomputed at RTL freeze from the measured cell area.
+about (25,600 + 6,000) / 0.56 = 56,400 um2, or 336 x 168 um. At RTL freeze
+the synthesized netlist measures 5,416 um2 of standard cells, each flip-flop
+counted as its scan twin, and the macros 25,600 um2, so the core is
+(5,416 + 25,600) / 0.56 = 55,386 um2, laid as 332.80 x 166.32 um (1,232
+sites by 616 rows) inside a die of 337.12 x 170.64 um. The clock tree, the
+repairs and above all the hold buffers on the input ports raise the cells to
+7,903 um2 after routing, 60.5% of the core.
 
 The eight bank tiles and the claim unit form a 3 x 3 grid with the claim unit
 in the centre. A tile holds its two SRAMs with their pin edges facing each
@@ -464,6 +469,16 @@ full-adder, half-adder and majority cells. The frozen design keeps at least
 40 ps of setup slack at SS on the endpoints of the claim loop, which covers
 the extra capacitance (about 15 ps) and a majority cell in the station count
 replaced by an AO222 (about 20 ps).
+
+The update is closed by an ECO on the frozen routed database, so the frozen
+RTL and stage scripts stay as they are. Each banned cell is replaced in place
+by a cell of the same function and flavour (a majority gate by an AO222 with
+each input on two pins). Timing is then repaired at the raised capacitance,
+first by sizing and then by the other moves that leave cells in place, and
+hold last. Only new, replaced and resized cells are legalized, every other
+cell is held, and only their nets are routed again. The ECO is timed without
+the 40 ps claim-loop margin, which the frozen design kept for it. No macro
+moves, and fewer than 5% of the standard cells may move.
 
 Clock tree, power and test
 --------------------------
