@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   if {[is_fill [[$inst getMaster] getName]]} {
     continue
   }
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock]]
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock] [$inst getOrient]]
 }
 
 # banned cells and their equivalents
@@ -108,11 +108,11 @@ global_connect
 # cell moves, then hold
 extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 report_slack "banned cells replaced"
-repair_timing -setup -sequence size -setup_margin $setup_margin
+repair_timing -setup -sequence size -skip_placing_again -setup_margin $setup_margin
 report_slack "after sizing"
-repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+repair_timing -setup -skip_cell_moves -skip_placing_again -setup_margin $setup_margin
 report_slack "after setup repair"
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 report_slack "after hold repair"
 
 # changed cells: new, replaced or resized; every other cell is held where it stands
@@ -127,13 +127,26 @@ foreach inst [$block getInsts] {
     dict set changed $name resized
   }
 }
+# Sizing makes room by shifting the neighbours of a grown cell, so every cell that the ECO
+# did not change goes back to its start place and is held there, and the changed cells
+# are legalized around them.
 set held {}
+set restored 0
 foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  set name [$inst getName]
+  if {[dict exists $changed $name] || ![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
   }
+  lassign [dict get $start_cells $name] master_name location is_macro orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr restored
+  }
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
 }
+puts "kit_update: $restored unchanged cells put back in their start places"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -143,7 +156,7 @@ foreach inst $held {
 set moved {}
 set standard_cells 0
 foreach {name entry} $start_cells {
-  lassign $entry master_name location is_macro
+  lassign $entry master_name location is_macro orient
   set inst [$block findInst $name]
   if {!$is_macro} {
     incr standard_cells
@@ -157,6 +170,10 @@ foreach {name entry} $start_cells {
     }
     lappend moved $name
   }
+}
+set strays [lmap name $moved {expr {[dict exists $changed $name] ? [continue] : $name}}]
+if {[llength $strays] > 0} {
+  error "cells that the ECO did not change have moved: [lrange $strays 0 9]"
 }
 set counts {}
 dict for {name kind} $changed {
