@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is setup slack at SS in
 ``func``, in ps, including the 40 ps claim-loop margin of the constraints.
 Placement runs time with ideal clocks and estimated parasitics, and every
 figure that includes an SRAM arc rests on the typical-only SRAM views, so
-these are estimates.
+these are estimates. ``signoff.csv`` is written by ``signoff run
+signoff/station_correlator.toml --record`` (and the ECO's configuration); the
+sign-off's record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +92,33 @@ these are estimates.
      -
      -
      - ``r3_eco.rst``
+   * - R4
+     - 269b4a1
+     - GDS after the ECO stage, rebuilt from a clean clone
+     - +7.1 (sign-off)
+     - 0.0
+     - +7.2 at FF, both modes (sign-off)
+     - 0
+     - 0 (router)
+     - 7,711 cells, 5 clock drivers resized
+     - ``r4_rebuild_signoff.rst``
+   * - S3
+     - 269b4a1 (layout of R4)
+     - whole sign-off
+     - +7.1
+     - 0.0
+     - +7.2
+     - 0
+     - 0 (deck)
+     - 57.1% placed, 60.5% routed
+     - ``r4_rebuild_signoff.rst``
+   * - S4
+     - 32ca4fc (layout of R4)
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +7.1
+     - 0.0
+     - +7.2
+     - 0
+     - 0 (deck)
+     - 7,711 cells
+     - ``r4_rebuild_signoff.rst``, ``freeze_area.rst``

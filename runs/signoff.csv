@@ -1,0 +1,17 @@
+name,figure,value
+station_correlator,bench_latency_cycles,8
+station_correlator,bench_results_per_crossing,24
+station_correlator,cell_area_um2,7711.35
+station_correlator,core_area_um2,55351.6
+station_correlator,die_area_um2,57526.5
+station_correlator,excepted_endpoints,8200
+station_correlator,exceptions,15
+station_correlator,hold_slack_ns,0.00716
+station_correlator,latency_spread_cycles,0
+station_correlator,max_delays_ns,2.673
+station_correlator,period_ns,0.891
+station_correlator,power_mw,130.413
+station_correlator,setup_slack_ns,0.007148
+station_correlator,synth_cells,30502
+station_correlator,timed_endpoints,43196
+station_correlator,wire_length_um,770428
