@@ -97,8 +97,8 @@ First review
      - 35 ps per LVT stage in the budget, clear masks decoded in S4 and the
        rank order worked out early, so that S5 only selects; SLVT in S4 and
        S5 first.
-     - placed timing at SS, run P2; routed sign-off timing, run R2
-       (+22.3 ps with the claim-loop margin)
+     - placed timing at SS, run P2; routed sign-off timing, runs R2
+       (+22.3 ps) and S4 (+7.1 ps), both with the claim-loop margin
    * - R10
      - S4 to the farthest channel had about 27 ps of slack in LVT, which the
        kit update (about 15 ps of wire and 20 ps for a replaced majority
@@ -107,8 +107,8 @@ First review
      - The frozen design keeps at least 40 ps of setup slack at SS on the
        claim loop's endpoints.
      - constraint: 40 ps more setup uncertainty on the claim-loop
-       endpoints, met in runs P2 and R2; the ECO's sign-off run is not
-       run yet
+       endpoints, met in runs P2, R2 and S4; the ECO's sign-off run S5
+       times without it at the raised capacitance and meets +10.8 ps
    * - R11
      - A tree built for 60 ps slew at TT shows 85 to 92 ps at SS and fails
        a clock-path limit at every leaf.
@@ -117,7 +117,8 @@ First review
        with the SS libraries to meet it.
      - constraint: clock-path transition 80 ps; own script
        ``check_clock_tree`` reads every clock-tree pin at every corner and
-       mode (R3: 86.8 ps at SS on 101 pins, still open)
+       mode; the ECO stage upsizes leaf drivers over 72 ps at SS (R4:
+       70.7 ps at SS, 52.0 ps at TT in sign-off run S4)
    * - R12
      - A 60 ps SRAM clock lead built at SS shrinks to about 29 ps at FF while
        the SRAM hold stays 55 ps, so address and enable registers beside the
@@ -127,7 +128,8 @@ First review
        registers, and the short address and enable paths get hold buffers.
      - routed run R2: hold at FF +7.2 ps in both modes, SRAM inputs
        included; own script ``check_clock_tree`` gives the SRAM clock
-       arrival against the registers (R3: +8 to +15 ps by corner)
+       arrival against the registers (R4: +7.5 to +12.8 ps by corner;
+       S4: hold +7.2 ps at FF)
    * - R13
      - With matchers in the tiles, BANKS_READ of 6 removes none of the 64
        matchers or 2,048 pattern flops, so it is no size lever.

@@ -122,3 +122,23 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 7,711 cells
      - ``r4_rebuild_signoff.rst``, ``freeze_area.rst``
+   * - E1
+     - 32ca4fc
+     - kit-update ECO on the layout of R4, GDS
+     - +4.6 (layout tool, without the claim-loop margin)
+     - 0.0
+     - +0.6 (layout tool)
+     - 0
+     - 0 (router)
+     - 27 cells replaced, 211 resized, 702 added, 33 moved
+     - ``e1_kit_update.rst``
+   * - S5
+     - 32ca4fc (layout of E1)
+     - whole sign-off of the ECO with ``--record``: SIGNOFF PASS
+     - +10.8 (without the claim-loop margin)
+     - 0.0
+     - +7.4
+     - 0
+     - 0 (deck)
+     - 7,766 cells
+     - ``e1_kit_update.rst``
