@@ -491,7 +491,9 @@ buffers. The write data pins are fed from the staging register and need none.
 The ``axi_clk`` tree is balanced to the ``clk`` tree within 20 ps at the
 registers that cross. Clock-path transition is limited to 80 ps, and the tree
 is built with the SS libraries to meet it, which leaves about 55 ps at the
-typical corner against the sign-off limit of 60 ps.
+typical corner against the sign-off limit of 60 ps. Routing adds slew on the
+long leaf wires, so the ECO stage after routing upsizes every clock-tree
+driver whose pins see over 72 ps at SS.
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has followpin
 rails, M5 straps over and between the macros to reach their M4 supply pins,

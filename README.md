@@ -18,7 +18,10 @@ capacitance on M1 to M7) by an ECO on the routed database.
 frozen layout (run S4) and on the layout after the kit-update ECO (run S5), but the project's own floorplan check
 keeps one target open: the scan chains spread by 31.9% against 10%, because
 the plan keeps every chain within one clock domain and the `axi_clk` domain
-has fewer flip-flops than one chain. The RTL is frozen at commit `09489a3`.
+has fewer flip-flops than one chain. The RTL is frozen at commit `09489a3`
+([runs/freeze_area.rst](runs/freeze_area.rst) gives the cell and macro area
+behind the outline); a later RTL change needs a reason from a report, a
+review or a failing test.
 
 Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R4, S3 and S4 on the layout built from commit
