@@ -142,3 +142,14 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 7,766 cells
      - ``e1_kit_update.rst``
+   * - S6
+     - 4a2360e
+     - ``make signoff`` from a clean checkout: both sign-offs SIGNOFF PASS,
+       11 of 11 steps
+     - +7.1 frozen, +10.8 ECO
+     - 0.0
+     - +7.2 frozen, +7.4 ECO
+     - 0
+     - 0 (deck)
+     - as S4 and S5
+     - ``s6_make_signoff.rst``

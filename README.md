@@ -25,7 +25,9 @@ review or a failing test.
 
 Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R4, S3 and S4 on the layout built from commit
-`269b4a1`, E1 and S5 on the ECO built from commit `32ca4fc`. Every timing,
+`269b4a1`, E1 and S5 on the ECO built from commit `32ca4fc`. S6, `make
+signoff` in a clean checkout of commit `4a2360e`, rebuilt both layouts and
+reproduced these figures (both record checks pass), with every step passing. Every timing,
 power and IR figure rests on the typical-only SRAM views, so it is an
 estimate. The block is one flat level, so its flat timing is the sign-off
 timing itself.
