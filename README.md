@@ -15,26 +15,27 @@ capacitance on M1 to M7) by an ECO on the routed database.
 ![placed layout: macros, pins and placement density](runs/layout.png)
 
 **Status: not signed off.** The sign-off command gives SIGNOFF PASS on the
-frozen layout (run S4) and on the layout after the kit-update ECO (run S5), but the project's own floorplan check
-keeps one target open: the scan chains spread by 31.9% against 10%, because
-the plan keeps every chain within one clock domain and the `axi_clk` domain
-has fewer flip-flops than one chain. The RTL is frozen at commit `09489a3`
+frozen layout (run S4) and on the layout after the kit-update ECO (run S5),
+but the project's own floorplan check keeps one target open: the scan chains
+spread by 31.9% against 10%, because the plan keeps every chain within one
+clock domain and the `axi_clk` domain has fewer flip-flops than one chain. The
+RTL is frozen at commit `09489a3`
 ([runs/freeze_area.rst](runs/freeze_area.rst) gives the cell and macro area
-behind the outline); a later RTL change needs a reason from a report, a
-review or a failing test.
+behind the outline); a later RTL change needs a reason from a report, a review
+or a failing test.
 
 Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R4, S3 and S4 on the layout built from commit
 `269b4a1`, E1 and S5 on the ECO built from commit `32ca4fc`. S6, `make
 signoff` in a clean checkout of commit `4a2360e`, rebuilt both layouts and
-reproduced these figures (both record checks pass), with every step passing. Every timing,
-power and IR figure rests on the typical-only SRAM views, so it is an
-estimate. The block is one flat level, so its flat timing is the sign-off
-timing itself.
+reproduced these figures (both record checks pass), with every step passing.
+Every timing, power and IR figure rests on the typical-only SRAM views, so it
+is an estimate. The block is one flat level, so its flat timing is the
+sign-off timing itself.
 
 | Target | Specification | Frozen design | After the kit-update ECO |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +7.1 ps, both modes (S4) | +10.8 ps, both modes, at the raised capacitance (S5) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +7.1 ps in `func` (S4) | +10.8 ps in `func`, at the raised capacitance (S5) |
 | Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +7.1 ps (S4) | spent on the update: timed without it (S5) |
 | Hold at FF, 8 ps uncertainty | 0 ps slack | +7.2 ps, both modes (S4) | +7.4 ps, both modes (S5) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them, inside the figures above | as frozen |
