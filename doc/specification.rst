@@ -507,3 +507,8 @@ domain and none ending on the first stage of a synchronizer. The SRAM
 wrappers hold chip enable and write enable low while ``scan_enable`` is high,
 so shifting never writes a table. Clock gates take ``scan_enable`` on their
 test pin.
+
+The ``clk`` domain's 8,186 flip-flops form 15 chains of 545 or 546, and the
+``axi_clk`` domain's 372 form the sixteenth. Because a chain stays within one
+domain, the chains cannot come within 10% of each other, and the balance
+target stays open at 31.9%.
