@@ -92,3 +92,10 @@ max = 9.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# outline: 56% utilization of the frozen design's cells (as scan
+# flip-flops) and 18 SRAM macros, about 2:1, with the core margin
+
+[[goal]]
+figure = "die_area_um2"
+max = 57600.0
