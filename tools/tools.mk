@@ -11,6 +11,8 @@ EQUIVALENCE = THREADS=$(THREADS) tools/eqcheck/prove.sh $(EQ_DIR) $(TOP) $(EQ_RE
 	"$(EQ_HINTS)" "$(EQ_CONSTANTS)" "$(EQ_REMOVED_PORTS)" $(EQ_LIBERTY)
 
 # layout: $(call LAYOUT,script,log)
+# the layout scripts reach the router's own commands through these procs
+export FLOW_HOOKS := tools/layout_hooks.tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # simulation: $(call SIMULATE,top,files,seed)
