@@ -304,6 +304,22 @@ area:
 	  sed -n '/^area of/,$$p' $(OWN_CHECKS_DIR)/area_$$stage.log; \
 	done
 
+# hold buffers by the class of their endpoints, with each class's hold timing, at FF and SS
+# in both modes
+HOLD_CORNERS := FF SS
+hold_report:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
+	mkdir -p $(OWN_CHECKS_DIR)/hold
+	for corner in $(HOLD_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    log=$(OWN_CHECKS_DIR)/hold/$${corner}_$${mode}.log; \
+	    HOLD_DB=$(LAYOUT_DIR)/11_eco.odb HOLD_CORNER=$$corner HOLD_MODE=$$mode $(LAYOUT_RUN) scripts/hold_classes.tcl > $$log 2>&1 || exit 1; \
+	    sed -n '/^hold buffers of/,/^mean clock arrival/p' $$log; \
+	  done; \
+	done
+
+.PHONY: hold_report
+
 # kit-update ECO on the frozen routed database, timed without the claim-loop margin that
 # the frozen design keeps for it
 UPDATE_KIT := build/kit/update

@@ -28,7 +28,7 @@ proc report_slack {label} {
 }
 
 # start state, timed with the update's extraction rules
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 report_slack "start, raised capacitance"
 proc is_fill {master_name} {
   foreach pattern $::filler_cells {
@@ -106,13 +106,13 @@ global_connect
 
 # timing under the update, repaired in place: sizing first, then every other move but
 # cell moves, then hold
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 report_slack "banned cells replaced"
-repair_timing -setup -sequence size -skip_placing_again -setup_margin $setup_margin
+repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
 report_slack "after sizing"
-repair_timing -setup -skip_cell_moves -skip_placing_again -setup_margin $setup_margin
+repair_timing_in_place -setup -setup_margin $setup_margin
 report_slack "after setup repair"
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+repair_timing_in_place -hold -hold_margin $eco_hold_margin
 report_slack "after hold repair"
 
 # changed cells: new, replaced or resized; every other cell is held where it stands
@@ -207,7 +207,7 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $results_dir/10_kit_update_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+route_detail_within $results_dir/10_kit_update_drc.rpt $route_time_limit
 
 filler_placement $filler_cells
 global_connect
@@ -228,6 +228,6 @@ if {[llength $left] > 0} {
 
 write_db $results_dir/10_kit_update.odb
 
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 report_slack "routed"
 report_corners

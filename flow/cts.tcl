@@ -141,10 +141,10 @@ detailed_placement
 
 # port budgets follow the tree once the constraints are read again
 set ::clock_tree_built 1
-read_sdc $sdc_file
 set_estimate_rc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_sdc $sdc_file
 
 # axi_clk against clk at the registers that cross
 proc clock_pins_of {cells} {
@@ -208,16 +208,18 @@ for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
 }
 
+read_constraints_again
 read_shift_constraints
 report_clock_skew
 report_clock_skew -hold
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+read_constraints_again
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -8,7 +8,7 @@ read_db $eco_input
 read_corner_libraries
 read_built_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 
 # slew limit of the slow libraries
 set liberty_slew_limit ""
@@ -214,7 +214,7 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $results_dir/11_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+route_detail_within $results_dir/11_eco_drc.rpt $route_time_limit
 
 # refill
 filler_placement $filler_cells
@@ -229,7 +229,7 @@ write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 
 # slews on the extracted wires
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 foreach name $slow_nets {
   puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
 }

@@ -45,5 +45,5 @@ write_db $results_dir/10_final.odb
 write_def $results_dir/10_final.def
 write_verilog $results_dir/10_final.v
 
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_and_read
 report_corners

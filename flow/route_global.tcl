@@ -8,21 +8,13 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the router only warns on overflow, so each route is judged from its own report
+# Each route is judged from its own report. Edges over the adjusted capacity that still
+# have free tracks are only reported; any edge without a free track stops the run.
 proc route_without_overflow {args} {
-  utl::teeStringBegin
-  global_route {*}$args
-  set log [utl::teeStringEnd]
-  set overflow 0
-  foreach {line total} [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $log] {
-    set overflow $total
-  }
-  foreach {line edges} [regexp -all -inline {(\d+) gcell edges exceed} $log] {
-    set overflow [expr {max($overflow, $edges)}]
-  }
-  puts "route_global: overflow $overflow"
-  if {$overflow > 0} {
-    error "global route left an overflow of $overflow"
+  lassign [global_route_overflow {*}$args] adjusted real
+  puts "route_global: overflow $real, $adjusted edges over the adjusted capacity"
+  if {$real > 0} {
+    error "global route left an overflow of $real"
   }
 }
 
@@ -30,6 +22,7 @@ proc route_without_overflow {args} {
 route_without_overflow -congestion_iterations $route_congestion_iterations -congestion_report_file $results_dir/8_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints_again
 report_corners
 
 # repair on the routes, then route the whole design again
@@ -52,12 +45,13 @@ if {[llength $late_hold_buffers] > 0} {
   remove_buffers {*}$late_hold_buffers
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
-route_without_overflow -congestion_iterations $route_congestion_iterations -congestion_report_file $results_dir/8_congestion_repaired.rpt
+route_without_overflow -congestion_iterations $route_congestion_iterations -congestion_report_file $results_dir/8_congestion_repaired.rpt -verbose
 
 check_placement -verbose
 estimate_parasitics -global_routing
+read_constraints_again
 report_corners
 
 write_db $results_dir/8_route_global.odb

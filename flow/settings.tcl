@@ -16,6 +16,12 @@ if {[info exists ::env(FLOW_RESULTS)]} {
 }
 file mkdir $results_dir
 
+# commands of the router that go beyond OpenROAD's come from the tool layer
+if {![info exists ::env(FLOW_HOOKS)]} {
+  error "FLOW_HOOKS names no file of router commands"
+}
+source $::env(FLOW_HOOKS)
+
 # kit views, slow corner
 set kit_dir build/kit/frozen
 if {[info exists ::env(FLOW_KIT)]} {
@@ -247,9 +253,21 @@ set clock_max_skew 30
 set sram_clock_pin clk
 set sram_clock_reach 20.0
 set crossing_skew_limit 20
-set hold_margin 5
 set setup_margin 5
 set hold_buffer_percent 40
+
+# Hold is repaired to 0 on estimates and to a small margin on extracted routes, where the
+# flow's timing lies within a few ps of sign-off's. The kit's delay cells give a hold
+# buffer's delay in less area, so they are free for hold repair alone.
+set hold_margin 0
+set routed_hold_margin 2
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_hold_missed $margin $::hold_buffer_percent
+  set_dont_use [get_lib_cells $::hold_cells]
+}
 
 # global route
 # repairs on routes keep 10% of each slew limit in hand
@@ -301,6 +319,28 @@ proc read_shift_constraints {} {
     set_disable_inferred_clock_gating [get_cells [[clock_mux $port] getName]]
   }
   set_mode func
+  set ::shift_mode_read 1
+}
+
+# The port budgets take their reference pin from the clock arrivals as the constraints are
+# read. Behind the tree they are read again after every extraction or estimate and after
+# every change to the tree, so that the reference stays the register nearest the mean.
+proc read_constraints_again {} {
+  set_mode func
+  read_sdc $::sdc_file
+  if {[info exists ::shift_mode_read]} {
+    set_mode shift
+    read_sdc $::shift_sdc_file
+    foreach port {clk axi_clk} {
+      set_disable_inferred_clock_gating [get_cells [[clock_mux $port] getName]]
+    }
+    set_mode func
+  }
+}
+
+proc extract_and_read {} {
+  extract_wires $::kit(rcx_rules)
+  read_constraints_again
 }
 
 # constraints behind the tree, with clock wires priced as M5
@@ -313,7 +353,30 @@ proc read_built_constraints {} {
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# worst setup and hold of each mode and corner, for comparison with sign-off
+proc report_scene_slacks {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set worst {}
+    foreach side {max min} {
+      with_output_to_variable text {report_checks -path_delay $side -scenes $name -format end -group_path_count 1 -digits 2}
+      set slacks {}
+      foreach line [split $text \n] {
+        if {[regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+          lappend slacks $slack
+        }
+      }
+      if {[llength $slacks] == 0} {
+        error "no $side slack of scene $name in the report"
+      }
+      lappend worst [tcl::mathfunc::min {*}$slacks]
+    }
+    puts [format "slack: scene %s setup %.1f ps hold %.1f ps" $name {*}$worst]
+  }
+}
+
 proc report_corners {} {
+  report_scene_slacks
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
@@ -326,16 +389,3 @@ proc report_corners {} {
 }
 set route_congestion_iterations 100
 
-proc count_route_violations {report} {
-  utl::teeStringBegin
-  detailed_route -check_only -output_drc $report
-  set log [utl::teeStringEnd]
-  set count ""
-  foreach {line number} [regexp -all -inline {Number of violations = (\d+)} $log] {
-    set count $number
-  }
-  if {$count eq ""} {
-    error "the router's check gave no count"
-  }
-  return $count
-}

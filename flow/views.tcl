@@ -57,7 +57,8 @@ switch -- $step {
     close $channel
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+    extract_wires $kit(rcx_rules)
+    read_sdc $model_sdc
     write_timing_model -corner [string tolower $corner] -library_name ${design_name}_$corner \
       $views_dir/${design_name}_$corner.lib
   }
@@ -69,7 +70,7 @@ switch -- $step {
     read_sdc $sdc_file
     read_shift_constraints
     # the kit has one set of extraction rules, so one SPEF serves every corner
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+    extract_and_read
     write_spef $views_dir/$design_name.spef
     write_sdc -mode func -digits 3 $views_dir/${design_name}_func.sdc
     write_sdc -mode shift -digits 3 $views_dir/${design_name}_shift.sdc

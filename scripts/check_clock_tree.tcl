@@ -28,7 +28,8 @@ read_corner_libraries
 set constraints [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set ::clock_tree_built 1
 read_sdc $constraints
-extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+extract_wires $kit(rcx_rules)
+read_sdc $constraints
 
 # clock-path limit as the constraints give it
 set channel [open $constraints]
