@@ -501,14 +501,14 @@ and a mesh on M6 to M9 with block pins on M9. The static drop is at most 3% of
 the supply on each rail, with 4 mW in each 64x256 SRAM and 1 mW in each 256x32
 SRAM.
 
-Every flip-flop is a scan flip-flop, in 16 chains balanced within 10%,
-stitched by location after the first global placement, each within one clock
-domain and none ending on the first stage of a synchronizer. The SRAM
-wrappers hold chip enable and write enable low while ``scan_enable`` is high,
-so shifting never writes a table. Clock gates take ``scan_enable`` on their
-test pin.
-
-The ``clk`` domain's 8,186 flip-flops form 15 chains of 545 or 546, and the
-``axi_clk`` domain's 372 form the sixteenth. Because a chain stays within one
-domain, the chains cannot come within 10% of each other, and the balance
-target stays open at 31.9%.
+Every flip-flop is a scan flip-flop, in 16 chains stitched by location after
+the first global placement. Each chain stays within one clock domain, so no
+lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. The ``axi_clk`` domain holds fewer flip-flops than an even
+sixteenth of the total, so it forms one short chain of its own (372), and the
+``clk`` domain's 8,186 flip-flops fill the other 15 chains (545 or 546). The
+``clk`` chains must lie within 10% of each other, and the longest chain, which
+sets the shift time, within 10% of the total divided by 16 (546 against
+534.9). The SRAM wrappers hold chip enable and write enable low while
+``scan_enable`` is high, so shifting never writes a table. Clock gates take
+``scan_enable`` on their test pin.

@@ -86,15 +86,20 @@ foreach inst $flops {
 }
 puts "scan: reset synchronizer first stages [lmap inst $first_stages {$inst getName}]"
 
-# chains shared out by flop count, the split with the least spread of chain lengths
-proc spread_of {counts} {
-  set lengths {}
-  foreach {clock chains} $counts {
+# chains shared out by flop count, the split whose longest chain is shortest, as that chain sets the shift time
+proc balance_of {split} {
+  set longest 0
+  set spread 0.0
+  foreach {clock chains} $split {
     set flops [llength $::members($clock)]
-    lappend lengths [expr {$flops / $chains}] [expr {($flops + $chains - 1) / $chains}]
+    set short [expr {$flops / $chains}]
+    set long [expr {($flops + $chains - 1) / $chains}]
+    set longest [expr {max($longest, $long)}]
+    if {$long > 0} {
+      set spread [expr {max($spread, double($long - $short) / $long)}]
+    }
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  return [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+  return [list $longest $spread]
 }
 proc splits {clocks chains} {
   if {[llength $clocks] == 1} {
@@ -110,13 +115,18 @@ proc splits {clocks chains} {
 }
 set best ""
 foreach split [splits $scan_clocks $scan_chain_count] {
-  if {$best eq "" || [spread_of $split] < [spread_of $best]} {
+  lassign [balance_of $split] longest spread
+  if {$best eq "" || $longest < $best_longest || ($longest == $best_longest && $spread < $best_spread)} {
     set best $split
+    set best_longest $longest
+    set best_spread $spread
   }
 }
 array set chain_count $best
-puts [format "scan: chains per clock %s, length spread %.1f%%" $best [expr {100 * [spread_of $best]}]]
-if {[spread_of $best] > $scan_balance} {
+set share [expr {double([llength $flops]) / $scan_chain_count}]
+puts [format "scan: chains per clock %s, spread within a clock %.1f%%, longest chain %d against an even share of %.1f" \
+  $best [expr {100 * $best_spread}] $best_longest $share]
+if {$best_spread > $scan_balance || $best_longest > (1 + $scan_balance) * $share} {
   puts [format "scan: the clock domains allow no split within %.0f%%" [expr {100 * $scan_balance}]]
 }
 
@@ -148,7 +158,42 @@ foreach clock $scan_clocks {
 }
 set chains [lsort -integer -index 0 $chains]
 
-# scan_out is tied off in the netlist: the tie cells go, a buffer after each last flop drives the port
+# scan_out is tied off in the netlist: the tie cells and buffers that drove it go, and a
+# buffer after each last flop drives the port
+proc remove_if_dead {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return
+    }
+  }
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs [$pin getNet]
+      $pin disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+      foreach driver $drivers {
+        remove_if_dead $driver
+      }
+    }
+  }
+}
+
 proc release_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -162,20 +207,14 @@ proc release_port {name} {
       }
     }
     if {$drivers_only} {
+      set drivers [lmap iterm [$old_net getITerms] {$iterm getInst}]
       foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
         $iterm disconnect
-        set in_use 0
-        foreach pin [$driver getITerms] {
-          if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
-            set in_use 1
-          }
-        }
-        if {!$in_use} {
-          odb::dbInst_destroy $driver
-        }
       }
       odb::dbNet_destroy $old_net
+      foreach driver $drivers {
+        remove_if_dead $driver
+      }
     }
   }
   set net [odb::dbNet_create $block $name]

@@ -362,6 +362,14 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   if {!$reached} {
     lappend faults "chain $chain does not reach scan_out\[$chain\]"
   }
+  set most 0
+  foreach domain [lsort -unique $domains] {
+    set count [llength [lsearch -all -exact $domains $domain]]
+    if {$count > $most} {
+      set most $count
+      set chain_domain($chain) $domain
+    }
+  }
   set domains [lsort -unique $domains]
   if {[llength $domains] != 1} {
     lappend faults "chain $chain clocked by {$domains}"
@@ -384,14 +392,48 @@ foreach inst $cells {
 if {$stitched != $flop_count} {
   lappend faults "$stitched of $flop_count scan flops in the chains"
 }
-set longest [tcl::mathfunc::max {*}$lengths]
-set spread [expr {$longest > 0 ? double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest : 1.0}]
-puts [format "chains: %d to %d flops, spread %.1f%%" [tcl::mathfunc::min {*}$lengths] $longest [expr {100 * $spread}]]
 report scan $faults
 
+# scan balance within each clock domain, and of the longest chain against an even share
+# A chain that mixes domains fails scan, and is weighed here with the domain of most of its flops.
 set faults {}
-if {$spread > $target_balance} {
-  lappend faults [format "chain lengths spread %.1f%%" [expr {100 * $spread}]]
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  if {[info exists chain_domain($chain)]} {
+    lappend domain_lengths($chain_domain($chain)) [lindex $lengths $chain]
+  } else {
+    lappend faults "chain $chain has no clocked flop"
+  }
+}
+foreach domain $scan_clocks {
+  if {![info exists domain_lengths($domain)]} {
+    continue
+  }
+  set shortest [tcl::mathfunc::min {*}$domain_lengths($domain)]
+  set longest [tcl::mathfunc::max {*}$domain_lengths($domain)]
+  set chains [llength $domain_lengths($domain)]
+  if {$chains == 1} {
+    puts "scan balance $domain: 1 chain of $longest flops"
+    continue
+  }
+  set spread [expr {double($longest - $shortest) / $longest}]
+  puts [format "scan balance %s: %d chains of %d to %d flops, spread %.1f%%" \
+    $domain $chains $shortest $longest [expr {100 * $spread}]]
+  if {$spread > $target_balance} {
+    lappend faults [format "%s chains spread %.1f%%" $domain [expr {100 * $spread}]]
+  }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$flop_count == 0} {
+  lappend faults "no scan flops"
+} else {
+  set share [expr {double($flop_count) / $target_chains}]
+  set excess [expr {$longest / $share - 1}]
+  puts [format "scan balance: longest chain %d flops, even share %.1f (%d / %d), %+.1f%%" \
+    $longest $share $flop_count $target_chains [expr {100 * $excess}]]
+  if {$excess > $target_balance} {
+    lappend faults [format "longest chain %d flops, %.1f%% over the even share of %.1f" \
+      $longest [expr {100 * $excess}] $share]
+  }
 }
 report scan_balance $faults
 
