@@ -60,8 +60,8 @@ class Case:
         writes.append((CONTROL, self.control))
         return writes
 
-    def run(self):
-        model = StationCorrelator()
+    def run(self, banks_read=8):
+        model = StationCorrelator(banks_read)
         for address, data in self.axi_writes():
             model.axi_write(address, data)
         results = []
@@ -504,8 +504,8 @@ CASES = [random_full, random_mixed, claim_conflicts, thresholds, quality_only, l
 
 # files
 
-def write_case(case, directory):
-    model, results = case.run()
+def write_case(case, directory, banks_read=8):
+    model, results = case.run(banks_read)
     missing = [event for event in case.expected_events if not model.events[event]]
     if missing:
         raise RuntimeError(f"{case.name}: never reached {', '.join(missing)}")
@@ -534,7 +534,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def write_readme(directory, summary):
+def write_readme(directory, summary, banks_read=8):
     contents = [(case.name, case.summary) for case, _, _ in summary]
     sizes = [(case.name, len(case.words), len(results), len(case.roads),
               "yes" if case.control & QUALITY_ONLY else "no") for case, _, results in summary]
@@ -563,7 +563,9 @@ The writes load the road-select entries, the output-table entries and the
 roads (ROAD_ADDR, STAGING[0] to STAGING[7], ROAD_COMMIT) that the case reads,
 and set CONTROL last. Every road in the window of a present candidate and
 every output-table entry named by a loaded pattern is written, because SRAM
-contents start unknown. BANKS_READ is taken as 8.
+contents start unknown. BANKS_READ is taken as {banks_read}.
+``python3 model/cases.py --banks-read N --output FOLDER`` writes the same cases
+with the results that the model gives for N (6 to 8) into FOLDER.
 
 ``bx_start`` is high in slot 0 of every crossing except where a case tests
 strobe errors. The link file runs two crossings past the last crossing with
@@ -589,22 +591,23 @@ counts do not change.
     (directory / "README.rst").write_text(text)
 
 
-def generate(directory):
+def generate(directory, banks_read=8):
     directory.mkdir(parents=True, exist_ok=True)
     summary = []
     for build in CASES:
         case = build()
-        model, results = write_case(case, directory)
+        model, results = write_case(case, directory, banks_read)
         summary.append((case, model, results))
-    write_readme(directory, summary)
+    write_readme(directory, summary, banks_read)
     return summary
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=CASES_DIRECTORY)
+    parser.add_argument("--banks-read", type=int, choices=(6, 7, 8), default=8)
     arguments = parser.parse_args()
-    for case, model, results in generate(arguments.output):
+    for case, model, results in generate(arguments.output, arguments.banks_read):
         events = ", ".join(f"{name} {count}" for name, count in sorted(model.events.items()))
         print(f"{case.name}: {len(case.words)} link words, {len(results)} results; {events}")
     return 0

@@ -509,11 +509,8 @@ def read_pairs(path):
     return pairs[:-1]
 
 
-@pytest.mark.parametrize("build", cases.CASES, ids=lambda build: build.__name__)
-def test_case_files_replay(build):
-    directory = cases.CASES_DIRECTORY
-    name = build.__name__
-    model = StationCorrelator()
+def replay(directory, name, banks_read=8):
+    model = StationCorrelator(banks_read)
     for address, data in read_pairs(directory / f"{name}.axi.mem"):
         model.axi_write(address, data)
     results = []
@@ -521,8 +518,14 @@ def test_case_files_replay(build):
         results += model.step(LinkWord.unpack(int(line, 16)))
     expected = [int(token, 16) for token in (directory / f"{name}.results.mem").read_text().split()]
     assert expected[-1] == 0xFFFFFFFFFFFFFFFF
-    assert [result.cycle << 48 | result.word() for result in results] == expected[:-1]
-    assert expected[:-1]
+    return [result.cycle << 48 | result.word() for result in results], expected[:-1]
+
+
+@pytest.mark.parametrize("build", cases.CASES, ids=lambda build: build.__name__)
+def test_case_files_replay(build):
+    results, expected = replay(cases.CASES_DIRECTORY, build.__name__)
+    assert results == expected
+    assert expected
 
 
 def test_case_files_are_current(tmp_path):
@@ -531,3 +534,34 @@ def test_case_files_are_current(tmp_path):
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, cases.CASES_DIRECTORY, names, shallow=False)
     assert not mismatch and not errors
     assert len(match) == 3 * len(cases.CASES) + 1
+
+
+# banks read per candidate
+
+@pytest.mark.parametrize("banks_read", [6, 7, 8])
+def test_banks_read_register(banks_read):
+    assert StationCorrelator(banks_read).axi_read(BANKS_READ) == banks_read
+
+
+@pytest.mark.parametrize("banks_read", [5, 9])
+def test_banks_read_outside_6_to_8_refused(banks_read):
+    with pytest.raises(ValueError):
+        StationCorrelator(banks_read)
+
+
+@pytest.mark.parametrize("banks_read", [6, 7])
+def test_cases_for_fewer_banks(tmp_path, banks_read):
+    cases.generate(tmp_path, banks_read)
+    assert f"BANKS_READ is taken as {banks_read}." in (tmp_path / "README.rst").read_text()
+    changed = []
+    for build in cases.CASES:
+        name = build.__name__
+        for kind in ("axi", "links"):
+            assert filecmp.cmp(tmp_path / f"{name}.{kind}.mem", cases.CASES_DIRECTORY / f"{name}.{kind}.mem", shallow=False)
+        results, expected = replay(tmp_path, name, banks_read)
+        assert results == expected
+        if expected != replay(cases.CASES_DIRECTORY, name)[1]:
+            changed.append(name)
+
+    # the random cases must tell the window apart, or the simulation at this value proves little
+    assert {"random_full", "quality_only", "link_errors"} <= set(changed)

@@ -29,6 +29,9 @@ module station_correlator_scoreboard (
   input logic          s_axi_rready
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int SECTORS = 12;
   localparam int SLOTS = 28;
   localparam int LATENCY = 8;
@@ -85,6 +88,7 @@ module station_correlator_scoreboard (
   bit           road_address_known = 0;
   logic [1:0]   control = 2'b00;
   int           banks_read = 8;
+  int           expected_banks_read = 8;
 
   // enable as seen at slot 0
   bit enable_old = 0;
@@ -168,6 +172,8 @@ module station_correlator_scoreboard (
       road_has_alt[i] = 0;
     end
     staging_known = 0;
+    void'($value$plusargs("banks_read=%d", expected_banks_read));
+    banks_read = expected_banks_read;
     for (int i = 0; i < HISTORY; i++)
       history_cycle[i] = -1;
     clear_core();
@@ -759,7 +765,8 @@ module station_correlator_scoreboard (
                        {issued_current, reference, loaded, running}));
       return;
     end else if (a == 12'h008) begin
-      if (data !== 32'd8) fail($sformatf("BANKS_READ read %0d, expected 8", data));
+      if (data !== 32'(expected_banks_read))
+        fail($sformatf("BANKS_READ read %0d, expected %0d", data, expected_banks_read));
       if (data >= 6 && data <= 8) banks_read = int'(data);
       return;
     end else if (a == 12'h00c || a == 12'h014)

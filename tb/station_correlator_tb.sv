@@ -238,14 +238,16 @@ class link_plan;
   localparam int SWEEP_PAIRS = 168;
   localparam logic [31:0] EMPTY_PATTERN = 32'h0800_7fff;
 
+  // select offsets from the sweep's first select
+  localparam int SWEEP_SPARE_WINDOWS = 3;
+  localparam int SWEEP_UPPER_WINDOWS = 19;
+
+  // roads that one candidate reads
+  int sweep_window = 8;
+
   // pattern i of bank b takes position (i + s b) mod 21 of station s, so two patterns share at most one position
   function int sweep_position(int bank, int i, int station);
     return 21 * station + (i + station * bank) % 21;
-  endfunction
-
-  // the spare position stays live for the second candidate and comes last in its window
-  function int sweep_spare(int bank, int i);
-    return sweep_position(bank, i, 2) == 62 ? 7 : 62;
   endfunction
 
   function logic [31:0] sweep_pattern(int bank, int i);
@@ -259,6 +261,11 @@ class link_plan;
     return p;
   endfunction
 
+  // select offset of the claim window that holds the bank's road among its first sweep_window roads
+  function int sweep_claim_select(int bank, int i);
+    return (bank < sweep_window ? 0 : SWEEP_UPPER_WINDOWS) + i / 8;
+  endfunction
+
   // one station at one position, fine eta 128 + q
   function logic [31:0] spare_pattern(int q);
     logic [31:0] p;
@@ -269,8 +276,61 @@ class link_plan;
     return p;
   endfunction
 
-  // pair n = 21 b + i runs in sector n mod 12 of crossing n / 12 and carries n in its phi field.
-  // select first_select + w reads claim window w, and the next two read the spare window as loaded and rotated
+  // spare layout l holds position (8 k + j + 4 l) mod 64 at road k and pattern j, and no position 63
+  function int spare_position(int layout, int k, int j);
+    return (8*k + j + 4*layout) % 64;
+  endfunction
+
+  int sweep_spare [SWEEP_PAIRS];
+  int sweep_spare_select [SWEEP_PAIRS];
+  int spare_roads [2];
+  bit spare_window_used [2][8];
+
+  // The spare of a pair is the last position of the road that ends its spare window, and the window holds
+  // the pair's three positions ahead of it, so that a claimed position left live wins the tie with the spare.
+  // Windows ending at road 7 and then at road 0 are tried first, which keeps spares 62 and 7 at eight roads.
+  // At six roads two pairs fit no window of the first layout, and the second layout takes them.
+  function bit plan_spares();
+    int bank;
+    int i;
+    int last;
+    int first;
+    int spare;
+    int offset;
+    bit fits;
+    bit placed;
+    spare_roads = '{0, 0};
+    foreach (spare_window_used[l, m]) spare_window_used[l][m] = 0;
+    for (int n = 0; n < SWEEP_PAIRS; n++) begin
+      bank = n / 21;
+      i = n % 21;
+      placed = 0;
+      for (int layout = 0; layout < 2 && !placed; layout++) begin
+        for (int t = 0; t < 8 && !placed; t++) begin
+          last = (t + 7) % 8;
+          first = (last - sweep_window + 9) % 8;
+          spare = spare_position(layout, last, 7);
+          if (spare == 63) spare = 62;
+          fits = 1;
+          for (int station = 0; station < 3; station++) begin
+            offset = ((sweep_position(bank, i, station) + 64 - 4*layout) % 64 / 8 + 8 - first) % 8;
+            if (sweep_position(bank, i, station) == spare || offset >= sweep_window) fits = 0;
+          end
+          if (fits) begin
+            sweep_spare[n] = spare;
+            sweep_spare_select[n] = SWEEP_SPARE_WINDOWS + 8*layout + first;
+            spare_window_used[layout][first] = 1;
+            if (spare_roads[layout] < first + sweep_window) spare_roads[layout] = first + sweep_window;
+            placed = 1;
+          end
+        end
+      end
+      if (!placed) return 0;
+    end
+    return 1;
+  endfunction
+
+  // pair n = 21 b + i runs in sector n mod 12 of crossing n / 12 and carries n in its phi field
   function void plan_sweep(int start, int first_select);
     int bank;
     int i;
@@ -285,12 +345,12 @@ class link_plan;
       s = n % SECTORS;
       mask = '0;
       for (int t = 0; t < 3; t++) mask[sweep_position(bank, i, t)] = 1'b1;
-      mask[sweep_spare(bank, i)] = 1'b1;
-      phi = phi_word(first_select + i / 8, sender_number);
+      mask[sweep_spare[n]] = 1'b1;
+      phi = phi_word(first_select + sweep_claim_select(bank, i), sender_number);
       phi[19:8] = n;
       put_phi(c + s, s, phi);
       put_theta(c + s, s, {sender_number, random_bits(quality_percent), mask});
-      phi = phi_word(first_select + (sweep_spare(bank, i) == 62 ? 3 : 4), sender_number);
+      phi = phi_word(first_select + sweep_spare_select[n], sender_number);
       phi[19:8] = n;
       put_phi(c + s + 14, s, phi);
       if (s == SECTORS - 1) sender_number = sender_number + 2'd1;
@@ -300,6 +360,9 @@ class link_plan;
 endclass
 
 module station_correlator_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int SECTORS = 12;
   localparam int SLOTS = 28;
@@ -999,6 +1062,7 @@ module station_correlator_tb;
   localparam int SWEEP_SELECT = 16;
   localparam int SWEEP_CLAIM_ROAD = 512;
   localparam int SWEEP_SPARE_ROAD = 600;
+  localparam int SWEEP_SPARE_LAYOUT = 16;
 
   bit sweep_phase = 0;
   int sweep_checked = 0;
@@ -1020,7 +1084,7 @@ module station_correlator_tb;
     end
     bank = n / 21;
     i = n % 21;
-    spare = plan.sweep_spare(bank, i);
+    spare = plan.sweep_spare[n];
     got = {result[5], result[7:6], result[11:8], result[21:12]};
     if (!result[4])
       want = {1'b1, 2'd3, 4'(8 + bank), 10'(192 + bank)};
@@ -1041,13 +1105,20 @@ module station_correlator_tb;
     int start;
     int mattered;
     logic [255:0] r;
+    int window;
     reset_both(8, 4);
     check(BANKS_READ);
+    window = plan.sweep_window;
+    if (window < 6 || window > 8 || !plan.plan_spares()) begin
+      fail($sformatf("claim sweep: no spare windows for %0d roads", window));
+      return;
+    end
 
     // global eta equal to fine eta
     for (int e = 128; e < 200; e++) write(OUTPUT_TABLE + 4*e, e);
 
-    // claim window w holds patterns 8w to 8w + 7 of every bank
+    // claim window w holds patterns 8w to 8w + 7 of every bank, bank b at offset b
+    // below eight roads an upper window over the same roads ends at bank 7
     for (int w = 0; w < 3; w++) begin
       for (int bank = 0; bank < 8; bank++) begin
         for (int j = 0; j < 8; j++)
@@ -1055,17 +1126,25 @@ module station_correlator_tb;
         load_road(SWEEP_CLAIM_ROAD + 8*w + bank, r);
       end
       write(ROAD_SELECT + 4*(SWEEP_SELECT + w), {20'd0, 2'd1, 10'(SWEEP_CLAIM_ROAD + 8*w)});
+      if (window < 8)
+        write(ROAD_SELECT + 4*(SWEEP_SELECT + link_plan::SWEEP_UPPER_WINDOWS + w),
+              {20'd0, 2'd1, 10'(SWEEP_CLAIM_ROAD + 8*w + 8 - window)});
     end
 
-    // spare window, position q at offset q / 8 and pattern q mod 8
-    // the last road repeats the first to put positions 0 to 7 last in the window one road on
-    for (int k = 0; k <= 8; k++) begin
-      for (int j = 0; j < 8; j++)
-        r[32*j +: 32] = (8*k + j) % 64 < 63 ? plan.spare_pattern((8*k + j) % 64) : link_plan::EMPTY_PATTERN;
-      load_road(SWEEP_SPARE_ROAD + k, r);
-    end
-    write(ROAD_SELECT + 4*(SWEEP_SELECT + 3), {20'd0, 2'd1, 10'(SWEEP_SPARE_ROAD)});
-    write(ROAD_SELECT + 4*(SWEEP_SELECT + 4), {20'd0, 2'd1, 10'(SWEEP_SPARE_ROAD + 1)});
+    // spare layouts, each road k a group of eight positions
+    // at eight roads the last road repeats the first to put positions 0 to 7 last in the window one road on
+    for (int layout = 0; layout < 2; layout++)
+      for (int k = 0; k < plan.spare_roads[layout]; k++) begin
+        for (int j = 0; j < 8; j++)
+          r[32*j +: 32] = plan.spare_position(layout, k, j) < 63 ? plan.spare_pattern(plan.spare_position(layout, k, j)) :
+                          link_plan::EMPTY_PATTERN;
+        load_road(SWEEP_SPARE_ROAD + SWEEP_SPARE_LAYOUT*layout + k, r);
+      end
+    for (int layout = 0; layout < 2; layout++)
+      for (int first = 0; first < 8; first++)
+        if (plan.spare_window_used[layout][first])
+          write(ROAD_SELECT + 4*(SWEEP_SELECT + link_plan::SWEEP_SPARE_WINDOWS + 8*layout + first),
+                {20'd0, 2'd1, 10'(SWEEP_SPARE_ROAD + SWEEP_SPARE_LAYOUT*layout + first)});
 
     set_control(1, 0);
     mattered = scoreboard.claim_mattered;
@@ -1554,6 +1633,7 @@ module station_correlator_tb;
   logic [31:0]           vector_axi [0:16383];
   logic [FRAME_BITS-1:0] vector_links [0:4095];
   logic [63:0]           vector_results [0:4095];
+  string                 case_folder = "tests/cases";
 
   task automatic run_case(string name);
     int words;
@@ -1567,9 +1647,9 @@ module station_correlator_tb;
       vector_links[i] = '1;
       vector_results[i] = '1;
     end
-    $readmemh({"tests/cases/", name, ".axi.mem"}, vector_axi);
-    $readmemh({"tests/cases/", name, ".links.mem"}, vector_links);
-    $readmemh({"tests/cases/", name, ".results.mem"}, vector_results);
+    $readmemh({case_folder, "/", name, ".axi.mem"}, vector_axi);
+    $readmemh({case_folder, "/", name, ".links.mem"}, vector_links);
+    $readmemh({case_folder, "/", name, ".results.mem"}, vector_results);
     words = 0;
     while (words < 16382 && !(vector_axi[words] == '1 && vector_axi[words + 1] == '1)) words += 2;
     cycles = 0;
@@ -1637,6 +1717,8 @@ module station_correlator_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", budget));
+    void'($value$plusargs("case_folder=%s", case_folder));
+    void'($value$plusargs("banks_read=%d", plan.sweep_window));
     void'($urandom(seed));
     case (test_name)
       "workload": test_workload();
@@ -1673,11 +1755,13 @@ module station_correlator_tb;
     $display("%s: %0d results seen, %0d checked, %0d found, %0d claims that changed a second candidate, %0d writes, %0d reads",
              test_name, scoreboard.results_seen, scoreboard.results_matched, scoreboard.found_count,
              scoreboard.claim_mattered, scoreboard.writes_done, scoreboard.reads_done);
-    if (total == 0)
+    if (total == 0) begin
       $display("BENCH PASS");
-    else
+      $finish;
+    end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total);
-    $finish;
+      $fatal(1, "%s failed", test_name);
+    end
   endtask
 
 endmodule
