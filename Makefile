@@ -222,7 +222,8 @@ VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(patsubst %,$(VIEWS_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEWS_DIR)/$(TOP).spef \
-	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	$(VIEWS_DIR)/$(TOP)_scan_chains.txt $(VIEWS_DIR)/$(TOP)_pins.csv
 
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -245,7 +246,26 @@ $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.
 	mkdir -p $(VIEWS_DIR)
 	VIEW_STEP=spef_sdc $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/spef_sdc.log)
 
+# scan chains traced from the routed netlist and compared with the stitch stage's summary
+$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/final.v $(KIT_DIR)/kit.tcl $(call content,scripts/scan_chains.py scripts/netlist.py)
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/scan_chains.py --netlist $< --lef $(KIT_DIR)/lef/*.lef --top $(TOP) --summary $(CHAIN_FILE) --out $@
+
+$(VIEWS_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def $(call content,scripts/pin_map.py)
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_map.py --def $< --out $@
+
 views: $(VIEW_FILES)
+
+# generated parts of the integration notes, from the frozen layout's views and the sign-off record
+DOC_LAYOUT_RUN := R4
+DOC_RECORD_RUNS := $(TOP)=frozen:S4 $(TOP)_eco=ECO:S5
+
+integration_doc:
+	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))
+	python3 scripts/integration_doc.py --doc doc/integration.rst --pins $(VIEWS_DIR)/$(TOP)_pins.csv \
+	  --chains $(VIEWS_DIR)/$(TOP)_scan_chains.txt --lef $(VIEWS_DIR)/$(TOP).lef --liberty $(VIEWS_DIR)/$(TOP)_TT.lib \
+	  --record runs/signoff.csv --runs $(DOC_RECORD_RUNS) --top $(TOP) --layout-run $(DOC_LAYOUT_RUN)
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 route_global: $(LAYOUT_DIR)/8_route_global.odb
@@ -254,7 +274,7 @@ finish: $(LAYOUT_DIR)/10_final.odb
 eco: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 
-.PHONY: cts route_global route_detail finish eco gds views
+.PHONY: cts route_global route_detail finish eco gds views integration_doc
 
 # open layout tool for checks and pictures
 OPEN_LAYOUT := openroad -exit -no_init
@@ -379,6 +399,18 @@ area:
 	  sed -n '/^area of/,$$p' $(OWN_CHECKS_DIR)/area_$$stage.log; \
 	done
 
+# the hand-off views read back as the integrating level reads them
+# The GDS is opened through KLayout's Python module, which PYTHON_EXE has.
+CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
+
+check_views:
+	$(CHECK_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def --kit $(KIT_DIR) \
+	  --top $(TOP) --work $(OWN_CHECKS_DIR)/views --jobs $(THREADS)
+
+check_views_faults:
+	LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) CHECK_PYTHON=$(CHECK_PYTHON) WORK_DIR=$(OWN_CHECKS_DIR)/views_bad \
+	  bash tests/check_views_bad.sh
+
 # hold buffers by the class of their endpoints, with each class's hold timing, at FF and SS
 # in both modes
 HOLD_CORNERS := FF SS
@@ -421,7 +453,7 @@ ECO_BUILT := -o $(UPDATE_DIR)/11_eco.odb -o $(UPDATE_DIR)/final.def -o $(UPDATE_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) $(ECO_BUILT)
 
-eco_check_clock_tree eco_check_slvt eco_scan_shift: eco_%:
+eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES) $(ECO_BUILT)
 
 check_kit_update:
@@ -437,13 +469,13 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff_eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS)
 
-.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift check_kit_update check_kit_update_faults signoff_eco
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area \
-	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift check_kit_update
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area check_views \
+	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area signoff
+.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area check_views check_views_faults signoff

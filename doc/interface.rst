@@ -317,37 +317,4 @@ reset.
 Integration
 -----------
 
-The rising edges of ``axi_clk`` must coincide with every second rising edge of
-``clk`` within 20 ps at the block's pins. The block's constraints add this
-20 ps to the uncertainty of every path between the two clocks, in both
-directions, at setup and at hold.
-
-Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
-drives 10 fF. Input and output delays count from the mean clock arrival at the
-registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget in ``func``
-   * - ``theta_*``, ``bx_start``
-     - input 400 ps
-   * - ``phi_*``
-     - input 360 ps
-   * - ``result_*``
-     - output 445 ps
-   * - ``s_axi_*``
-     - input and output 890 ps
-   * - all, in ``shift``
-     - input and output 3 ns
-
-The views for integration are built by ``make views`` from the frozen layout
-and by ``make eco_views`` from the layout after the kit-update ECO, into
-``views/`` beside each layout. They are the GDS, an abstract LEF, the netlist,
-a Liberty timing model for each of SS, TT and FF, one SPEF and the constraints
-of both modes as the layout is timed with them. Each corner's model is written
-in a session that holds only that corner's libraries, and from a copy of the
-constraints without the driving cell, so its arcs start at the pins and the
-integrating level adds its own drivers. The kit has one set of extraction
-rules, so one SPEF serves every corner.
+Pins, clocks, power, port budgets, scan and views are given in the integration notes.

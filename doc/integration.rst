@@ -1,0 +1,1301 @@
+Station correlator integration notes
+====================================
+
+The station correlator is handed to chip integration as one hard block,
+``station_correlator``, in ASAP7, with its 18 SRAM macros inside. These notes
+give what the processor's top level needs to place, connect, time, power and
+test it. The ports and registers are given in the interface description, and
+the function in the specification.
+
+Layouts and views
+-----------------
+
+The block exists as two layouts. The frozen layout (``build/pnr``) is built
+from the RTL with the frozen kit. The layout after the kit-update ECO
+(``build/pnr_update``) is the frozen one changed in place for the updated kit,
+which bars the full-adder, half-adder and majority cells and raises the wire
+capacitance of M1 to M7 by 10%. The ECO replaced the 27 majority cells,
+resized 211 cells, added 702 and moved 33 (runs E1 and S5), and is timed
+without the 40 ps claim-loop margin that the frozen design kept for the
+update. Ports, pin positions and layers, the outline and the clock tree are
+the same in both, as sign-off's frozen check shows (run S5), so the top's
+floorplan and connections do not depend on the choice.
+
+Take the ECO layout's views for a chip that is built with the updated kit,
+and the frozen layout's only for a chip that stays on the frozen kit. The
+timing models and the SPEF of each layout are extracted with its own kit's
+rules.
+
+``make views`` writes the views of the frozen layout into
+``build/pnr/views/``, and ``make eco_views`` those of the ECO layout into
+``build/pnr_update/views/``. Each first brings its layout up to date with the
+sources, and redoes a view only when its inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``station_correlator.gds``
+     - the routed DEF with the kit's cell and SRAM layouts merged in
+   * - Abstract LEF
+     - ``station_correlator.lef``
+     - the routed database, with the pins as drawn and every layer
+       obstructed over the whole outline
+   * - Netlist
+     - ``station_correlator.v``
+     - the routed netlist, fill, tap and decap cells included
+   * - Timing models
+     - ``station_correlator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the routed database with extracted parasitics and the functional
+       constraints, each corner in a session that holds only that corner's
+       libraries
+   * - Parasitics
+     - ``station_correlator.spef``
+     - extraction of the routed database with the kit's rules
+   * - Constraints
+     - ``station_correlator_func.sdc``, ``_shift.sdc``
+     - both modes as the layout is timed with them, written out with every
+       object resolved
+   * - Scan chains
+     - ``station_correlator_scan_chains.txt``
+     - ``scripts/scan_chains.py``, traced from the routed netlist and
+       compared with the stitch stage's summary
+   * - Pin map
+     - ``station_correlator_pins.csv``
+     - ``scripts/pin_map.py``, read from the routed DEF
+
+The timing models are written from a copy of the functional constraints
+without the driving cell, so their arcs start at the pins and the top applies
+its own drivers. ``make check_views`` and ``make eco_check_views`` read every
+view back as the top would (see Read-back check below).
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pin map view gives each pin's
+direction, edge, order along the edge, layer, centre and size in um, with the
+origin at the south-west corner of the die. The order counts from the south
+end on the west and east edges and from the west end on the south edge. The
+table below groups neighbouring pins of one bus, and gives the centre of the
+first and last pin of each group along its edge (y on the west and east
+edges, x on the south edge).
+
+The west edge holds the 12 sectors' links in sector order from the south,
+each as ``phi_valid``, 32 bits of ``phi_data``, ``theta_valid`` and 128 bits
+of ``theta_data``, with ``bx_start`` between sectors 5 and 6. Its pins
+alternate between M4 and M6. The results leave on M4 at mid-height of the
+east edge. The AXI4-Lite port, the clocks, resets and mode pins and the 16
+scan pairs are on M5 along the south edge. The north edge has no pins.
+
+.. generated pins: scripts/integration_doc.py, make integration_doc
+
+From the pin map of the frozen layout (run R4): the block measures 337.122 x
+170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Ports (bits in edge order)
+     - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+   * - west
+     - 1
+     - ``phi_valid[0]``
+     - 1
+     - M4
+     - 6.204
+     - 6.204
+   * - west
+     - 2 to 33
+     - ``phi_data[0:31]``
+     - 32
+     - M6 and M4 alternately
+     - 6.288
+     - 8.796
+   * - west
+     - 34
+     - ``theta_valid[0]``
+     - 1
+     - M6
+     - 8.912
+     - 8.912
+   * - west
+     - 35 to 162
+     - ``theta_data[0:127]``
+     - 128
+     - M4 and M6 alternately
+     - 8.988
+     - 19.280
+   * - west
+     - 163
+     - ``phi_valid[1]``
+     - 1
+     - M4
+     - 19.404
+     - 19.404
+   * - west
+     - 164 to 195
+     - ``phi_data[32:63]``
+     - 32
+     - M6 and M4 alternately
+     - 19.472
+     - 21.996
+   * - west
+     - 196
+     - ``theta_valid[1]``
+     - 1
+     - M6
+     - 22.096
+     - 22.096
+   * - west
+     - 197 to 324
+     - ``theta_data[128:255]``
+     - 128
+     - M4 and M6 alternately
+     - 22.140
+     - 32.464
+   * - west
+     - 325
+     - ``phi_valid[2]``
+     - 1
+     - M4
+     - 32.556
+     - 32.556
+   * - west
+     - 326 to 357
+     - ``phi_data[64:95]``
+     - 32
+     - M6 and M4 alternately
+     - 32.656
+     - 35.196
+   * - west
+     - 358
+     - ``theta_valid[2]``
+     - 1
+     - M6
+     - 35.280
+     - 35.280
+   * - west
+     - 359 to 486
+     - ``theta_data[256:383]``
+     - 128
+     - M4 and M6 alternately
+     - 35.340
+     - 45.648
+   * - west
+     - 487
+     - ``phi_valid[3]``
+     - 1
+     - M4
+     - 45.756
+     - 45.756
+   * - west
+     - 488 to 519
+     - ``phi_data[96:127]``
+     - 32
+     - M6 and M4 alternately
+     - 45.840
+     - 48.348
+   * - west
+     - 520
+     - ``theta_valid[3]``
+     - 1
+     - M6
+     - 48.464
+     - 48.464
+   * - west
+     - 521 to 648
+     - ``theta_data[384:511]``
+     - 128
+     - M4 and M6 alternately
+     - 48.540
+     - 58.896
+   * - west
+     - 649
+     - ``phi_valid[4]``
+     - 1
+     - M4
+     - 58.956
+     - 58.956
+   * - west
+     - 650 to 681
+     - ``phi_data[128:159]``
+     - 32
+     - M6 and M4 alternately
+     - 59.024
+     - 61.548
+   * - west
+     - 682
+     - ``theta_valid[4]``
+     - 1
+     - M6
+     - 61.648
+     - 61.648
+   * - west
+     - 683 to 810
+     - ``theta_data[512:639]``
+     - 128
+     - M4 and M6 alternately
+     - 61.692
+     - 72.080
+   * - west
+     - 811
+     - ``phi_valid[5]``
+     - 1
+     - M4
+     - 72.156
+     - 72.156
+   * - west
+     - 812 to 843
+     - ``phi_data[160:191]``
+     - 32
+     - M6 and M4 alternately
+     - 72.208
+     - 74.748
+   * - west
+     - 844
+     - ``theta_valid[5]``
+     - 1
+     - M6
+     - 74.832
+     - 74.832
+   * - west
+     - 845 to 972
+     - ``theta_data[640:767]``
+     - 128
+     - M4 and M6 alternately
+     - 74.892
+     - 85.264
+   * - west
+     - 973
+     - ``bx_start``
+     - 1
+     - M4
+     - 85.308
+     - 85.308
+   * - west
+     - 974
+     - ``phi_valid[6]``
+     - 1
+     - M6
+     - 85.392
+     - 85.392
+   * - west
+     - 975 to 1006
+     - ``phi_data[192:223]``
+     - 32
+     - M4 and M6 alternately
+     - 85.500
+     - 88.016
+   * - west
+     - 1007
+     - ``theta_valid[6]``
+     - 1
+     - M4
+     - 88.092
+     - 88.092
+   * - west
+     - 1008 to 1135
+     - ``theta_data[768:895]``
+     - 128
+     - M6 and M4 alternately
+     - 88.144
+     - 98.508
+   * - west
+     - 1136
+     - ``phi_valid[7]``
+     - 1
+     - M6
+     - 98.576
+     - 98.576
+   * - west
+     - 1137 to 1168
+     - ``phi_data[224:255]``
+     - 32
+     - M4 and M6 alternately
+     - 98.652
+     - 101.200
+   * - west
+     - 1169
+     - ``theta_valid[7]``
+     - 1
+     - M4
+     - 101.292
+     - 101.292
+   * - west
+     - 1170 to 1297
+     - ``theta_data[896:1023]``
+     - 128
+     - M6 and M4 alternately
+     - 101.328
+     - 111.708
+   * - west
+     - 1298
+     - ``phi_valid[8]``
+     - 1
+     - M6
+     - 111.760
+     - 111.760
+   * - west
+     - 1299 to 1330
+     - ``phi_data[256:287]``
+     - 32
+     - M4 and M6 alternately
+     - 111.852
+     - 114.384
+   * - west
+     - 1331
+     - ``theta_valid[8]``
+     - 1
+     - M4
+     - 114.444
+     - 114.444
+   * - west
+     - 1332 to 1459
+     - ``theta_data[1024:1151]``
+     - 128
+     - M6 and M4 alternately
+     - 114.512
+     - 124.860
+   * - west
+     - 1460
+     - ``phi_valid[9]``
+     - 1
+     - M6
+     - 124.944
+     - 124.944
+   * - west
+     - 1461 to 1492
+     - ``phi_data[288:319]``
+     - 32
+     - M4 and M6 alternately
+     - 125.052
+     - 127.568
+   * - west
+     - 1493
+     - ``theta_valid[9]``
+     - 1
+     - M4
+     - 127.644
+     - 127.644
+   * - west
+     - 1494 to 1621
+     - ``theta_data[1152:1279]``
+     - 128
+     - M6 and M4 alternately
+     - 127.760
+     - 138.060
+   * - west
+     - 1622
+     - ``phi_valid[10]``
+     - 1
+     - M6
+     - 138.128
+     - 138.128
+   * - west
+     - 1623 to 1654
+     - ``phi_data[320:351]``
+     - 32
+     - M4 and M6 alternately
+     - 138.252
+     - 140.752
+   * - west
+     - 1655
+     - ``theta_valid[10]``
+     - 1
+     - M4
+     - 140.844
+     - 140.844
+   * - west
+     - 1656 to 1783
+     - ``theta_data[1280:1407]``
+     - 128
+     - M6 and M4 alternately
+     - 140.944
+     - 151.260
+   * - west
+     - 1784
+     - ``phi_valid[11]``
+     - 1
+     - M6
+     - 151.312
+     - 151.312
+   * - west
+     - 1785 to 1816
+     - ``phi_data[352:383]``
+     - 32
+     - M4 and M6 alternately
+     - 151.404
+     - 153.936
+   * - west
+     - 1817
+     - ``theta_valid[11]``
+     - 1
+     - M4
+     - 153.996
+     - 153.996
+   * - west
+     - 1818 to 1945
+     - ``theta_data[1408:1535]``
+     - 128
+     - M6 and M4 alternately
+     - 154.128
+     - 164.460
+   * - south
+     - 1
+     - ``scan_in[0]``
+     - 1
+     - M5
+     - 4.044
+     - 4.044
+   * - south
+     - 2 to 3
+     - ``s_axi_araddr[0:1]``
+     - 2
+     - M5
+     - 6.252
+     - 6.348
+   * - south
+     - 4 to 5
+     - ``s_axi_awaddr[0:1]``
+     - 2
+     - M5
+     - 6.444
+     - 6.540
+   * - south
+     - 6
+     - ``scan_out[0]``
+     - 1
+     - M5
+     - 24.492
+     - 24.492
+   * - south
+     - 7
+     - ``scan_in[1]``
+     - 1
+     - M5
+     - 24.588
+     - 24.588
+   * - south
+     - 8
+     - ``scan_out[1]``
+     - 1
+     - M5
+     - 45.036
+     - 45.036
+   * - south
+     - 9
+     - ``scan_in[2]``
+     - 1
+     - M5
+     - 45.228
+     - 45.228
+   * - south
+     - 10
+     - ``scan_out[2]``
+     - 1
+     - M5
+     - 64.236
+     - 64.236
+   * - south
+     - 11
+     - ``scan_in[3]``
+     - 1
+     - M5
+     - 65.772
+     - 65.772
+   * - south
+     - 12
+     - ``s_axi_wvalid``
+     - 1
+     - M5
+     - 74.316
+     - 74.316
+   * - south
+     - 13 to 16
+     - ``s_axi_wstrb[3:0]``
+     - 4
+     - M5
+     - 74.412
+     - 74.700
+   * - south
+     - 17
+     - ``s_axi_wready``
+     - 1
+     - M5
+     - 74.796
+     - 74.796
+   * - south
+     - 18 to 28
+     - ``s_axi_wdata[9:3, 31:30, 2, 29]``
+     - 11
+     - M5
+     - 74.892
+     - 75.852
+   * - south
+     - 29
+     - ``s_axi_rresp[0]``
+     - 1
+     - M5
+     - 75.948
+     - 75.948
+   * - south
+     - 30
+     - ``s_axi_bresp[0]``
+     - 1
+     - M5
+     - 76.044
+     - 76.044
+   * - south
+     - 31 to 51
+     - ``s_axi_wdata[15:14, 11:10, 12, 28, 13, 27:22, 1, 21:16, 0]``
+     - 21
+     - M5
+     - 76.140
+     - 78.060
+   * - south
+     - 52
+     - ``s_axi_rvalid``
+     - 1
+     - M5
+     - 78.156
+     - 78.156
+   * - south
+     - 53
+     - ``s_axi_rresp[1]``
+     - 1
+     - M5
+     - 78.252
+     - 78.252
+   * - south
+     - 54
+     - ``s_axi_rready``
+     - 1
+     - M5
+     - 78.348
+     - 78.348
+   * - south
+     - 55 to 62
+     - ``s_axi_rdata[9:3, 31]``
+     - 8
+     - M5
+     - 78.444
+     - 79.116
+   * - south
+     - 63
+     - ``s_axi_awvalid``
+     - 1
+     - M5
+     - 79.212
+     - 79.212
+   * - south
+     - 64 to 67
+     - ``s_axi_awaddr[8, 5:4, 11]``
+     - 4
+     - M5
+     - 79.308
+     - 79.596
+   * - south
+     - 68 to 74
+     - ``s_axi_araddr[8, 5, 11, 4, 2, 10, 7]``
+     - 7
+     - M5
+     - 79.692
+     - 80.268
+   * - south
+     - 75 to 77
+     - ``s_axi_awaddr[2, 10, 7]``
+     - 3
+     - M5
+     - 80.364
+     - 80.556
+   * - south
+     - 78
+     - ``s_axi_arvalid``
+     - 1
+     - M5
+     - 80.652
+     - 80.652
+   * - south
+     - 79
+     - ``s_axi_bready``
+     - 1
+     - M5
+     - 80.748
+     - 80.748
+   * - south
+     - 80
+     - ``s_axi_awaddr[6]``
+     - 1
+     - M5
+     - 80.844
+     - 80.844
+   * - south
+     - 81
+     - ``s_axi_araddr[3]``
+     - 1
+     - M5
+     - 80.940
+     - 80.940
+   * - south
+     - 82
+     - ``s_axi_awaddr[3]``
+     - 1
+     - M5
+     - 81.036
+     - 81.036
+   * - south
+     - 83
+     - ``s_axi_araddr[9]``
+     - 1
+     - M5
+     - 81.132
+     - 81.132
+   * - south
+     - 84
+     - ``s_axi_awaddr[9]``
+     - 1
+     - M5
+     - 81.228
+     - 81.228
+   * - south
+     - 85
+     - ``s_axi_bvalid``
+     - 1
+     - M5
+     - 81.324
+     - 81.324
+   * - south
+     - 86
+     - ``s_axi_araddr[6]``
+     - 1
+     - M5
+     - 81.420
+     - 81.420
+   * - south
+     - 87 to 89
+     - ``s_axi_rdata[30, 2, 29]``
+     - 3
+     - M5
+     - 81.516
+     - 81.708
+   * - south
+     - 90
+     - ``s_axi_bresp[1]``
+     - 1
+     - M5
+     - 81.804
+     - 81.804
+   * - south
+     - 91
+     - ``s_axi_rdata[28]``
+     - 1
+     - M5
+     - 81.900
+     - 81.900
+   * - south
+     - 92
+     - ``s_axi_awready``
+     - 1
+     - M5
+     - 81.996
+     - 81.996
+   * - south
+     - 93
+     - ``s_axi_arready``
+     - 1
+     - M5
+     - 82.092
+     - 82.092
+   * - south
+     - 94 to 113
+     - ``s_axi_rdata[0, 27:26, 1, 25:10]``
+     - 20
+     - M5
+     - 82.188
+     - 84.012
+   * - south
+     - 114
+     - ``scan_out[3]``
+     - 1
+     - M5
+     - 86.220
+     - 86.220
+   * - south
+     - 115
+     - ``scan_in[4]``
+     - 1
+     - M5
+     - 86.316
+     - 86.316
+   * - south
+     - 116
+     - ``scan_out[4]``
+     - 1
+     - M5
+     - 106.764
+     - 106.764
+   * - south
+     - 117
+     - ``scan_in[5]``
+     - 1
+     - M5
+     - 106.860
+     - 106.860
+   * - south
+     - 118
+     - ``scan_out[5]``
+     - 1
+     - M5
+     - 127.212
+     - 127.212
+   * - south
+     - 119
+     - ``scan_in[6]``
+     - 1
+     - M5
+     - 127.500
+     - 127.500
+   * - south
+     - 120
+     - ``scan_out[6]``
+     - 1
+     - M5
+     - 147.948
+     - 147.948
+   * - south
+     - 121
+     - ``scan_in[7]``
+     - 1
+     - M5
+     - 148.044
+     - 148.044
+   * - south
+     - 122
+     - ``axi_clk``
+     - 1
+     - M5
+     - 158.604
+     - 158.604
+   * - south
+     - 123
+     - ``axi_rst_n``
+     - 1
+     - M5
+     - 158.700
+     - 158.700
+   * - south
+     - 124
+     - ``rst_n``
+     - 1
+     - M5
+     - 158.796
+     - 158.796
+   * - south
+     - 125
+     - ``clk``
+     - 1
+     - M5
+     - 158.892
+     - 158.892
+   * - south
+     - 126
+     - ``scan_clk``
+     - 1
+     - M5
+     - 158.988
+     - 158.988
+   * - south
+     - 127
+     - ``test_mode``
+     - 1
+     - M5
+     - 159.084
+     - 159.084
+   * - south
+     - 128
+     - ``scan_enable``
+     - 1
+     - M5
+     - 159.180
+     - 159.180
+   * - south
+     - 129
+     - ``scan_out[7]``
+     - 1
+     - M5
+     - 160.620
+     - 160.620
+   * - south
+     - 130
+     - ``scan_in[8]``
+     - 1
+     - M5
+     - 168.588
+     - 168.588
+   * - south
+     - 131
+     - ``scan_out[8]``
+     - 1
+     - M5
+     - 169.164
+     - 169.164
+   * - south
+     - 132
+     - ``scan_in[9]``
+     - 1
+     - M5
+     - 189.132
+     - 189.132
+   * - south
+     - 133
+     - ``scan_out[9]``
+     - 1
+     - M5
+     - 191.052
+     - 191.052
+   * - south
+     - 134
+     - ``scan_in[10]``
+     - 1
+     - M5
+     - 209.772
+     - 209.772
+   * - south
+     - 135
+     - ``scan_out[10]``
+     - 1
+     - M5
+     - 212.268
+     - 212.268
+   * - south
+     - 136
+     - ``scan_in[11]``
+     - 1
+     - M5
+     - 230.316
+     - 230.316
+   * - south
+     - 137
+     - ``scan_out[11]``
+     - 1
+     - M5
+     - 232.716
+     - 232.716
+   * - south
+     - 138
+     - ``scan_in[12]``
+     - 1
+     - M5
+     - 250.860
+     - 250.860
+   * - south
+     - 139
+     - ``scan_out[12]``
+     - 1
+     - M5
+     - 255.276
+     - 255.276
+   * - south
+     - 140
+     - ``scan_in[13]``
+     - 1
+     - M5
+     - 271.500
+     - 271.500
+   * - south
+     - 141
+     - ``scan_out[13]``
+     - 1
+     - M5
+     - 273.324
+     - 273.324
+   * - south
+     - 142
+     - ``scan_in[14]``
+     - 1
+     - M5
+     - 292.044
+     - 292.044
+   * - south
+     - 143 to 144
+     - ``scan_out[14:15]``
+     - 2
+     - M5
+     - 292.812
+     - 312.588
+   * - south
+     - 145
+     - ``scan_in[15]``
+     - 1
+     - M5
+     - 312.684
+     - 312.684
+   * - east
+     - 1
+     - ``result_valid``
+     - 1
+     - M4
+     - 80.604
+     - 80.604
+   * - east
+     - 2 to 49
+     - ``result_data[0:47]``
+     - 48
+     - M4
+     - 80.796
+     - 89.820
+
+.. end of generated pins
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period
+     - Requirement at the pin
+   * - ``clk``
+     - 891 ps
+     - core clock
+   * - ``axi_clk``
+     - 1782 ps
+     - from the source of ``clk``; each rising edge within 20 ps of every
+       second rising edge of ``clk``
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - shift clock; held low in the functional mode
+
+The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
+pins. The block's constraints add them to the uncertainty of every path
+between the two clocks, in both directions and at setup and hold. Inside the
+block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
+registers that cross (5.9 ps at SS in run R4, 2.2 ps after the ECO in run
+E1). The insertion delay of the trees is part of the timing models' arcs.
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
+must be held low for at least four cycles of its own clock (``rst_n`` four
+``clk`` cycles, ``axi_rst_n`` four ``axi_clk`` cycles) with the clocks running
+(interface description, Resets). Each pin feeds only the first stage of its
+domain's two-stage synchronizer, and is bounded to one cycle of its own clock
+with no hold check.
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_enable``
+     - Clock of both domains
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``axi_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+
+In the shift mode a clock mux in front of each tree selects ``scan_clk``,
+``test_mode`` holds both internal resets inactive, and ``scan_enable`` puts
+every flip-flop on its scan input and holds the SRAMs' chip and write enables
+low, so shifting never writes a table. A test is run as follows:
+
+1. With ``scan_clk`` low, set ``test_mode`` and ``scan_enable`` to 1 and hold
+   them for the whole shift.
+2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
+   rising edge from its ``scan_in`` and gives one on its ``scan_out``. Inputs
+   and outputs are timed with 3 ns budgets from the mean clock arrival. The
+   project's shift test, which passed through all 16 chains of the routed
+   netlist (runs R4 and E1), changes the inputs and reads the outputs at the
+   falling edge.
+3. Stop with ``scan_clk`` low, set ``scan_enable`` and ``test_mode`` to 0, and
+   reset both domains before functional use, because the registers hold the
+   shifted data.
+
+Every scan flip-flop is an SDFH, which has only the inverting output ``QN``,
+and passes the chain on from it, so each chain inverts once per flip-flop. A
+chain of odd length returns the complement of what was shifted in. The scan
+chain view gives every chain's ports, clock domain, length and polarity and
+its flip-flops in shift order. The chains stay within one clock domain, which
+leaves the ``axi_clk`` chain shorter than the others.
+
+.. generated chains: scripts/integration_doc.py, make integration_doc
+
+From the scan chain view of the frozen layout (run R4): 16 chains, 8,558
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Domain
+     - Length
+     - Inverting
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 545
+     - yes
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 546
+     - no
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 546
+     - no
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 545
+     - yes
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 546
+     - no
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 546
+     - no
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 546
+     - no
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk``
+     - 545
+     - yes
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``clk``
+     - 546
+     - no
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - ``axi_clk``
+     - 372
+     - no
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``clk``
+     - 546
+     - no
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - ``clk``
+     - 546
+     - no
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``clk``
+     - 545
+     - yes
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - ``clk``
+     - 546
+     - no
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - ``clk``
+     - 546
+     - no
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``clk``
+     - 546
+     - no
+
+.. end of generated chains
+
+Only shifting is a defined and timed mode. A capture cycle (``test_mode``
+high, ``scan_enable`` low) is neither constrained nor checked, and the SRAMs
+are not held off in it.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9, vertical straps across the block. The
+block's grid carries them down through a mesh on M8 and M9, straps on M5 to
+M7 (M5 also over the SRAMs to reach their M4 supply pins) and followpin rails
+on M1 and M2.
+
+.. generated supplies: scripts/integration_doc.py, make integration_doc
+
+From the pin map of the frozen layout (run R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres x (um)
+     - Pitch (um)
+     - Extent y (um)
+   * - ``VDD``
+     - M9
+     - 15
+     - 1.6
+     - 23.760 to 326.160
+     - 21.6
+     - 2.151 to 168.489
+   * - ``VSS``
+     - M9
+     - 15
+     - 1.6
+     - 12.960 to 315.360
+     - 21.6
+     - 2.151 to 168.489
+
+.. end of generated supplies
+
+.. generated power: scripts/integration_doc.py, make integration_doc
+
+Supply 0.70 V at TT, from the block's TT timing model. Both figures are
+estimates, because they rest on the typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Power at TT on the workload (mW)
+     - Supply current at 0.70 V (mA)
+   * - frozen
+     - run S4
+     - 130.4
+     - 186
+   * - ECO
+     - run S5
+     - 130.6
+     - 187
+
+.. end of generated power
+
+The figures above are averages over the simulated workload. In run S1,
+122.8 mW of the same 130.4 mW were in the SRAMs as their views state it. The
+records hold no peak current and no figure at SS or FF. From its M9 pins to
+the cells the block's grid adds a static drop of 1.68% of the supply, about
+11.8 mV at 0.70 V, on both layouts (runs S4 and S5, estimate), against the
+specification's 3% per rail. The top's own drop to the M9 pins comes on top
+of it.
+
+Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
+must not short the block's own mesh there. No signal of the top crosses the
+block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
+signal layer M7 in runs S4 and S5), and its abstract obstructs M1 to M9 over
+the whole outline.
+
+Port budgets
+------------
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 10 fF. Input and output delays count from the mean clock arrival at
+the block's registers. An input budget is the time after the clock edge that
+the top may take to bring a signal to the pin, and an output budget the time
+before the next edge that it keeps for its own path from the pin. Minimum
+delays are 0 on every port but the resets, so the top's paths may change a
+pin from the clock edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+   * - ``theta_*``, ``bx_start``
+     - ``clk``
+     - input 400 ps
+   * - ``phi_*``
+     - ``clk``
+     - input 360 ps
+   * - ``result_*``
+     - ``clk``
+     - output 445 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - input and output 890 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - input 400 ps, output 445 ps (they carry nothing in this mode)
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - 891 ps and 1782 ps to the synchronizer, no hold check
+   * - all but the resets, in ``shift``
+     - ``scan_clk``
+     - input and output 3 ns
+
+The budgets are met with 25 ps of setup and 8 ps of hold uncertainty on every
+clock, 20 ps more on paths between ``clk`` and ``axi_clk``, derates of 5% on
+cells and wires and 10% on the SRAM arcs, and at most 80 ps of transition on
+the clock paths.
+
+Limits of the views
+-------------------
+
+- The SRAM views are typical only, and every corner's model rests on them,
+  so every timing and power figure that includes an SRAM arc is an estimate.
+- The kit has one set of extraction rules, so one SPEF serves every corner.
+- The timing models describe the functional mode only. The shift mode is
+  given by the netlist, the SPEF and the shift constraints.
+- The netlist holds about 90,000 fill, tap and decap cells (``make
+  check_views``), for which the kit has no timing view. They connect
+  nothing, and a timer links them as empty black boxes.
+- The netlist holds 16 buffers (``_56397_`` to ``_56412_``) whose inputs are
+  tied low and whose outputs connect nothing. They drove ``scan_out`` before
+  the chains were stitched, and have no parasitics because they drive no net.
+
+Read-back check
+---------------
+
+``make check_views`` reads the frozen layout's views back in the open tools
+as the top would, and ``make eco_check_views`` those of the ECO layout. It
+loads the kit's technology and cell LEFs, the SRAM LEFs and the abstract
+together and compares the block's macro with the DEF's die, the netlist's
+ports and the pin map. It loads each corner's model with the kit's Liberty of
+that corner, links the netlist against the kit's and the SRAMs' Liberty,
+annotates the SPEF and parses the annotation report, reads both constraint
+files on the netlist without warnings, opens the GDS in KLayout, and checks
+that the scan chain view and the pin map hold every scan flip-flop and every
+port of the netlist once. A missing file, an error, a warning where none may
+be, or a line of output that it cannot parse fails it.
+``make check_views_faults`` shows it failing on damaged copies of the views.

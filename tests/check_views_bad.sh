@@ -1,0 +1,100 @@
+#!/bin/bash
+# The view read-back must fail on each of these damaged copies of the views. Every case
+# gets a views folder of links to the real views, with one file replaced.
+set -u
+layout=${LAYOUT_DIR:-build/pnr}
+kit=${KIT_DIR:-build/kit/frozen}
+python=${CHECK_PYTHON:-python3}
+top=station_correlator
+views=$layout/views
+work=${WORK_DIR:-build/own_checks/views_bad}
+names="$top.gds $top.lef $top.v ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib $top.spef ${top}_func.sdc
+  ${top}_shift.sdc ${top}_scan_chains.txt ${top}_pins.csv"
+for name in $names; do
+  if [ ! -f $views/$name ]; then
+    echo "no $views/$name"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+rm -rf $work
+mkdir -p $work
+
+new_case() {
+  local folder=$work/$1/views
+  mkdir -p $folder
+  for name in $names; do
+    ln -s "$(realpath $views/$name)" $folder/$name
+  done
+}
+
+# the damaged copy of one view, in place of its link
+damage() {
+  local case_name=$1 name=$2
+  rm $work/$case_name/views/$name
+  cat > $work/$case_name/views/$name
+}
+
+passed=0
+failed=0
+expect_failure() {
+  local case_name=$1 message=$2
+  $python scripts/check_views.py --views $work/$case_name/views --def $layout/final.def --kit $kit \
+    --top $top --work $work/$case_name/logs > $work/$case_name.log 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q -- "$message" $work/$case_name.log; then
+    echo "ok $case_name: $(grep -m 1 -- "$message" $work/$case_name.log | cut -c 1-200)"
+    passed=$((passed + 1))
+  else
+    echo "not ok $case_name: exit $status, no '$message'"
+    failed=$((failed + 1))
+  fi
+}
+
+# abstract LEF without the scan_enable pin
+new_case lef_pin_removed
+sed '/^  PIN scan_enable$/,/^  END scan_enable$/d' $views/$top.lef | damage lef_pin_removed $top.lef
+expect_failure lef_pin_removed "netlist ports without a LEF pin: scan_enable"
+
+# TT model without the scan_enable pin group
+new_case liberty_port_missing
+awk '/pin\("scan_enable"\) \{/ && !done { skip = 1; depth = 0 }
+  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next }
+  { print }' $views/${top}_TT.lib | damage liberty_port_missing ${top}_TT.lib
+expect_failure liberty_port_missing "FAIL Liberty TT: 1 netlist ports without a Liberty pin: scan_enable"
+
+# SPEF without its first net
+new_case spef_net_dropped
+awk '/^\*D_NET/ && !done { skip = 1 } skip { if (/^\*END/) { skip = 0; done = 1 }; next } { print }' \
+  $views/$top.spef | damage spef_net_dropped $top.spef
+expect_failure spef_net_dropped "FAIL SPEF: net of .* unannotated"
+
+# GDS cut short
+new_case gds_truncated
+head -c 2000000 $views/$top.gds | damage gds_truncated $top.gds
+expect_failure gds_truncated "FAIL GDS: cannot read"
+
+# scan chain file without the first flop of chain 0
+new_case chain_flop_missing
+awk '/^chain 0 / { print; getline; next } { print }' $views/${top}_scan_chains.txt \
+  | damage chain_flop_missing ${top}_scan_chains.txt
+expect_failure chain_flop_missing "1 scan flops of the netlist on no chain"
+
+# pin map without scan_enable
+new_case pin_map_port_missing
+grep -v '^scan_enable,' $views/${top}_pins.csv | damage pin_map_port_missing ${top}_pins.csv
+expect_failure pin_map_port_missing "netlist ports without a pin map row: scan_enable"
+
+# functional constraints with a line on a port that does not exist
+new_case sdc_unknown_port
+{ cat $views/${top}_func.sdc; echo "set_input_delay 100 -clock clk [get_ports no_such_port]"; } \
+  | damage sdc_unknown_port ${top}_func.sdc
+expect_failure sdc_unknown_port "FAIL SDC func: .*Warning"
+
+# no SPEF at all
+new_case spef_missing
+rm $work/spef_missing/views/$top.spef
+expect_failure spef_missing "FAIL files: missing SPEF"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
