@@ -381,8 +381,11 @@ scan_shift_faults: $(SCAN_CELLS)
 	SIMULATE_SCAN="$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_FILES),1)" bash tests/scan_shift_bad.sh
 
 # full sign-off, then the own checks and the floorplan check; every step runs, and any failure fails
+# SIGNOFF_ARGS passes --record or --release to both whole sign-offs
+SIGNOFF_ARGS ?=
+
 signoff_full:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # the floorplan check on the placement as it stands, which is never rebuilt for sign-off
 check_floorplan_built:
@@ -467,12 +470,12 @@ check_kit_update_faults:
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 signoff_eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area check_views \
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area hold_report check_views \
 	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
