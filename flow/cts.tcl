@@ -89,7 +89,9 @@ dict for {net_name driver} $leaf_drivers {
   dict set leaf_tiles $net_name $tiles
 }
 
+# An SRAM clock pin loads a leaf as much as some 50 registers, so a leaf takes one at most.
 set reach [expr {$sram_clock_reach * [$block getDbUnitsPerMicron]}]
+set sram_leaves {}
 foreach entry $sram_clocks {
   lassign $entry inst root
   set pin [$inst findITerm $sram_clock_pin]
@@ -119,7 +121,8 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf of $root for [$inst getName]"
   }
-  if {$best_distance <= $reach} {
+  if {$best_distance <= $reach && ![dict exists $sram_leaves $best]} {
+    dict set sram_leaves $best 1
     $pin connect [$block findNet $best]
     puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] $best [expr {$best_distance / 1000.0}]]
     continue

@@ -148,17 +148,28 @@ foreach name $slow_nets {
     }
   }
   regexp {x([0-9]+)f?_} $master -> present
+  # the new wires come out a few ps slower than the estimate, so a size that keeps 5% in
+  # hand is taken where one exists
   set chosen ""
+  set fallback ""
   foreach size [lsort -integer -index 0 -unique $sizes] {
     lassign $size drive cell_name
     if {$drive <= $present} {
       continue
     }
     replace_cell $inst_name $cell_name
-    if {[net_slew $net] <= [dict get $targets $name]} {
+    set slew [net_slew $net]
+    if {$slew <= 0.95 * [dict get $targets $name]} {
       set chosen $cell_name
       break
     }
+    if {$fallback eq "" && $slew <= [dict get $targets $name]} {
+      set fallback $cell_name
+    }
+  }
+  if {$chosen eq "" && $fallback ne ""} {
+    set chosen $fallback
+    replace_cell $inst_name $chosen
   }
   if {$chosen eq ""} {
     error "no size of $master brings $name under [dict get $targets $name] ps"

@@ -260,7 +260,7 @@ set hold_buffer_percent 40
 # flow's timing lies within a few ps of sign-off's. The kit's delay cells give a hold
 # buffer's delay in less area, so they are free for hold repair alone.
 set hold_margin 0
-set routed_hold_margin 2
+set routed_hold_margin 3
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc repair_hold {margin} {
