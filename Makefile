@@ -295,6 +295,11 @@ place_global_faults: $(LAYOUT_DIR)/3_scan_swap.odb
 picture: $(LAYOUT_DIR)/6_place_detail.odb
 	LAYOUT_PICTURE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) scripts/layout_picture.tcl
 
+# routed design before fill, with the clock trees' wires
+picture_routed: $(LAYOUT_DIR)/9_route_detail.odb
+	LAYOUT_PICTURE=$(LAYOUT_DIR)/layout_routed.png LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/9_route_detail.def \
+	  LAYOUT_PICTURE_NETS=clock QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) scripts/layout_picture.tcl
+
 # equivalence of the placed netlist, with scan
 equivalence_placed: $(LAYOUT_DIR)/6_place_detail.odb
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/6_place_detail.v EQ_CONSTANTS="{scan_enable: 0}" EQ_REMOVED_PORTS=scan_out
@@ -317,7 +322,7 @@ CI_STEPS := model_test xcheck sim sim_faults sim_banks sim_banks_faults signoff_
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
-.PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture equivalence_placed signoff_function signoff_early model_test ci
+.PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture picture_routed equivalence_placed signoff_function signoff_early model_test ci
 
 # own checks of the routed design, beside sign-off
 # Like sign-off they judge what is built and build nothing, so a missing layout fails them.
@@ -428,7 +433,18 @@ hold_report:
 	  done; \
 	done
 
-.PHONY: hold_report
+# worst setup and hold of each mode and corner in the flow's own timing of the routed
+# layout, on its own extraction and on the parasitics of the last whole sign-off
+SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+flow_slacks:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
+	mkdir -p $(OWN_CHECKS_DIR)
+	$(LAYOUT_RUN) scripts/flow_slacks.tcl > $(OWN_CHECKS_DIR)/flow_slacks_own.log 2>&1
+	SLACK_SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SLACK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
+	  $(LAYOUT_RUN) scripts/flow_slacks.tcl > $(OWN_CHECKS_DIR)/flow_slacks_signoff.log 2>&1
+	grep -h -E '^(parasitics|slack):' $(OWN_CHECKS_DIR)/flow_slacks_own.log $(OWN_CHECKS_DIR)/flow_slacks_signoff.log
+
+.PHONY: hold_report flow_slacks
 
 # kit-update ECO on the frozen routed database, timed without the claim-loop margin that
 # the frozen design keeps for it
