@@ -68,9 +68,10 @@ dict for {net_name driver} $leaf_drivers {
   dict set leaf_roots $net_name [buffered_root [$block findNet $net_name]]
 }
 
-# a leaf of the pin's own tile comes first. A pin that no leaf driver stands near gets a
-# buffer of its own by the pin, fed from the level above that leaf, so that it arrives
-# with the registers and not behind a long leaf wire.
+# Each SRAM clock pin gets a buffer of its own by the pin, fed from the level above the
+# nearest leaf of its own tile, so that it arrives with the registers. The pin loads a leaf
+# as much as some 50 registers, and on a shared leaf it left the registers' wires over the
+# typical corner's slew limit.
 proc tile_of {name} {
   if {[regexp {^(g_tile\\?\[\d+\\?\])} $name -> tile]} {
     return $tile
@@ -89,9 +90,6 @@ dict for {net_name driver} $leaf_drivers {
   dict set leaf_tiles $net_name $tiles
 }
 
-# An SRAM clock pin loads a leaf as much as some 50 registers, so a leaf takes one at most.
-set reach [expr {$sram_clock_reach * [$block getDbUnitsPerMicron]}]
-set sram_leaves {}
 foreach entry $sram_clocks {
   lassign $entry inst root
   set pin [$inst findITerm $sram_clock_pin]
@@ -120,12 +118,6 @@ foreach entry $sram_clocks {
   }
   if {$best eq ""} {
     error "no leaf of $root for [$inst getName]"
-  }
-  if {$best_distance <= $reach && ![dict exists $sram_leaves $best]} {
-    dict set sram_leaves $best 1
-    $pin connect [$block findNet $best]
-    puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] $best [expr {$best_distance / 1000.0}]]
-    continue
   }
   set leaf_driver [[dict get $leaf_drivers $best] getInst]
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]

@@ -251,7 +251,6 @@ set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
 set sram_clock_pin clk
-set sram_clock_reach 20.0
 set crossing_skew_limit 20
 set setup_margin 5
 set hold_buffer_percent 40
