@@ -64,3 +64,7 @@ proc global_route_overflow {args} {
   }
   return [list $adjusted $real]
 }
+
+proc repair_hold_in_place {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
+}
