@@ -112,7 +112,7 @@ repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
 report_slack "after sizing"
 repair_timing_in_place -setup -setup_margin $setup_margin
 report_slack "after setup repair"
-repair_timing_in_place -hold -hold_margin $eco_hold_margin
+repair_hold_in_place $eco_hold_margin
 report_slack "after hold repair"
 
 # changed cells: new, replaced or resized; every other cell is held where it stands
