@@ -1,5 +1,5 @@
 # synthesis
-SYNTHESIZE = DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+SYNTHESIZE = DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(SYNTH_THREADS) \
 	SDC_FILE=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl
 
 # equivalence
@@ -13,7 +13,7 @@ EQUIVALENCE = THREADS=$(THREADS) tools/eqcheck/prove.sh $(EQ_DIR) $(TOP) $(EQ_RE
 # layout: $(call LAYOUT,script,log)
 # the layout scripts reach the router's own commands through these procs
 export FLOW_HOOKS := tools/layout_hooks.tcl
-LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
 # simulation: $(call SIMULATE,top,files,seed)
 SIMULATE = poppy sim --top $(1) --seed $(3) $(2)
