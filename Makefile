@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 TOP := station_correlator
 THREADS ?= 4
+# synthesis and the layout stages repeat exactly only at a fixed thread count
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 6
 
 KIT_VARIANT ?= frozen
 KIT_DIR := build/kit/$(KIT_VARIANT)
@@ -173,6 +176,12 @@ export FLOW_SDC := $(FUNC_SDC)
 export FLOW_RESULTS := $(LAYOUT_DIR)
 export FLOW_KIT := $(KIT_DIR)
 
+# The layout stages are rules only for the layout that this flow builds. The ECO's own
+# checks and views run in a sub-make on the ECO's layout, whose files are then plain
+# sources, so that views older than their layout are written again.
+LAYOUT_RULES ?= 1
+ifeq ($(LAYOUT_RULES),1)
+
 $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,$(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl)
 	mkdir -p $(LAYOUT_DIR)
 	$(call LAYOUT,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
@@ -216,6 +225,8 @@ $(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYO
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gds.py)
 	python3 scripts/merge_gds.py --kit $(KIT_DIR) --def $(LAYOUT_DIR)/final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
 
+endif
+
 # hand-off views: GDS, abstract LEF, netlist, one timing model a corner (each written in a
 # session of its own), SPEF and the constraints of both modes
 VIEWS_DIR := $(LAYOUT_DIR)/views
@@ -258,8 +269,8 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def $(call content,scripts/pin
 views: $(VIEW_FILES)
 
 # generated parts of the integration notes, from the frozen layout's views and the sign-off record
-DOC_LAYOUT_RUN := R4
-DOC_RECORD_RUNS := $(TOP)=frozen:S4 $(TOP)_eco=ECO:S5
+DOC_LAYOUT_RUN := R5
+DOC_RECORD_RUNS := $(TOP)=frozen:S7 $(TOP)_eco=ECO:S8
 
 integration_doc:
 	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))
@@ -466,14 +477,13 @@ kit_update: $(UPDATE_DIR)/final.gds
 
 # the own checks and views again on the ECO's layout
 ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_FILE) \
-	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/update CLAIM_LOOP_MARGIN=0
-ECO_BUILT := -o $(UPDATE_DIR)/11_eco.odb -o $(UPDATE_DIR)/final.def -o $(UPDATE_DIR)/final.v -o $(UPDATE_DIR)/final.gds
+	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/update CLAIM_LOOP_MARGIN=0 LAYOUT_RULES=0
 
 eco_views: $(UPDATE_DIR)/final.gds
-	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) $(ECO_BUILT)
+	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
 eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views: eco_%:
-	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES) $(ECO_BUILT)
+	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
 	$(call need_layout,$(LAYOUT_DIR)/final.def $(UPDATE_DIR)/final.def)
