@@ -80,8 +80,9 @@ First review
      - The project's own model of each macro, named for every simulation and
        for sign-off; votes of disabled banks are forced to no match.
      - bench ``tables``: two writes to one address, table load from an
-       unknown state. BANKS_READ of 6 and 7 is not simulated, because the
-       bench may not override parameters.
+       unknown state; ``make sim_banks`` runs every bench test with the
+       package's BANKS_READ set to 6 and to 7 against the model's cases for
+       that value
    * - R8
      - Error events last one ``clk`` cycle, so counters on ``axi_clk`` would
        miss about half of them, and 12 sectors can err in one cycle.
@@ -136,7 +137,8 @@ First review
      - medium
      - Recorded: N trades power only, and the planned size is corrected from
        the first synthesis, never padded or cut.
-     - first synthesis, 30,502 cells, run record P1 and P2
+     - first synthesis, 30,502 cells, run record P1 and P2; ``make
+       sim_banks`` (BANKS_READ 6 and 7, 24 results per crossing, latency 8)
 
 Second review
 -------------
@@ -188,3 +190,44 @@ Second review
        and the constraints add it to setup and hold uncertainty between the
        clocks in both directions.
      - constraints: inter-clock uncertainty, checked in every timing run
+
+Findings after the review
+-------------------------
+
+These came from the implementation's own runs and checks, not from a review
+round. The plan and the specification carry each fix as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The plan asked for 16 chains within 10% of each other and for every
+       chain to stay in one clock domain. The ``axi_clk`` domain has 372
+       flip-flops and the ``clk`` domain 8,186, so 15 chains of 546 and one
+       of 372 spread by 31.9%, and no stitching meets both rules.
+     - medium
+     - Chains stay within one clock domain. The ``clk`` domain's 15 chains
+       lie within 10% of each other, and the longest chain within 10% of the
+       total divided by 16, which sets the shift time.
+     - floorplan check ``scan_balance`` (0.2% among the ``clk`` chains, 546
+       against 534.9), with fault cases for an unbalanced ``clk`` chain and
+       for a chain that mixes domains
+   * - R15
+     - The plan foresaw about 150 hold buffers, on the SRAM address and
+       enable pins (R12). The routed layout of run R4 had 19,933 (1,570 um2,
+       a third of its instances), mostly on the input ports' receive
+       registers and on scan hops, and the routed stages repaired against
+       constraints read before extraction.
+     - medium
+     - The flow reads the constraints again after every extraction and every
+       change to the trees, repairs hold to 0 on estimates and to 3 ps on
+       extracted routes at the ends that miss only, and uses the kit's HB
+       delay cells for hold.
+     - ``make hold_report`` by endpoint class before and after (run record
+       R5: 7,802 hold buffers, 624 um2); both sign-offs, runs S7 and S8

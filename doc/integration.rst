@@ -15,10 +15,10 @@ from the RTL with the frozen kit. The layout after the kit-update ECO
 (``build/pnr_update``) is the frozen one changed in place for the updated kit,
 which bars the full-adder, half-adder and majority cells and raises the wire
 capacitance of M1 to M7 by 10%. The ECO replaced the 27 majority cells,
-resized 211 cells, added 702 and moved 33 (runs E1 and S5), and is timed
-without the 40 ps claim-loop margin that the frozen design kept for the
-update. Ports, pin positions and layers, the outline and the clock tree are
-the same in both, as sign-off's frozen check shows (run S5), so the top's
+resized one cell, added none and moved 17 (run E2), and is timed without the
+40 ps claim-loop margin that the frozen design kept for the update. Ports,
+pin positions and layers, the outline and the clock tree are the same in
+both, as sign-off's frozen check shows (run S8), so the top's
 floorplan and connections do not depend on the choice.
 
 Take the ECO layout's views for a chip that is built with the updated kit,
@@ -92,7 +92,7 @@ scan pairs are on M5 along the south edge. The north edge has no pins.
 
 .. generated pins: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R4): the block measures 337.122 x
+From the pin map of the frozen layout (run R5): the block measures 337.122 x
 170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
 
 .. list-table::
@@ -979,8 +979,8 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (5.9 ps at SS in run R4, 2.2 ps after the ECO in run
-E1). The insertion delay of the trees is part of the timing models' arcs.
+registers that cross (3.2 ps at SS in run R5, 0.8 ps after the ECO in
+run E2). The insertion delay of the trees is part of the timing models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
 must be held low for at least four cycles of its own clock (``rst_n`` four
@@ -1019,7 +1019,7 @@ low, so shifting never writes a table. A test is run as follows:
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. Inputs
    and outputs are timed with 3 ns budgets from the mean clock arrival. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist (runs R4 and E1), changes the inputs and reads the outputs at the
+   netlist (runs R5 and E2), changes the inputs and reads the outputs at the
    falling edge.
 3. Stop with ``scan_clk`` low, set ``scan_enable`` and ``test_mode`` to 0, and
    reset both domains before functional use, because the registers hold the
@@ -1034,7 +1034,7 @@ leaves the ``axi_clk`` chain shorter than the others.
 
 .. generated chains: scripts/integration_doc.py, make integration_doc
 
-From the scan chain view of the frozen layout (run R4): 16 chains, 8,558
+From the scan chain view of the frozen layout (run R5): 16 chains, 8,558
 flip-flops.
 
 .. list-table::
@@ -1159,7 +1159,7 @@ on M1 and M2.
 
 .. generated supplies: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R4).
+From the pin map of the frozen layout (run R5).
 
 .. list-table::
    :header-rows: 1
@@ -1201,28 +1201,29 @@ estimates, because they rest on the typical-only SRAM views.
      - Power at TT on the workload (mW)
      - Supply current at 0.70 V (mA)
    * - frozen
-     - run S4
-     - 130.4
+     - run S7
+     - 130.5
      - 186
    * - ECO
-     - run S5
+     - run S8
      - 130.6
      - 187
 
 .. end of generated power
 
-The figures above are averages over the simulated workload. In run S1,
-122.8 mW of the same 130.4 mW were in the SRAMs as their views state it. The
+The figures above are averages over the simulated workload. In run S7,
+122.8 mW of the 130.5 mW were in the SRAMs as their views state it. The
 records hold no peak current and no figure at SS or FF. From its M9 pins to
-the cells the block's grid adds a static drop of 1.68% of the supply, about
-11.8 mV at 0.70 V, on both layouts (runs S4 and S5, estimate), against the
+the cells the block's grid adds a static drop of 1.68% of the supply on
+``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S7,
+estimate), and 1.68% and 1.44% after the ECO (run S8), against the
 specification's 3% per rail. The top's own drop to the M9 pins comes on top
 of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S4 and S5), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S7 and S8), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets

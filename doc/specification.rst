@@ -488,6 +488,19 @@ balanced with the registers, not put on a tree of their own. The SRAM hold
 time of 50 ps (55 ps with its derate) does not shrink at FF, so the roughly
 150 address and enable pins fed from registers beside the SRAMs get hold
 buffers. The write data pins are fed from the staging register and need none.
+
+Most hold buffers come from the port budgets and the scan hops. The link
+ports' minimum input delay is 0 at the mean clock arrival, so a receive
+register clocked after the mean needs its port bit delayed, and the aligner's
+link words sit behind clock gates whose branches arrive about 20 ps after the
+mean at FF. A scan hop from QN to the next SI has little more delay than the
+8 ps hold uncertainty and the SI hold time together. The flow reads the
+constraints again after every extraction and every change to the trees, so
+that the port budgets' reference register is the one nearest the mean as
+timed. Hold is repaired to 0 on placement and global-route estimates and to
+3 ps on extracted routes, only at the ends that miss, and the kit's HB delay
+cells are free for hold repair alone, because they give a buffer's delay in
+less area.
 The ``axi_clk`` tree is balanced to the ``clk`` tree within 20 ps at the
 registers that cross. Clock-path transition is limited to 80 ps, and the tree
 is built with the SS libraries to meet it, which leaves about 55 ps at the

@@ -153,3 +153,58 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - as S4 and S5
      - ``s6_make_signoff.rst``
+   * - S7a
+     - cd83ef4
+     - whole sign-off of a first rebuild with the new hold repair: SIGNOFF
+       FAIL, clock-pin slew 60.2 ps at TT on one leaf that carried an SRAM
+       clock pin
+     - +21.6
+     - 0.0
+     - +1.1
+     - 0
+     - 0 (deck)
+     - not recorded
+     - ``r5_closure.rst``
+   * - R5
+     - a1bd5f3
+     - GDS, frozen layout with the constraints read after every extraction,
+       hold repaired at the ends that miss, HB delay cells, SRAM clock
+       buffers of their own
+     - +8.7 (layout tool)
+     - 0.0
+     - +3.0 (layout tool)
+     - 0
+     - 0 (router)
+     - 7,555 hold buffers, 602.8 um2; 58.8% routed
+     - ``r5_closure.rst``
+   * - E2
+     - 52d94ca
+     - kit-update ECO on the layout of R5, GDS
+     - +7.9 (layout tool, without the claim-loop margin)
+     - 0.0
+     - +2.8 (layout tool)
+     - 0
+     - 0 (router)
+     - 27 cells replaced, 1 resized, 0 added, 17 moved
+     - ``r5_closure.rst``
+   * - S7
+     - 52d94ca (layout of R5)
+     - whole sign-off with ``--record`` in ``make signoff``: SIGNOFF PASS
+     - +13.0
+     - 0.0
+     - +1.3
+     - 0
+     - 0 (deck)
+     - 6,773 cells
+     - ``r5_closure.rst``
+   * - S8
+     - 52d94ca (layout of E2)
+     - whole sign-off of the ECO with ``--record`` in ``make signoff``:
+       SIGNOFF PASS
+     - +8.5 (without the claim-loop margin)
+     - 0.0
+     - +1.2
+     - 0
+     - 0 (deck)
+     - 6,774 cells
+     - ``r5_closure.rst``
