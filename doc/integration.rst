@@ -1281,9 +1281,6 @@ Limits of the views
 - The netlist holds about 90,000 fill, tap and decap cells (``make
   check_views``), for which the kit has no timing view. They connect
   nothing, and a timer links them as empty black boxes.
-- The netlist holds 16 buffers (``_56397_`` to ``_56412_``) whose inputs are
-  tied low and whose outputs connect nothing. They drove ``scan_out`` before
-  the chains were stitched, and have no parasitics because they drive no net.
 
 Read-back check
 ---------------

@@ -208,3 +208,25 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,774 cells
      - ``r5_closure.rst``
+   * - S9
+     - 63f80b9 (release 1.0)
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout: whole
+       sign-off under the release bars, SIGNOFF PASS, record check passed
+     - +13.0
+     - 0.0
+     - +1.3
+     - 0
+     - 0 (deck)
+     - as S7
+     - ``release_1_0.rst``
+   * - S10
+     - 63f80b9 (release 1.0)
+     - the ECO's whole sign-off in the same run: SIGNOFF PASS under the
+       release bars, record check passed; 14 of 14 steps
+     - +8.5 (without the claim-loop margin)
+     - 0.0
+     - +1.2
+     - 0
+     - 0 (deck)
+     - as S8
+     - ``release_1_0.rst``

@@ -25,6 +25,13 @@ empty. The RTL is frozen at commit `09489a3`
 behind the outline); a later RTL change needs a reason from a report, a review
 or a failing test.
 
+**Release 1.0** is commit `63f80b9`, tagged `v1.0`
+([runs/release_1_0.rst](runs/release_1_0.rst)). `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of that commit rebuilt the
+netlist and both layouts bit for bit, gave SIGNOFF PASS under the release
+bars for both configurations (runs S9 and S10), with their record checks
+passing against the figures of S7 and S8, and passed every own check.
+
 Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R5, the frozen layout built with the flow of commit
 `a1bd5f3`; E2, the kit-update ECO on it with commit `52d94ca`; and S7 and S8,
@@ -85,7 +92,7 @@ figure and cause:
   earlier, and was not kept.
 - The views' Liberty models are written from the functional constraints only,
   and a scan capture cycle (test mode, `scan_enable` low) has no constraints
-  of its own (integration notes, Limits of the views).
+  of its own (integration notes, Limits of the views and Test mode and scan).
 
 ## Building and testing
 
