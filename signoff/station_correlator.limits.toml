@@ -37,7 +37,7 @@ period_ns = 1.782
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]    # scan shift, and the capture cycle between shifts
 period_ns = 10.0
 
 [[timing.clock]]
@@ -69,7 +69,7 @@ output_ns = [0.0, 0.890]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
