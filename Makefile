@@ -17,7 +17,8 @@ LAYOUT_DIR := build/pnr
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))' 2>/dev/null)
 RTL_FILES ?= $(call design_list,d["files"])
 BENCH_TOP ?= $(call design_list,[d["bench"]["top"]])
 BENCH_FILES ?= $(call design_list,d["bench"]["files"])
@@ -95,7 +96,7 @@ xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 # goes to every test
 SIM_DIR := build/sim
 SIM_PLUSARGS ?=
-bench_runs := python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; assert runs; print("\n".join(runs))'
+bench_runs := python3 -c 'import json; runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; assert runs; print("\n".join(runs))'
 
 sim: $(RTL_FILES) $(BENCH_FILES)
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "simulation: design.json names no bench"; exit 1; }
@@ -508,3 +509,6 @@ signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area check_views check_views_faults signoff
+
+# the sector-enable ECO on the kit-update ECO's layout
+include eco/sector_enable.mk

@@ -132,16 +132,18 @@ All links are strobed by their valid signal and have no back-pressure. A
 sector's theta word arrives in the cycle of its first phi word, and its
 second phi word in a later cycle of the same crossing. ``result_valid`` is
 high for one cycle for each present candidate, eight cycles after the
-candidate's issue slot, so a crossing with every candidate present gives 24
-results. Absent candidates give no result.
+candidate's issue slot, so a crossing with every candidate present gives two
+results for each enabled sector, 24 with every sector enabled. Absent
+candidates give no result.
 
 Registers
 ---------
 
 Addresses are byte addresses. Unlisted addresses answer SLVERR and read as 0.
 A write to a read-only register is ignored and answered OKAY. ``wstrb`` is
-honoured for CONTROL, ROAD_ADDR and STAGING. For the table windows, COMMAND
-and ROAD_COMMIT the whole word is taken whatever ``wstrb`` is.
+honoured for CONTROL, SECTOR_ENABLE, ROAD_ADDR and STAGING. For the table
+windows, COMMAND and ROAD_COMMIT the whole word is taken whatever ``wstrb``
+is.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,11 @@ and ROAD_COMMIT the whole word is taken whatever ``wstrb`` is.
      - wo
      -
      - any write copies STAGING into road ROAD_ADDR
+   * - 0x018
+     - SECTOR_ENABLE
+     - rw
+     - 0xFFF
+     - bit s enables sector s (0 to 11); release 1.1 only, see Sector enable
    * - 0x020 + 4j
      - STAGING[j]
      - rw
@@ -275,6 +282,12 @@ Order and conflicts
    * - a CONTROL write and a crossing
      - ENABLE takes effect at the next slot 0; QUALITY_ONLY takes effect for
        every mask fetched from the next ``clk`` cycle on
+   * - a SECTOR_ENABLE write and a crossing
+     - the core's copy takes the register at the end of every slot 0, so a
+       write applies to the candidates of the first crossing whose slot 0
+       ends after the write has landed, and never to part of a crossing; the
+       crossing-number reference takes the register as it stands in its
+       loading cycle
 
 Resets
 ------
@@ -313,6 +326,44 @@ while either domain is in reset. The AXI port reads the core's reset at its
 own clock edges, so a transfer whose handshake ends in the ``clk`` cycle in
 which the core enters reset is held as a pending request and runs after the
 reset.
+
+Sector enable
+~~~~~~~~~~~~~
+
+SECTOR_ENABLE exists from release 1.1, in the layout of the sector-enable
+ECO. In the frozen and kit-update layouts address 0x018 is unlisted, answers
+SLVERR and reads as 0. It takes a noisy or dead link out of the trigger
+without a table reload. Bits 31:12 read as 0. A write is a register access and
+is answered in the cycle after its handshake. ``wstrb`` bit 0 writes bits 7:0
+and bit 1 writes bits 11:8; bits 2 and 3 have no effect.
+
+The core keeps a 12-bit copy of the register in the ``clk`` domain, loaded at
+the end of every slot 0. The copy decides presence in S1 for the whole
+crossing (specification, Sector enable). A disabled sector's candidates are
+absent, so they give no result, vote nothing and claim nothing, and its slots
+stay empty. Its link words are still received and compared, and its link
+errors are still counted in LINK_ERRORS. The crossing-number reference is
+loaded only from the theta words of sectors enabled in SECTOR_ENABLE itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - SECTOR_ENABLE
+     - Core copy
+   * - ``rst_n`` alone
+     - kept
+     - returns to 0xFFF, and takes the register again at the end of the first
+       slot 0 after the reset, before any candidate of a received crossing
+       reaches S1
+   * - ``axi_rst_n`` alone
+     - returns to 0xFFF
+     - kept, and takes 0xFFF at the end of the next slot 0
+   * - both
+     - returns to 0xFFF
+     - returns to 0xFFF
+
+The minimum reset lengths above are unchanged by the register.
 
 Integration
 -----------

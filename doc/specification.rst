@@ -198,9 +198,11 @@ Crossing number
 
 Every received word is compared with a local crossing number (2 bits). The
 reference is not loaded after a core reset. It is loaded in the first cycle,
-at or after the start of the first crossing, in which some sector's
+at or after the start of the first crossing, in which some enabled sector's
 ``theta_valid`` is high, from the crossing number of the theta word of the
-lowest-numbered such sector. It then advances by one at every later slot 0
+lowest-numbered such sector. A sector counts as enabled here when its bit of
+SECTOR_ENABLE is set in the cycle in which its link events are judged (see
+below), and every sector is enabled in a layout without that register. It then advances by one at every later slot 0
 (a load in a slot-0 cycle is not advanced in that cycle). The words of the
 loading cycle are compared with the loaded value. Until it is
 loaded, no crossing number is compared. A wrong load is recovered by the
@@ -273,13 +275,39 @@ crossing is issued whole or not at all.
      - free for one table access
 
 A sector's second candidate is thus issued two cycles after its first. A
-candidate is present when its phi word was received and its sector had no
-link error in that crossing. An absent candidate still takes its slot but
+candidate is present when its phi word was received, its sector had no
+link error in that crossing, and its sector is enabled (Sector enable). An absent candidate still takes its slot but
 reads nothing, claims nothing and gives no result.
 
 Table accesses from the AXI port take a free slot: slots 24 to 27 of an
 enabled crossing, and every slot of a crossing that is not enabled, or before
 the slot counter has started. A table access never displaces a candidate.
+
+Sector enable
+~~~~~~~~~~~~~
+
+From release 1.1 the register SECTOR_ENABLE (interface description,
+Registers) holds one enable bit for each sector. The core copies it into a
+12-bit register of the ``clk`` domain at the end of every slot 0, and applies
+the copy in S1, where the candidate's presence is decided. A candidate of a
+sector whose bit is 0 is marked absent there, and so is its first-candidate
+flag, so it votes nothing, claims nothing and gives no result. Its road-select
+read in S0 goes ahead as for any slot. Every candidate of a crossing reaches
+S1 between slot 1 and slot 24, after the copy is loaded and before it is
+loaded again, so the whole crossing is issued with one mask.
+
+A disabled sector's slots stay in the schedule and stay empty. Table accesses
+still take only slots 24 to 27 of an enabled crossing, and the latency of
+every other sector is unchanged. A crossing with every candidate present
+gives two results for each enabled sector. The disabled sector's link words
+are still received and compared, and its link errors are counted as before,
+so a masked link can still be watched. Its theta words never load the
+crossing-number reference, because a dead or late link in a low-numbered
+sector would otherwise set a wrong reference, and every other sector would
+then count link errors and issue nothing.
+
+The paths from SECTOR_ENABLE to the copy and to the reference load are
+synchronous paths between ``axi_clk`` and ``clk``, timed like CONTROL's.
 
 Pipeline
 --------
