@@ -1,7 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of the station correlator is commit ``63f80b9``, tagged ``v1.0``.
+Release 1.0 of the station correlator is commit ``63f80b9``. An earlier
+version of this record said that the commit was tagged ``v1.0``; the
+repository keeps no tags, only the branch, so a release is named by its
+commit alone.
 It is handed to chip integration with the views that ``make views`` (frozen
 kit) and ``make eco_views`` (updated kit) write, as the integration notes
 describe.
@@ -140,7 +143,7 @@ aligner's gated link words keep 2,721 hold buffers because their clock
 arrives about 21 ps after the mean, and the timing models cover the
 functional mode only, with no constraints for a scan capture cycle.
 
-After the tag, one line of the integration notes was taken out (Limits of the
+After the release commit, one line of the integration notes was taken out (Limits of the
 views): it named 16 dead buffers in the netlist that the stitch stage has
 removed since commit ``94c4a88``. The released netlist view does not hold
 them.

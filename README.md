@@ -25,8 +25,10 @@ empty. The RTL is frozen at commit `09489a3`
 behind the outline); a later RTL change needs a reason from a report, a review
 or a failing test.
 
-**Release 1.0** is commit `63f80b9`, tagged `v1.0`
-([runs/release_1_0.rst](runs/release_1_0.rst)). `make signoff
+**Release 1.0** is commit `63f80b9`
+([runs/release_1_0.rst](runs/release_1_0.rst)); the repository keeps no
+tags, so a release is named by its commit (an earlier README named a tag
+`v1.0` that was never kept). `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of that commit rebuilt the
 netlist and both layouts bit for bit, gave SIGNOFF PASS under the release
 bars for both configurations (runs S9 and S10), with their record checks
