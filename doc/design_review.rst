@@ -231,3 +231,66 @@ round. The plan and the specification carry each fix as stated.
        delay cells for hold.
      - ``make hold_report`` by endpoint class before and after (run record
        R5: 7,802 hold buffers, 624 um2); both sign-offs, runs S7 and S8
+
+Review of release 1.1
+---------------------
+
+The plan for release 1.1 (sector enable by functional ECO, and the capture
+cycle) was reviewed once by reading, against the released specification,
+interface description, RTL and constraints. Nothing was synthesized, placed
+or simulated for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Sector 0 is disabled because its link runs one crossing late (number
+       k-1 where the others send k). After a core reset or the resynchronize
+       command the reference loads from the lowest-numbered sector with a
+       theta word, sector 0, so it becomes k-1, and sectors 1 to 11 then
+       disagree in every crossing, count link errors and issue nothing.
+     - high
+     - The reference loads only from sectors enabled in SECTOR_ENABLE itself.
+       Comparison and counting stay as they are for every sector.
+     - bench ``sector_switch``: sector 0 disabled with a late link and sector
+       5 with a stuck-high theta valid, each through a core reset of minimum
+       length and a resynchronize command, with 22 results per crossing from
+       the other 11 sectors; seen to fail on the released RTL
+   * - R17
+     - A mask copy loaded at the end of slot 0 and applied in S0 is stale in
+       slot 0. When bit 0 goes from 0 to 1, slot 0 skips the road-select read
+       while S1 marks the candidate present, so sector 0 votes on a stale
+       road base. Applied in S0 with the bit carried down, a second candidate
+       would be issued without its first.
+     - medium
+     - The copy is applied in S1, to presence and first presence, and the
+       road-select read goes ahead. Every candidate reaches S1 in slots 1 to
+       24, so one mask holds for a crossing, and the path from the slot
+       counter to the road-select address gains nothing.
+     - bench ``sector_switch``: SECTOR_ENABLE written in every slot of a
+       crossing, both ways, for sectors 0, 1 and 11 alone and together; the
+       sector-enable ECO's sign-off setup on the road-select SRAM's pins
+   * - R18
+     - The kit-update configuration's frozen table keeps the clock tree,
+       which counts an added sink as a change, so the 24 new flip-flops fail
+       it although the plan allows new leaves.
+     - low
+     - The sector-enable configuration lists the 24 new flip-flops as the
+       frozen table's only exceptions, with the reason.
+     - the sector-enable ECO's sign-off, frozen check
+   * - R19
+     - The reset crossings entry holds for ``func`` only. In ``capture``
+       ``scan_enable`` is 0 and ``test_mode`` holds the internal resets
+       inactive, so the reset pins reach only the first synchronizer stages,
+       and the crossings check fails in every configuration that adds the
+       mode.
+     - low
+     - A reset crossings entry for ``capture``, with the reason that
+       ``test_mode`` holds both internal resets inactive.
+     - crossings check in ``capture`` in all three sign-offs
