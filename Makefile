@@ -16,6 +16,7 @@ LAYOUT_DIR := build/pnr
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 
 DESIGN_JSON ?= design.json
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))' 2>/dev/null)
@@ -38,7 +39,7 @@ $(STAMPS)/%.sum: % FORCE
 FORCE:
 
 # all stamps at once, as after a build whose sources are known to be the ones checked out
-stamps: $(call content,$(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl scripts/*.py tools/*.tcl) tools/tools.mk)
+stamps: $(call content,$(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(wildcard flow/*.tcl scripts/*.py tools/*.tcl) tools/tools.mk)
 
 .PHONY: stamps
 
@@ -207,7 +208,7 @@ pdn: $(LAYOUT_DIR)/2_pdn.odb
 place_global: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_place_detail.odb
 
-$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call content,flow/cts.tcl $(SHIFT_SDC))
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call content,flow/cts.tcl $(SHIFT_SDC) $(CAPTURE_SDC))
 	$(call LAYOUT,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
 
 $(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb $(call content,flow/route_global.tcl)
@@ -228,13 +229,18 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gd
 
 endif
 
-# hand-off views: GDS, abstract LEF, netlist, one timing model a corner (each written in a
-# session of its own), SPEF and the constraints of both modes
+# hand-off views: GDS, abstract LEF, netlist, one timing model a mode and corner (each
+# written in a session of its own), SPEF and the constraints of every mode
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift capture
+view_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(if $(filter capture,$(1)),$(CAPTURE_SDC),$(FUNC_SDC)))
+# the functional models keep the names that they had before the test modes had models
+view_lib = $(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(mode),$(corner))))
+VIEW_SDCS := $(patsubst %,$(VIEWS_DIR)/$(TOP)_%.sdc,$(VIEW_MODES))
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-	$(patsubst %,$(VIEWS_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEWS_DIR)/$(TOP).spef \
-	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	$(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) \
 	$(VIEWS_DIR)/$(TOP)_scan_chains.txt $(VIEWS_DIR)/$(TOP)_pins.csv
 
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
@@ -249,12 +255,16 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/11_eco.odb $(call content,flow/views.tcl)
 	mkdir -p $(VIEWS_DIR)
 	VIEW_STEP=lef $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/lef.log)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/11_eco.odb $(call content,flow/views.tcl $(FUNC_SDC))
+# $(call view_lib_rule,mode,corner)
+define view_lib_rule
+$(call view_lib,$(1),$(2)): $(LAYOUT_DIR)/11_eco.odb $(call content,flow/views.tcl $(call view_sdc,$(1)))
 	mkdir -p $(VIEWS_DIR)
-	VIEW_STEP=lib VIEW_CORNER=$* $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/lib_$*.log)
+	VIEW_STEP=lib VIEW_MODE=$(1) VIEW_CORNER=$(2) $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/lib_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc &: $(LAYOUT_DIR)/11_eco.odb \
-		$(call content,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+$(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) &: $(LAYOUT_DIR)/11_eco.odb \
+		$(call content,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC))
 	mkdir -p $(VIEWS_DIR)
 	VIEW_STEP=spef_sdc $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/spef_sdc.log)
 
@@ -342,7 +352,7 @@ OWN_CHECKS_DIR := build/own_checks
 CELL_MODELS_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHAIN_FILE := $(LAYOUT_DIR)/5_scan_chains.txt
 CLOCK_CORNERS := SS TT FF
-CLOCK_MODES := func shift
+CLOCK_MODES := func shift capture
 need_layout = @for file in $(1); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
 
 # slew, insertion delay and axi_clk balance of the clock trees, one run a corner and mode
@@ -428,11 +438,11 @@ check_views:
 	  --top $(TOP) --work $(OWN_CHECKS_DIR)/views --jobs $(THREADS)
 
 check_views_faults:
-	LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) CHECK_PYTHON=$(CHECK_PYTHON) WORK_DIR=$(OWN_CHECKS_DIR)/views_bad \
+	LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) CHECK_PYTHON=$(CHECK_PYTHON) CHECK_JOBS=$(THREADS) WORK_DIR=$(OWN_CHECKS_DIR)/views_bad \
 	  bash tests/check_views_bad.sh
 
 # hold buffers by the class of their endpoints, with each class's hold timing, at FF and SS
-# in both modes
+# in every mode
 HOLD_CORNERS := FF SS
 hold_report:
 	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
@@ -464,6 +474,10 @@ UPDATE_KIT := build/kit/update
 UPDATE_DIR := build/pnr_update
 UPDATE_ENV := CLAIM_LOOP_MARGIN=0 FLOW_KIT=$(UPDATE_KIT) FLOW_RESULTS=$(UPDATE_DIR)
 
+# Like the layout stages, these are rules only where the frozen layout is LAYOUT_DIR. In the
+# sub-make on the ECO's layout they would make the ECO's database its own start.
+ifeq ($(LAYOUT_RULES),1)
+
 $(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl $(call content,eco/kit_update.tcl)
 	mkdir -p $(UPDATE_DIR)
 	$(UPDATE_ENV) FLOW_ECO_START=$(LAYOUT_DIR)/11_eco.odb $(call LAYOUT,eco/kit_update.tcl,$(UPDATE_DIR)/10_kit_update.log)
@@ -474,6 +488,8 @@ $(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDA
 $(UPDATE_DIR)/final.gds: $(UPDATE_DIR)/final.def $(call content,scripts/merge_gds.py)
 	python3 scripts/merge_gds.py --kit $(UPDATE_KIT) --def $(UPDATE_DIR)/final.def --out $@ 2>&1 | tee $(UPDATE_DIR)/final_gds.log
 
+endif
+
 kit_update: $(UPDATE_DIR)/final.gds
 
 # the own checks and views again on the ECO's layout
@@ -483,7 +499,7 @@ ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
-eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views: eco_%:
+eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
@@ -499,7 +515,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff_eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update check_kit_update_faults signoff_eco
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
 SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area hold_report check_views \

@@ -48,16 +48,18 @@ sources, and redoes a view only when its inputs have changed.
      - ``station_correlator.v``
      - the routed netlist, fill, tap and decap cells included
    * - Timing models
-     - ``station_correlator_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - the routed database with extracted parasitics and the functional
-       constraints, each corner in a session that holds only that corner's
-       libraries
+     - ``station_correlator_SS.lib``, ``_TT.lib``, ``_FF.lib`` (``func``),
+       ``station_correlator_shift_SS.lib`` and ``station_correlator_capture_SS.lib``
+       with their ``_TT`` and ``_FF`` twins
+     - the routed database with extracted parasitics and one mode's
+       constraints, each mode and corner in a session that holds only that
+       corner's libraries and that mode's constraints
    * - Parasitics
      - ``station_correlator.spef``
      - extraction of the routed database with the kit's rules
    * - Constraints
-     - ``station_correlator_func.sdc``, ``_shift.sdc``
-     - both modes as the layout is timed with them, written out with every
+     - ``station_correlator_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - every mode as the layout is timed with it, written out with every
        object resolved
    * - Scan chains
      - ``station_correlator_scan_chains.txt``
@@ -67,10 +69,12 @@ sources, and redoes a view only when its inputs have changed.
      - ``station_correlator_pins.csv``
      - ``scripts/pin_map.py``, read from the routed DEF
 
-The timing models are written from a copy of the functional constraints
-without the driving cell, so their arcs start at the pins and the top applies
-its own drivers. ``make check_views`` and ``make eco_check_views`` read every
-view back as the top would (see Read-back check below).
+Each timing model is written from a copy of its mode's constraints without the
+driving cell, so its arcs start at the pins and the top applies its own
+drivers. The functional models are clocked by ``clk`` and ``axi_clk``, and the
+shift and capture models by ``scan_clk`` alone. ``make check_views`` and
+``make eco_check_views`` read every view back as the top would (see Read-back
+check below).
 
 Pins
 ----
@@ -973,7 +977,7 @@ Clocks and resets
        second rising edge of ``clk``
    * - ``scan_clk``
      - 10 ns (100 MHz)
-     - shift clock; held low in the functional mode
+     - shift and capture clock; held low in the functional mode
 
 The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
@@ -1007,23 +1011,38 @@ Test mode and scan
      - 1
      - 1
      - ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk``
 
-In the shift mode a clock mux in front of each tree selects ``scan_clk``,
-``test_mode`` holds both internal resets inactive, and ``scan_enable`` puts
-every flip-flop on its scan input and holds the SRAMs' chip and write enables
-low, so shifting never writes a table. A test is run as follows:
+In both test modes a clock mux in front of each tree selects ``scan_clk`` and
+``test_mode`` holds both internal resets inactive. In the shift mode
+``scan_enable`` puts every flip-flop on its scan input and holds the SRAMs'
+chip and write enables low, so shifting never writes a table. In the capture
+mode every flip-flop takes its functional input, and the SRAMs are enabled as
+the functional logic commands from the scanned-in state, so a capture cycle
+can read any SRAM and write scan data into any table. A test is run as
+follows:
 
 1. With ``scan_clk`` low, set ``test_mode`` and ``scan_enable`` to 1 and hold
-   them for the whole shift.
+   ``test_mode`` for the whole test.
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
-   rising edge from its ``scan_in`` and gives one on its ``scan_out``. Inputs
-   and outputs are timed with 3 ns budgets from the mean clock arrival. The
+   rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
    netlist (runs R5 and E2), changes the inputs and reads the outputs at the
    falling edge.
-3. Stop with ``scan_clk`` low, set ``scan_enable`` and ``test_mode`` to 0, and
-   reset both domains before functional use, because the registers hold the
-   shifted data.
+3. For each capture cycle, set ``scan_enable`` to 0 with ``scan_clk`` low,
+   give one rising edge of ``scan_clk``, and set ``scan_enable`` to 1 again
+   with ``scan_clk`` low before the next shift.
+4. Stop with ``scan_clk`` low, set ``scan_enable`` and ``test_mode`` to 0,
+   reset both domains, and load every table again before functional use,
+   because the registers hold the shifted data and capture cycles may have
+   written scan data into the SRAMs.
+
+The capture mode times the paths between the two domains on ``scan_clk``
+alone, without the 20 ps between the functional clock pins. The port budgets
+of both test modes are given under Port budgets.
 
 Every scan flip-flop is an SDFH, which has only the inverting output ``QN``,
 and passes the chain on from it, so each chain inverts once per flip-flop. A
@@ -1145,10 +1164,6 @@ flip-flops.
 
 .. end of generated chains
 
-Only shifting is a defined and timed mode. A capture cycle (``test_mode``
-high, ``scan_enable`` low) is neither constrained nor checked, and the SRAMs
-are not held off in it.
-
 Power
 -----
 
@@ -1260,15 +1275,15 @@ pin from the clock edge on.
      - input 400 ps, output 445 ps (they carry nothing in this mode)
    * - ``rst_n``, ``axi_rst_n``
      - none
-     - 891 ps and 1782 ps to the synchronizer, no hold check
-   * - all but the resets, in ``shift``
+     - 891 ps and 1782 ps to the synchronizer, no hold check, in every mode
+   * - all but the resets, in ``shift`` and ``capture``
      - ``scan_clk``
      - input and output 3 ns
 
 The budgets are met with 25 ps of setup and 8 ps of hold uncertainty on every
-clock, 20 ps more on paths between ``clk`` and ``axi_clk``, derates of 5% on
-cells and wires and 10% on the SRAM arcs, and at most 80 ps of transition on
-the clock paths.
+clock, 20 ps more on paths between ``clk`` and ``axi_clk`` in ``func``,
+derates of 5% on cells and wires and 10% on the SRAM arcs, and at most 80 ps
+of transition on the clock paths.
 
 Limits of the views
 -------------------
@@ -1276,8 +1291,6 @@ Limits of the views
 - The SRAM views are typical only, and every corner's model rests on them,
   so every timing and power figure that includes an SRAM arc is an estimate.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
-- The timing models describe the functional mode only. The shift mode is
-  given by the netlist, the SPEF and the shift constraints.
 - The netlist holds about 90,000 fill, tap and decap cells (``make
   check_views``), for which the kit has no timing view. They connect
   nothing, and a timer links them as empty black boxes.
@@ -1289,10 +1302,13 @@ Read-back check
 as the top would, and ``make eco_check_views`` those of the ECO layout. It
 loads the kit's technology and cell LEFs, the SRAM LEFs and the abstract
 together and compares the block's macro with the DEF's die, the netlist's
-ports and the pin map. It loads each corner's model with the kit's Liberty of
-that corner, links the netlist against the kit's and the SRAMs' Liberty,
-annotates the SPEF and parses the annotation report, reads both constraint
-files on the netlist without warnings, opens the GDS in KLayout, and checks
+ports and the pin map. It loads each mode's model of each corner with the
+kit's Liberty of that corner, and checks that the model carries its own
+library name and that its setup, hold and clock-to-output arcs start from
+that mode's clocks and no others. It links the netlist against the kit's and
+the SRAMs' Liberty, annotates the SPEF and parses the annotation report,
+reads the three constraint files on the netlist without warnings and checks
+the clocks that each defines, opens the GDS in KLayout, and checks
 that the scan chain view and the pin map hold every scan flip-flop and every
 port of the netlist once. A missing file, an error, a warning where none may
 be, or a line of output that it cannot parse fails it.

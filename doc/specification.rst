@@ -32,7 +32,7 @@ Clocks and modes
      - AXI4-Lite port and register file
    * - ``scan_clk``
      - 10 ns
-     - scan shift only
+     - scan shift and capture
 
 ``axi_clk`` comes from the same source as ``clk``, and its rising edges
 coincide with every second rising edge of ``clk``. Every path between the two
@@ -44,6 +44,14 @@ In the functional mode (``func``) ``test_mode`` and ``scan_enable`` are 0. In
 the shift mode (``shift``) both are 1, a clock mux in front of each tree
 selects ``scan_clk``, and both domains shift on that one clock. ``test_mode``
 also holds both internal resets inactive.
+
+Between shifts, scan test takes one capture cycle on ``scan_clk``. In the
+capture mode (``capture``) ``test_mode`` is 1 and ``scan_enable`` is 0, so
+both domains run on ``scan_clk`` and every flip-flop takes its functional
+input. The SRAMs are enabled as the functional logic commands from the
+scanned-in state, so a capture cycle can read any SRAM and write scan data
+into any table. Paths between the ``clk`` and ``axi_clk`` domains are timed on
+the one clock in this mode.
 
 Data words
 ----------
@@ -200,15 +208,18 @@ Every received word is compared with a local crossing number (2 bits). The
 reference is not loaded after a core reset. It is loaded in the first cycle,
 at or after the start of the first crossing, in which some enabled sector's
 ``theta_valid`` is high, from the crossing number of the theta word of the
-lowest-numbered such sector. A sector counts as enabled here when its bit of
-SECTOR_ENABLE is set in the cycle in which its link events are judged (see
-below), and every sector is enabled in a layout without that register. It then advances by one at every later slot 0
+lowest-numbered such sector. It then advances by one at every later slot 0
 (a load in a slot-0 cycle is not advanced in that cycle). The words of the
-loading cycle are compared with the loaded value. Until it is
-loaded, no crossing number is compared. A wrong load is recovered by the
-resynchronize command (interface description, COMMAND register), which
-unloads the reference, so that the next theta word loads it again, or by a
-core reset.
+loading cycle are compared with the loaded value. Until it is loaded, no
+crossing number is compared. A wrong load is recovered by the resynchronize
+command (interface description, COMMAND register), which unloads the
+reference, so that the next theta word loads it again, or by a core reset.
+
+A sector counts as enabled here when its bit of SECTOR_ENABLE is set in the
+cycle in which its link events are judged (see below). Every sector is
+enabled in a layout without that register. While no sector with a theta word
+is enabled the reference stays unloaded, so with every sector disabled no
+crossing number is compared.
 
 Link errors
 ~~~~~~~~~~~
@@ -515,7 +526,10 @@ Both trees start at their pins on the south edge. The SRAM clock pins are
 balanced with the registers, not put on a tree of their own. The SRAM hold
 time of 50 ps (55 ps with its derate) does not shrink at FF, so the roughly
 150 address and enable pins fed from registers beside the SRAMs get hold
-buffers. The write data pins are fed from the staging register and need none.
+buffers. The write data pins are fed from the staging register, which never
+changes at an edge where an SRAM writes in the functional mode, and the SRAMs
+do not write while shifting. A capture cycle can do both at one edge, so the
+write data pins get hold buffers for the capture mode.
 
 Most hold buffers come from the port budgets and the scan hops. The link
 ports' minimum input delay is 0 at the mean clock arrival, so a receive

@@ -186,7 +186,7 @@ foreach cell [all_registers -clock [get_clocks axi_clk] -cells] {
 set fast_pins [clock_pins_of [dict values $fast_crossing]]
 set slow_pins [clock_pins_of $slow_crossing]
 
-# the delay goes on the net that the clock mux drives, so that the shift mode sees it too
+# the delay goes on the net that the clock mux drives, so that the test modes see it too
 set axi_root_net [[[clock_mux axi_clk] findITerm Y] getNet]
 set axi_root_net [$axi_root_net getName]
 puts "cts: axi_clk delay goes on $axi_root_net"
@@ -204,7 +204,7 @@ for {set step 0} {$step < 40} {incr step} {
 }
 
 read_constraints_again
-read_shift_constraints
+read_test_constraints
 report_clock_skew
 report_clock_skew -hold
 

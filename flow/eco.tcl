@@ -28,11 +28,13 @@ if {$liberty_slew_limit eq ""} {
 set slew_target [expr {$liberty_slew_limit * (1.0 - $slew_margin / 100.0)}]
 puts [format "eco: Liberty slew limit %.0f ps, target %.0f ps" $liberty_slew_limit $slew_target]
 
-# The scan controls are tied by case analysis in both modes, which leaves their nets without
+# The scan controls are tied by case analysis in every mode, which leaves their nets without
 # a transition, while sign-off judges slew on every net. The ties stay lifted to the end.
 unset_case_analysis [get_ports {test_mode scan_enable scan_clk}]
-set_mode shift
-unset_case_analysis [get_ports {test_mode scan_enable}]
+foreach mode $test_modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_enable}]
+}
 set_mode func
 
 # The SRAM pins are left out, because their views carry limits of their own.

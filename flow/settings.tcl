@@ -298,27 +298,49 @@ proc clock_mux {port} {
   }
 }
 
-# shift mode
-# Behind the tree the shift mode is timed beside the functional one, so that every hold
-# repair covers both. The clock muxes see clk and axi_clk as data in this mode, and their
-# inferred gating checks are turned off so that no hold buffer lands on a clock input.
+# test modes
+# Behind the tree the shift and capture modes are timed beside the functional one, so that
+# every hold repair covers all three. The clock muxes see clk and axi_clk as data in these
+# modes, and their inferred gating checks are turned off so that no hold buffer lands on a
+# clock input.
 set shift_sdc_file constraints/shift.sdc
 if {[info exists ::env(FLOW_SHIFT_SDC)]} {
   set shift_sdc_file $::env(FLOW_SHIFT_SDC)
 }
+set capture_sdc_file constraints/capture.sdc
+if {[info exists ::env(FLOW_CAPTURE_SDC)]} {
+  set capture_sdc_file $::env(FLOW_CAPTURE_SDC)
+}
+set test_modes {shift capture}
 
-proc read_shift_constraints {} {
-  set_mode shift
-  foreach corner $::timing_corners {
-    set libs [concat $::kit(lib,$corner,LVT) $::kit(lib,$corner,RVT) $::kit(lib,$corner,SLVT) $::kit(macro_libs)]
-    define_scene shift_[string tolower $corner] -mode shift -liberty $libs
+proc mode_sdc_file {mode} {
+  switch -- $mode {
+    func {return $::sdc_file}
+    shift {return $::shift_sdc_file}
+    capture {return $::capture_sdc_file}
   }
-  read_sdc $::shift_sdc_file
+  error "unknown mode $mode"
+}
+
+proc read_test_mode_sdc {mode} {
+  set_mode $mode
+  read_sdc [mode_sdc_file $mode]
   foreach port {clk axi_clk} {
     set_disable_inferred_clock_gating [get_cells [[clock_mux $port] getName]]
   }
   set_mode func
-  set ::shift_mode_read 1
+}
+
+proc read_test_constraints {} {
+  foreach mode $::test_modes {
+    set_mode $mode
+    foreach corner $::timing_corners {
+      set libs [concat $::kit(lib,$corner,LVT) $::kit(lib,$corner,RVT) $::kit(lib,$corner,SLVT) $::kit(macro_libs)]
+      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty $libs
+    }
+    read_test_mode_sdc $mode
+  }
+  set ::test_modes_read 1
 }
 
 # The port budgets take their reference pin from the clock arrivals as the constraints are
@@ -327,13 +349,10 @@ proc read_shift_constraints {} {
 proc read_constraints_again {} {
   set_mode func
   read_sdc $::sdc_file
-  if {[info exists ::shift_mode_read]} {
-    set_mode shift
-    read_sdc $::shift_sdc_file
-    foreach port {clk axi_clk} {
-      set_disable_inferred_clock_gating [get_cells [[clock_mux $port] getName]]
+  if {[info exists ::test_modes_read]} {
+    foreach mode $::test_modes {
+      read_test_mode_sdc $mode
     }
-    set_mode func
   }
 }
 
@@ -346,7 +365,7 @@ proc extract_and_read {} {
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::sdc_file
-  read_shift_constraints
+  read_test_constraints
   set_dont_use $::dont_use_cells
   set_estimate_rc
   set_wire_rc -clock -layer $::clock_wire_layer

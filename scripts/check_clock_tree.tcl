@@ -17,7 +17,7 @@ if {[info exists ::env(CHECK_BALANCE_LIMIT)]} {
   set balance_limit $::env(CHECK_BALANCE_LIMIT)
 }
 set typical_slew_target 60.0
-if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+if {$corner ni {SS TT FF} || $mode ni [concat func $test_modes]} {
   error "unknown corner $corner or mode $mode"
 }
 
@@ -25,7 +25,7 @@ if {$corner ni {SS TT FF} || $mode ni {func shift}} {
 set timing_corners [list $corner]
 read_db $db_file
 read_corner_libraries
-set constraints [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
+set constraints [mode_sdc_file $mode]
 set ::clock_tree_built 1
 read_sdc $constraints
 extract_wires $kit(rcx_rules)
@@ -58,7 +58,11 @@ proc clock_tree {port} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "no clock net at port $port"
   }
-  set nets [list [$bterm getNet]]
+  return [tree_below [$bterm getNet]]
+}
+
+proc tree_below {net} {
+  set nets [list $net]
   set seen {}
   set cells {}
   set leaves {}
@@ -173,45 +177,70 @@ foreach tree $trees {
 }
 
 # axi_clk against clk at the registers that cross
+# In the test modes both trees hang from scan_clk behind their clock muxes, so each is taken
+# from its mux, and the balance is given for information: the 20 ps limit stands for the
+# functional clocks' pins, and one clock leaves no pin skew.
+proc register_pins_below {net} {
+  set pins {}
+  foreach iterm [lindex [tree_below $net] 1] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
 if {$mode eq "func"} {
-  set clk_registers {}
-  foreach pin [lindex [dict get $tree_pins clk] 0] {
-    dict set clk_registers [get_full_name [get_cells -of_objects $pin]] $pin
+  set clk_tree_pins [lindex [dict get $tree_pins clk] 0]
+  set axi_tree_pins [lindex [dict get $tree_pins axi_clk] 0]
+} else {
+  set clk_tree_pins [register_pins_below [[[clock_mux clk] findITerm Y] getNet]]
+  set axi_tree_pins [register_pins_below [[[clock_mux axi_clk] findITerm Y] getNet]]
+  puts [format "tree %s: %d register clock pins behind the clk mux, %d behind the axi_clk mux" \
+    scan_clk [llength $clk_tree_pins] [llength $axi_tree_pins]]
+  if {[llength $clk_tree_pins] == 0 || [llength $axi_tree_pins] == 0} {
+    error "scan_clk reaches no register behind one of the clock muxes"
   }
-  set clk_crossing {}
-  set axi_crossing {}
-  foreach pin [lindex [dict get $tree_pins axi_clk] 0] {
-    set cell [get_cells -of_objects $pin]
-    set neighbours [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]
-    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      lappend neighbours {*}[get_fanout -from $output -endpoints_only -only_cells]
+}
+set clk_registers {}
+foreach pin $clk_tree_pins {
+  dict set clk_registers [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set clk_crossing {}
+set axi_crossing {}
+foreach pin $axi_tree_pins {
+  set cell [get_cells -of_objects $pin]
+  set neighbours [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    lappend neighbours {*}[get_fanout -from $output -endpoints_only -only_cells]
+  }
+  set crosses 0
+  foreach other $neighbours {
+    set name [get_full_name $other]
+    if {[dict exists $clk_registers $name]} {
+      dict set clk_crossing $name [dict get $clk_registers $name]
+      set crosses 1
     }
-    set crosses 0
-    foreach other $neighbours {
-      set name [get_full_name $other]
-      if {[dict exists $clk_registers $name]} {
-        dict set clk_crossing $name [dict get $clk_registers $name]
-        set crosses 1
-      }
-    }
-    if {$crosses} {
-      lappend axi_crossing $pin
-    }
   }
-  if {[llength $axi_crossing] == 0} {
-    error "no register crosses between clk and axi_clk"
+  if {$crosses} {
+    lappend axi_crossing $pin
   }
-  lassign [spread [arrivals [dict values $clk_crossing]]] clk_low clk_mean clk_high
-  lassign [spread [arrivals $axi_crossing]] axi_low axi_mean axi_high
-  set balance [expr {$axi_mean - $clk_mean}]
-  puts [format "crossing %s: clk %d registers %.1f to %.1f mean %.1f ps, axi_clk %d registers %.1f to %.1f mean %.1f ps" \
-    $corner [dict size $clk_crossing] $clk_low $clk_high $clk_mean [llength $axi_crossing] $axi_low $axi_high $axi_mean]
-  if {abs($balance) > $balance_limit} {
-    puts [format "FAIL balance %s: axi_clk %+.1f ps against clk, limit %s ps" $corner $balance $balance_limit]
-    incr failed
-  } else {
-    puts [format "PASS balance %s: axi_clk %+.1f ps against clk, limit %s ps" $corner $balance $balance_limit]
-  }
+}
+if {[llength $axi_crossing] == 0} {
+  error "no register crosses between clk and axi_clk"
+}
+lassign [spread [arrivals [dict values $clk_crossing]]] clk_low clk_mean clk_high
+lassign [spread [arrivals $axi_crossing]] axi_low axi_mean axi_high
+set balance [expr {$axi_mean - $clk_mean}]
+puts [format "crossing %s %s: clk %d registers %.1f to %.1f mean %.1f ps, axi_clk %d registers %.1f to %.1f mean %.1f ps" \
+  $corner $mode [dict size $clk_crossing] $clk_low $clk_high $clk_mean [llength $axi_crossing] $axi_low $axi_high $axi_mean]
+if {$mode ne "func"} {
+  puts [format "crossing %s %s: axi_clk tree %+.1f ps against the clk tree (information)" $corner $mode $balance]
+} elseif {abs($balance) > $balance_limit} {
+  puts [format "FAIL balance %s: axi_clk %+.1f ps against clk, limit %s ps" $corner $balance $balance_limit]
+  incr failed
+} else {
+  puts [format "PASS balance %s: axi_clk %+.1f ps against clk, limit %s ps" $corner $balance $balance_limit]
 }
 
 if {$failed > 0} {

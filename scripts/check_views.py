@@ -11,7 +11,13 @@ from pathlib import Path
 from netlist import NetlistError, read_netlist
 
 CORNERS = ("SS", "TT", "FF")
-STEPS = ["lef"] + [f"liberty_{corner}" for corner in CORNERS] + ["parasitics", "shift"]
+MODES = ("func", "shift", "capture")
+TEST_MODES = MODES[1:]
+# the clocks that each mode's timing model must be clocked by, and by no other
+MODE_CLOCKS = {"func": {"clk", "axi_clk"}, "shift": {"scan_clk"}, "capture": {"scan_clk"}}
+CLOCKED_ROLES = {"setup": "setup", "hold": "hold", "Reg_Clk_to_Q": "clock-to-output"}
+STEPS = (["lef"] + [f"liberty_{mode}_{corner}" for mode in MODES for corner in CORNERS] + ["parasitics"]
+         + [f"sdc_{mode}" for mode in TEST_MODES])
 SCAN_FLOP = re.compile(r"^SDFH")
 CHAIN = re.compile(r"^chain (\d+) scan_in (\S+) scan_out (\S+) clock (\S+) length (\d+) inverting (yes|no)$")
 BLACK_BOX = re.compile(r"^Warning \d+: .* module (\S+) not found\. Creating black box for (\S+)\.$")
@@ -90,11 +96,16 @@ def part_values(log, part, faults, warnings_allowed=False, skip=None):
     return values
 
 
+def model_name(top, mode, corner):
+    # the functional models keep the names that they had before the test modes had models
+    return f"{top}_{corner}" if mode == "func" else f"{top}_{mode}_{corner}"
+
+
 def run_step(step, args, work):
-    corner = step.split("_")[1] if step.startswith("liberty_") else ""
-    tcl_step = "liberty" if corner else step
-    environment = dict(os.environ, CHECK_STEP=tcl_step, CHECK_CORNER=corner, CHECK_KIT=args.kit,
-                       CHECK_VIEWS=args.views, CHECK_TOP=args.top)
+    tcl_step, mode, corner = (step.split("_") + ["", ""])[:3]
+    environment = dict(os.environ, CHECK_STEP=tcl_step, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_KIT=args.kit,
+                       CHECK_VIEWS=args.views, CHECK_TOP=args.top,
+                       CHECK_MODEL=model_name(args.top, mode, corner) if corner else "")
     script = str(Path(__file__).with_name("check_views.tcl"))
     if step == "lef":
         command = ["openroad", "-exit", "-no_init", "-no_splash", script]
@@ -199,31 +210,51 @@ def check_lef(log, die, ports, pin_map, results):
     results.judge("abstract LEF", faults, detail)
 
 
-def check_liberty(corner, log, ports, results):
+def check_liberty(mode, corner, log, ports, top, results):
     faults = list(log.faults)
     part_values(log, "kit", faults, warnings_allowed=True)
     part_values(log, "block", faults)
     values = part_values(log, "cell", faults)
     pins = {}
     found = False
+    library = None
+    clocked = {role: {} for role in CLOCKED_ROLES}
     for value in values:
         words = value.split()
         if words[:2] == ["cell", "none"]:
             faults.append("the block's cell is not found after reading the Liberty views")
-        elif words[0] == "cell":
+        elif words[0] == "cell" and len(words) == 4 and words[2] == "library":
             found = True
+            library = words[3]
         elif words[0] == "pin" and len(words) == 3:
             if words[1] in pins:
                 faults.append(f"pin {words[1]} twice")
             pins[words[1]] = words[2]
+        elif words[0] == "arcs" and len(words) == 4 and words[3].isdigit():
+            if words[1] in clocked:
+                clocked[words[1]][words[2]] = int(words[3])
         else:
             faults.append(f"unparsed line '{value}'")
+    expected_library = model_name(top, mode, corner)
+    clocks = MODE_CLOCKS[mode]
     if found:
         faults += compare_pins(pins, ports, "Liberty pin")
+        if library != expected_library:
+            faults.append(f"library {library}, not {expected_library}")
+        for role, what in CLOCKED_ROLES.items():
+            for clock in sorted(clocks):
+                if not clocked[role].get(clock):
+                    faults.append(f"no {what} arc from {clock}")
+            for pin, count in sorted(clocked[role].items()):
+                if pin not in clocks:
+                    faults.append(f"{count} {what} arcs from {pin}, which is no clock of {mode}")
     elif not any(value.split()[:2] == ["cell", "none"] for value in values):
         faults.append("no cell line")
-    results.judge(f"Liberty {corner}", faults, f"cell found with the kit's {corner} Liberty, "
-                  f"{len(pins)} pins with the netlist's directions")
+    counts = ", ".join(f"{sum(clocked[role].get(clock, 0) for clock in clocks)} {what}"
+                       for role, what in CLOCKED_ROLES.items())
+    results.judge(f"Liberty {mode} {corner}", faults[:8], f"library {library} found with the kit's {corner} "
+                  f"Liberty, {len(pins)} pins with the netlist's directions, arcs from "
+                  f"{' and '.join(sorted(clocks))} alone ({counts})")
 
 
 def check_link(log, module, results, item):
@@ -292,6 +323,8 @@ def check_constraints(log, mode, results):
     clocks = [value.split()[1:] for value in values if value.startswith("clocks")]
     if not clocks or not clocks[0]:
         faults.append("no clock defined")
+    elif set(clocks[0]) != MODE_CLOCKS[mode]:
+        faults.append(f"clocks {' '.join(clocks[0])}, not those of {mode} ({' '.join(sorted(MODE_CLOCKS[mode]))})")
     results.judge(f"SDC {mode}", faults[:8], f"read on the linked netlist without warnings, clocks "
                   f"{' '.join(clocks[0]) if clocks else ''}")
 
@@ -424,11 +457,12 @@ def main():
     top = args.top
     files = {
         "GDS": views / f"{top}.gds", "abstract LEF": views / f"{top}.lef", "netlist": views / f"{top}.v",
-        "SPEF": views / f"{top}.spef", "SDC func": views / f"{top}_func.sdc",
-        "SDC shift": views / f"{top}_shift.sdc", "scan chains": views / f"{top}_scan_chains.txt",
+        "SPEF": views / f"{top}.spef", "scan chains": views / f"{top}_scan_chains.txt",
         "pin map": views / f"{top}_pins.csv", "DEF": Path(args.def_file), "kit": Path(args.kit) / "kit.tcl",
     }
-    files.update({f"Liberty {corner}": views / f"{top}_{corner}.lib" for corner in CORNERS})
+    files.update({f"SDC {mode}": views / f"{top}_{mode}.sdc" for mode in MODES})
+    files.update({f"Liberty {mode} {corner}": views / f"{model_name(top, mode, corner)}.lib"
+                  for mode in MODES for corner in CORNERS})
     results = Results()
     missing = [f"{name} ({path})" for name, path in files.items() if not path.is_file()]
     results.judge("files", [f"missing {', '.join(missing)}"] if missing else [],
@@ -467,15 +501,17 @@ def main():
 
     if logs["lef"]:
         check_lef(logs["lef"], die, ports, pin_map, results)
-    for corner in CORNERS:
-        if logs[f"liberty_{corner}"]:
-            check_liberty(corner, logs[f"liberty_{corner}"], ports, results)
+    for mode in MODES:
+        for corner in CORNERS:
+            if logs[f"liberty_{mode}_{corner}"]:
+                check_liberty(mode, corner, logs[f"liberty_{mode}_{corner}"], ports, top, results)
     if logs["parasitics"]:
         check_link(logs["parasitics"], module, results, "netlist")
         check_parasitics(logs["parasitics"], module, results)
         check_constraints(logs["parasitics"], "func", results)
-    if logs["shift"]:
-        check_constraints(logs["shift"], "shift", results)
+    for mode in TEST_MODES:
+        if logs[f"sdc_{mode}"]:
+            check_constraints(logs[f"sdc_{mode}"], mode, results)
 
     print("\n".join(results.lines))
     print(f"{results.passed} passed, {results.failed} failed")

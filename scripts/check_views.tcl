@@ -79,20 +79,31 @@ switch -- $step {
   }
   liberty {
     set corner $::env(CHECK_CORNER)
+    set model $::env(CHECK_MODEL)
     begin kit
     foreach lib [corner_libraries $corner] {
       read_liberty $lib
     }
     end kit
     begin block
-    read_liberty $views/${top}_$corner.lib
+    read_liberty $views/$model.lib
     end block
     begin cell
     set cell [sta::find_liberty_cell $top]
     if {$cell eq "NULL" || $cell eq ""} {
       puts "check: cell none"
     } else {
-      puts "check: cell $top"
+      puts "check: cell $top library [[$cell liberty_library] name]"
+      # arcs by role and the pin that they start from
+      set arcs {}
+      foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        set from_name [expr {$from eq "NULL" ? "none" : [$from name]}]
+        dict incr arcs "[string map {{ } _} [$arc_set role]] $from_name"
+      }
+      dict for {key count} $arcs {
+        puts "check: arcs $key $count"
+      }
       set ports [$cell liberty_port_iterator]
       while {[$ports has_next]} {
         set port [$ports next]
@@ -127,10 +138,10 @@ switch -- $step {
     puts "check: clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
     end sdc
   }
-  shift {
+  sdc {
     link_netlist
     begin sdc
-    read_sdc $views/${top}_shift.sdc
+    read_sdc $views/${top}_$::env(CHECK_MODE).sdc
     puts "check: clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
     end sdc
   }

@@ -15,7 +15,7 @@ read_built_constraints
 if {[info exists ::env(SLACK_SPEF_SS)]} {
   foreach scene [sta::scenes] {
     set name [$scene name]
-    set corner [string toupper [regsub {^shift_} $name {}]]
+    set corner [string toupper [regsub {^(shift|capture)_} $name {}]]
     set spef $::env(SLACK_SPEF_$corner)
     if {![file exists $spef]} {
       error "no SPEF $spef"

@@ -21,12 +21,9 @@ read_db $::env(HOLD_DB)
 foreach lib [concat $kit(lib,$corner,LVT) $kit(lib,$corner,RVT) $kit(lib,$corner,SLVT) $kit(macro_libs)] {
   read_liberty $lib
 }
+set constraints [mode_sdc_file $mode]
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_sdc $sdc_file
-} else {
-  read_sdc $shift_sdc_file
-}
+read_sdc $constraints
 set_estimate_rc
 if {[info exists ::env(HOLD_ESTIMATE)]} {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -35,7 +32,7 @@ if {[info exists ::env(HOLD_ESTIMATE)]} {
   extract_wires $kit(rcx_rules)
 }
 # the port budgets take their reference pin from the extracted tree
-read_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
+read_sdc $constraints
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -58,6 +58,14 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
 
+# test_mode holds both internal resets inactive in the capture cycle, so each pin reaches
+# only the first stage of its synchronizer (design review R19)
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["capture"]
+reason = "asynchronous reset pins in the capture cycle, each into the first stage of its own synchronizer, whose output test_mode holds inactive"
+
 [power]
 workload = "test=workload"
 

@@ -40,3 +40,8 @@ vars = { CLAIM_LOOP_MARGIN = "0" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLAIM_LOOP_MARGIN = "0" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLAIM_LOOP_MARGIN = "0" }

@@ -35,12 +35,22 @@ expect_failure tight_slew "^FAIL slew TT func" CHECK_CORNER=TT CHECK_MODE=func F
 sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/shift.sdc > $work/shift_tight_slew.sdc
 expect_failure tight_slew_shift "^FAIL slew FF shift" CHECK_CORNER=FF CHECK_MODE=shift FLOW_SHIFT_SDC=$work/shift_tight_slew.sdc
 
+# the same in the capture mode, where both trees hang from scan_clk
+sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/capture.sdc > $work/capture_tight_slew.sdc
+expect_failure tight_slew_capture "^FAIL slew SS capture" CHECK_CORNER=SS CHECK_MODE=capture FLOW_CAPTURE_SDC=$work/capture_tight_slew.sdc
+
+# a mode that the constraints do not have
+expect_failure unknown_mode "unknown corner TT or mode scan" CHECK_CORNER=TT CHECK_MODE=scan
+
 # constraints without a clock-path limit
 grep -v '^set_max_transition' constraints/func.sdc > $work/func_no_limit.sdc
 expect_failure no_limit "sets no clock-path transition limit" CHECK_CORNER=TT CHECK_MODE=func FLOW_SDC=$work/func_no_limit.sdc
 
 # axi_clk balance held to 2 ps
 expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_BALANCE_LIMIT=2
+
+# axi_clk balance held to 0 ps, which no built tree meets
+expect_failure zero_balance "^FAIL balance SS" CHECK_CORNER=SS CHECK_MODE=func CHECK_BALANCE_LIMIT=0
 
 # no database
 expect_failure no_database "11_eco.odb" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/11_eco.odb

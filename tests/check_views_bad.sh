@@ -5,11 +5,21 @@ set -u
 layout=${LAYOUT_DIR:-build/pnr}
 kit=${KIT_DIR:-build/kit/frozen}
 python=${CHECK_PYTHON:-python3}
+jobs=${CHECK_JOBS:-4}
 top=station_correlator
 views=$layout/views
 work=${WORK_DIR:-build/own_checks/views_bad}
-names="$top.gds $top.lef $top.v ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib $top.spef ${top}_func.sdc
-  ${top}_shift.sdc ${top}_scan_chains.txt ${top}_pins.csv"
+names="$top.gds $top.lef $top.v $top.spef ${top}_scan_chains.txt ${top}_pins.csv"
+for mode in func shift capture; do
+  names="$names ${top}_$mode.sdc"
+  for corner in SS TT FF; do
+    if [ $mode = func ]; then
+      names="$names ${top}_$corner.lib"
+    else
+      names="$names ${top}_${mode}_$corner.lib"
+    fi
+  done
+done
 for name in $names; do
   if [ ! -f $views/$name ]; then
     echo "no $views/$name"
@@ -40,7 +50,7 @@ failed=0
 expect_failure() {
   local case_name=$1 message=$2
   $python scripts/check_views.py --views $work/$case_name/views --def $layout/final.def --kit $kit \
-    --top $top --work $work/$case_name/logs > $work/$case_name.log 2>&1
+    --top $top --work $work/$case_name/logs --jobs $jobs > $work/$case_name.log 2>&1
   local status=$?
   if [ $status -ne 0 ] && grep -q -- "$message" $work/$case_name.log; then
     echo "ok $case_name: $(grep -m 1 -- "$message" $work/$case_name.log | cut -c 1-200)"
@@ -61,7 +71,18 @@ new_case liberty_port_missing
 awk '/pin\("scan_enable"\) \{/ && !done { skip = 1; depth = 0 }
   skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next }
   { print }' $views/${top}_TT.lib | damage liberty_port_missing ${top}_TT.lib
-expect_failure liberty_port_missing "FAIL Liberty TT: 1 netlist ports without a Liberty pin: scan_enable"
+expect_failure liberty_port_missing "FAIL Liberty func TT: 1 netlist ports without a Liberty pin: scan_enable"
+
+# capture SS model whose arcs start at clk in place of scan_clk
+new_case capture_arcs_on_clk
+sed 's/related_pin : "scan_clk"/related_pin : "clk"/' $views/${top}_capture_SS.lib \
+  | damage capture_arcs_on_clk ${top}_capture_SS.lib
+expect_failure capture_arcs_on_clk "FAIL Liberty capture SS: no setup arc from scan_clk.*arcs from clk, which is no clock of capture"
+
+# the functional TT model in place of the shift one
+new_case shift_model_of_func
+damage shift_model_of_func ${top}_shift_TT.lib < $views/${top}_TT.lib
+expect_failure shift_model_of_func "FAIL Liberty shift TT: library station_correlator_TT, not station_correlator_shift_TT"
 
 # SPEF without its first net
 new_case spef_net_dropped
