@@ -1,0 +1,733 @@
+# sector-enable ECO on the kit-update ECO's routed database: the changed registers' cones
+# from the patched synthesis, new cells placed at the pins they meet, the new flops in the
+# scan chains, the scan_enable tree and the nearest clock leaves, incremental routing and
+# timing repair in place
+source [file dirname [info script]]/../flow/settings.tcl
+
+set start_db build/pnr_update/11_eco.odb
+if {[info exists ::env(FLOW_ECO_START)]} {
+  set start_db $::env(FLOW_ECO_START)
+}
+set edit_list $::env(SECTOR_EDITS)
+set start_chains $::env(SECTOR_START_CHAINS)
+if {$kit(variant) ne "update"} {
+  error "the sector-enable ECO needs the update views, not $kit(variant)"
+}
+set moved_share_limit 0.05
+# The flow's extraction read the capture mode's worst hold 1.4 ps better than sign-off
+# after a first round at 1 ps, so the ECO pads the ends that miss 2 ps.
+set eco_hold_margin 2
+
+read_db $start_db
+read_corner_libraries
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+  puts "sector_enable: $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+proc is_fill {master_name} {
+  foreach pattern $::filler_cells {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# start state
+extract_and_read
+report_slack "start"
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[is_fill [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock] [$inst getOrient]]
+}
+
+# scan chains of the start, traced from scan_in through the flops' SI pins and the
+# buffers between them
+proc chain_flops {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending current]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" && [string match SDFH* $master]} {
+          set next $inst
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+set chain_lines {}
+set channel [open $start_chains]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last]} {
+    set flops [chain_flops $index]
+    if {[llength $flops] != $length} {
+      error "chain $index: [llength $flops] flops traced, $length in $start_chains"
+    }
+    set chain_clock($index) $clock
+    set chain_members($index) $flops
+    foreach inst $flops {
+      set chain_of($inst) $index
+    }
+    lappend chain_lines [list $index $clock $length $first $last]
+  }
+}
+close $channel
+if {[llength $chain_lines] != $scan_chain_count} {
+  error "$start_chains lists [llength $chain_lines] chains, not $scan_chain_count"
+}
+
+# edits: the procs below are the words of the generated edit list
+set handles {}
+set new_insts {}
+set new_flops {}
+set touched_nets {}
+set swept_nets {}
+set eco_index 0
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] $net
+  }
+}
+
+proc eco_net {handle} {
+  set net [odb::dbNet_create $::block "sector_enable_net_$::eco_index"]
+  incr ::eco_index
+  dict set ::handles $handle $net
+}
+
+# An input reaches the logic through its port buffer, where it has one.
+proc eco_port_net {handle port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  dict set ::handles $handle $net
+}
+
+proc eco_pin_net {handle inst_name pin synth_master} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$inst_name has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "sector_enable_net_$::eco_index"]
+    incr ::eco_index
+    $iterm connect $net
+  }
+  dict set ::handles $handle $net
+}
+
+proc scan_twin {master_name} {
+  foreach {flop twin} $::scan_twins {
+    if {[string match ${flop}_* $master_name]} {
+      return [string map [list $flop $twin] $master_name]
+    }
+  }
+  error "no scan twin of $master_name"
+}
+
+proc eco_register {name master_name peers} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "register $name is already in the database"
+  }
+  set master [$::db findMaster [scan_twin $master_name]]
+  set inst [odb::dbInst_create $::block $master $name]
+  lappend ::new_insts $inst
+  lappend ::new_flops $inst
+  set ::clock_peers($inst) $peers
+}
+
+proc eco_rename {old_name name} {
+  set inst [$::block findInst $old_name]
+  if {$inst eq "NULL"} {
+    error "no register $old_name"
+  }
+  $inst rename $name
+}
+
+proc eco_cell {handle master_name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master "sector_enable_cell_$::eco_index"]
+  incr ::eco_index
+  lappend ::new_insts $inst
+  dict set ::handles $handle $inst
+}
+
+proc eco_connect {handle pin net_handle} {
+  set iterm [[dict get $::handles $handle] findITerm $pin]
+  set net [dict get $::handles $net_handle]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_data {inst_name net_handle} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no register $inst_name"
+  }
+  set iterm [$inst findITerm D]
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    lappend ::swept_nets $old_net
+    touch $old_net
+  }
+  set net [dict get $::handles $net_handle]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_output {port net_handle} {
+  set net [[$::block findBTerm $port] getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    error "output $port has [llength $drivers] drivers"
+  }
+  set driver [[lindex $drivers 0] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "output $port is not driven by a buffer"
+  }
+  set input [$driver findITerm A]
+  lappend ::swept_nets [$input getNet]
+  touch [$input getNet]
+  $input disconnect
+  $input connect [dict get $::handles $net_handle]
+  touch [dict get $::handles $net_handle]
+}
+
+remove_fillers
+global_route -start_incremental
+source $edit_list
+puts "sector_enable: [llength $new_insts] cells added, [llength $new_flops] of them flops"
+
+# dead logic of the old cones: combinational cells whose outputs drive nothing
+set removed {}
+proc sweep {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    return
+  }
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} {
+      continue
+    }
+    set live 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set live 1
+      }
+    }
+    if {$live} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+        touch [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+    lappend ::removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      sweep $input
+    }
+  }
+}
+foreach name [lsort -unique [lmap net $swept_nets {$net getName}]] {
+  sweep $name
+}
+set touched_nets [dict filter $touched_nets script {name net} {expr {[$block findNet $name] ne "NULL"}}]
+puts "sector_enable: [llength $removed] dead cells removed"
+
+# new cells at the mean of the placed pins that they meet, a few rounds for cells that
+# meet only new cells
+foreach inst $new_insts {
+  set placed_at($inst) ""
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[info exists placed_at($neighbour)]} {
+          if {$placed_at($neighbour) eq ""} {
+            continue
+          }
+          lassign $placed_at($neighbour) x y
+        } else {
+          lassign [location_of $neighbour] x y
+        }
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set placed_at($inst) [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {$placed_at($inst) eq ""} {
+    error "[$inst getName] meets no placed cell"
+  }
+  lassign $placed_at($inst) x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# clock pins on the nearest leaf of their own tree, the leaves being the nets at the clock
+# pins of the registers that share the new register's clock in the synthesis
+foreach inst $new_flops {
+  set leaves {}
+  foreach peer $clock_peers($inst) {
+    set peer_inst [$block findInst $peer]
+    if {$peer_inst eq "NULL"} {
+      error "clock peer $peer of [$inst getName] is not in the database"
+    }
+    set net [[$peer_inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  set best ""
+  dict for {name net} $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gap [distance [location_of [$iterm getInst]] $placed_at($inst)]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $net
+          set best_gap $gap
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best
+  touch $best
+  set domain($inst) ""
+  foreach peer $clock_peers($inst) {
+    set peer_inst [$block findInst $peer]
+    if {[info exists chain_of($peer_inst)]} {
+      set domain($inst) $chain_clock($chain_of($peer_inst))
+      break
+    }
+  }
+  if {$domain($inst) eq ""} {
+    error "no chain holds a clock peer of [$inst getName]"
+  }
+  puts "sector_enable: [$inst getName] on $domain($inst), leaf [$best getName]"
+}
+
+# scan_enable through a new buffer for each clock domain's group of new flops, fed from the
+# input of the nearest buffer of the scan_enable tree
+# Every leaf of the tree as repaired drives more pins than the tree's fanout allows, so
+# the new flops get a leaf of their own instead of more load on one of those.
+set enable_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_\d+_\d+_buffer$} [$inst getName]]} {
+    lappend enable_buffers $inst
+  }
+}
+if {[llength $enable_buffers] == 0} {
+  error "no buffer of the scan_enable tree"
+}
+set enable_index 0
+foreach clock $scan_clocks {
+  set members [lmap inst $new_flops {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+  if {[llength $members] == 0} {
+    continue
+  }
+  if {[llength $members] > $scan_buffer_fanout} {
+    error "[llength $members] new $clock flops, over the scan_enable fanout of $scan_buffer_fanout"
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach inst $members {
+    incr x_sum [lindex $placed_at($inst) 0]
+    incr y_sum [lindex $placed_at($inst) 1]
+  }
+  set centre [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+  set nearest ""
+  foreach buffer $enable_buffers {
+    set gap [distance [location_of $buffer] $centre]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $buffer
+      set nearest_gap $gap
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set name "scan_enable_sector_enable_$enable_index"
+  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "${name}_buffer"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  touch $parent
+  touch $net
+  foreach inst $members {
+    [$inst findITerm SE] connect $net
+  }
+  lappend new_insts $buffer
+  set placed_at($buffer) $centre
+  lassign $centre x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "sector_enable: scan_enable of [llength $members] $clock flops from [$parent getName] through ${name}_buffer"
+  incr enable_index
+}
+
+# new flops into a chain of their own domain, between the two flops of its nearest link:
+# the axi_clk flops into the axi_clk chain, the clk flops into the shortest clk chain
+set lengths {}
+foreach entry $chain_lines {
+  lassign $entry index clock length
+  dict set lengths $index $length
+}
+foreach clock $scan_clocks {
+  set members [lmap inst $new_flops {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach inst $members {
+    incr x_sum [lindex $placed_at($inst) 0]
+    incr y_sum [lindex $placed_at($inst) 1]
+  }
+  set centre [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+  set shortest ""
+  dict for {index length} $lengths {
+    if {$chain_clock($index) eq $clock && ($shortest eq "" || $length < $shortest)} {
+      set shortest $length
+    }
+  }
+  set best ""
+  dict for {index length} $lengths {
+    if {$chain_clock($index) ne $clock || $length != $shortest} {
+      continue
+    }
+    set flops $chain_members($index)
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      set before [lindex $flops [expr {$position - 1}]]
+      set after [lindex $flops $position]
+      set gap [expr {[distance [location_of $before] $centre] + [distance [location_of $after] $centre]}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best [list $index $position]
+        set best_gap $gap
+      }
+    }
+  }
+  lassign $best index position
+  set before [lindex $chain_members($index) [expr {$position - 1}]]
+  set after [lindex $chain_members($index) $position]
+
+  # shortest walk from the flop before the link
+  set order {}
+  set here [location_of $before]
+  set left $members
+  while {[llength $left] > 0} {
+    set nearest 0
+    for {set i 1} {$i < [llength $left]} {incr i} {
+      if {[distance $placed_at([lindex $left $i]) $here] < [distance $placed_at([lindex $left $nearest]) $here]} {
+        set nearest $i
+      }
+    }
+    set inst [lindex $left $nearest]
+    lappend order $inst
+    set here $placed_at($inst)
+    set left [lreplace $left $nearest $nearest]
+  }
+
+  set link [$after findITerm SI]
+  set net [$link getNet]
+  $link disconnect
+  touch $net
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $net
+    }
+    touch $net
+  }
+  $link connect $net
+  set chain_members($index) [concat [lrange $chain_members($index) 0 [expr {$position - 1}]] $order \
+    [lrange $chain_members($index) $position end]]
+  dict set lengths $index [llength $chain_members($index)]
+  puts "sector_enable: [llength $order] $clock flops into chain $index between [$before getName] and [$after getName]"
+}
+
+# every chain traced again against its new membership
+set report [open $results_dir/5_scan_chains.txt w]
+foreach entry $chain_lines {
+  lassign $entry index clock length first last
+  set flops [chain_flops $index]
+  if {$flops ne $chain_members($index)} {
+    error "chain $index does not trace as stitched"
+  }
+  if {[[lindex $flops 0] getName] ne [string map {\\ {}} $first] && [[lindex $flops 0] getName] ne $first} {
+    error "chain $index starts at [[lindex $flops 0] getName], not $first"
+  }
+  puts $report "chain $index clock $clock length [llength $flops] first $first last $last"
+}
+close $report
+
+# legalize the new cells with every other cell held in place
+global_connect
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists placed_at($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# movement against the start, macros apart
+proc moved_cells {} {
+  set moved {}
+  dict for {name entry} $::start_cells {
+    lassign $entry master_name location is_macro orient
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      if {$is_macro} {
+        error "macro $name moved"
+      }
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+set moved [moved_cells]
+if {[llength $moved] > 0} {
+  error "legalization moved cells of the start: [lrange $moved 0 9]"
+}
+
+# nets of the new cells and of every changed pin routed again
+proc reroute {touched report_name} {
+  puts "sector_enable: [dict size $touched] nets to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_detail_within $::results_dir/$report_name $::route_time_limit
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      touch $net
+    }
+  }
+}
+reroute $touched_nets sector_enable_route_drc.rpt
+
+# timing repair in place in every mode, then the changed cells legalized and routed again
+extract_and_read
+report_slack "new cones routed"
+report_scene_slacks
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+report_check_types -max_slew -max_capacitance -violators
+repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
+repair_timing_in_place -setup -setup_margin $setup_margin
+report_slack "after setup repair"
+unset_dont_use [get_lib_cells $hold_cells]
+repair_hold_in_place $eco_hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+report_slack "after hold repair"
+
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name] || [lindex [dict get $before_repair $name] 0] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+    set repaired_cell($inst) 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists repaired_cell($inst)] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before_repair $name] && [$inst getLocation] ne [lindex [dict get $before_repair $name] 1]} {
+    $inst setLocation {*}[lindex [dict get $before_repair $name] 1]
+  }
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set touched_nets {}
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      touch $net
+    }
+  }
+}
+puts "sector_enable: [llength $repaired] cells added or resized by repair"
+reroute $touched_nets sector_enable_repair_drc.rpt
+
+# fill and checks
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies 0
+check_macros
+set violations [count_route_violations $results_dir/sector_enable_drc_check.rpt]
+puts "sector_enable: $violations routing violations"
+if {$violations > 0} {
+  error "$violations routing violations left"
+}
+
+# changes against the start
+set counts {added 0 removed 0 resized 0 moved 0}
+set standard_cells 0
+set moved [moved_cells]
+dict for {name entry} $start_cells {
+  lassign $entry master_name location is_macro orient
+  if {!$is_macro} {
+    incr standard_cells
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    dict incr counts removed
+  } elseif {[[$inst getMaster] getName] ne $master_name} {
+    dict incr counts resized
+  }
+}
+set new_list [open $results_dir/new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![is_fill [[$inst getMaster] getName]] && ![dict exists $start_cells [$inst getName]]} {
+    dict incr counts added
+    puts $new_list [$inst getName]
+  }
+}
+close $new_list
+dict set counts moved [llength $moved]
+puts "sector_enable: cells against the start $counts"
+set moved_share [expr {double([llength $moved]) / $standard_cells}]
+puts [format "sector_enable: %d of %d standard cells moved (%.2f%%)" [llength $moved] $standard_cells [expr {100.0 * $moved_share}]]
+if {$moved_share >= $moved_share_limit} {
+  error "the ECO moved [llength $moved] cells, over [expr {100 * $moved_share_limit}]%"
+}
+set banned {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FA|HA|MAJ)} [[$inst getMaster] getName]]} {
+    lappend banned [$inst getName]
+  }
+}
+if {[llength $banned] > 0} {
+  error "banned cells: [lrange $banned 0 9]"
+}
+
+write_db $results_dir/sector_enable.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+extract_and_read
+report_slack "routed"
+report_corners

@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Fan-in cones of the registers and outputs that the patched RTL changes, taken from its
+synthesis and written as a Tcl edit list for the routed database."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+from netlist import NetlistError, lef_pin_directions, read_netlist
+
+FLOP = re.compile(r"^(DFF|SDF)")
+MACRO = re.compile(r"^fakeram")
+CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
+# the register kind that synthesis appends to a register's name
+KIND = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+class ConeError(Exception):
+    pass
+
+
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl_word(name):
+    if re.search(r"[{}\s]", name):
+        raise ConeError(f"name not written as a Tcl word: {name}")
+    return "{" + name + "}"
+
+
+class Design:
+    def __init__(self, module, directions):
+        self.module = module
+        self.directions = directions
+        self.driver = {}
+        self.inputs = set()
+        self.outputs = set()
+        for name, direction in module.port_bits():
+            if direction == "input":
+                self.inputs.add(name)
+                self.driver[name] = ("port", name)
+            else:
+                self.outputs.add(name)
+        for instance in module.instances.values():
+            pins = directions.get(instance.master)
+            if pins is None:
+                raise ConeError(f"no LEF view of {instance.master}")
+            # bus pins of the macros, most significant bit first
+            for pin, nets in list(instance.pins.items()):
+                if pin not in pins and f"{pin}[0]" in pins:
+                    del instance.pins[pin]
+                    for index, net in enumerate(nets):
+                        instance.pins[f"{pin}[{len(nets) - 1 - index}]"] = [net]
+            for pin, nets in instance.pins.items():
+                if pin not in pins:
+                    raise ConeError(f"{instance.master} has no pin {pin}")
+                if pins[pin] == "output":
+                    for net in nets:
+                        if net in self.driver:
+                            raise ConeError(f"net {net} has two drivers")
+                        self.driver[net] = (instance, pin)
+        self.registers = {name for name, instance in module.instances.items() if FLOP.match(instance.master)}
+
+    def input_pins(self, instance):
+        pins = self.directions[instance.master]
+        return [(pin, nets) for pin, nets in instance.pins.items() if pins[pin] != "output"]
+
+    def leaf(self, net):
+        # what a cone stops at: a register, macro or clock gate output, or an input port
+        if "'" in net:
+            raise ConeError(f"constant {net} in a cone")
+        driver = self.driver.get(net)
+        if driver is None:
+            raise ConeError(f"net {net} has no driver")
+        instance, pin = driver
+        if instance == "port":
+            return ("port", pin)
+        if FLOP.match(instance.master) or MACRO.match(instance.master) or CLOCK_GATE.match(instance.master):
+            return ("pin", instance.name, pin)
+        return None
+
+    def cone(self, net, gates):
+        # gates between net and the leaves, in the order that drives them
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.leaf(net) is not None:
+                continue
+            instance, _ = self.driver[net]
+            if instance.name not in gates:
+                gates[instance.name] = instance
+                for _, nets in self.input_pins(instance):
+                    pending += nets
+
+    def reads(self, net, wanted, memo):
+        # whether the cone of net reads the output of one of the wanted registers
+        if net in memo:
+            return memo[net]
+        memo[net] = False
+        leaf = self.leaf(net)
+        if leaf is not None:
+            memo[net] = leaf[0] == "pin" and leaf[1] in wanted
+            return memo[net]
+        instance, _ = self.driver[net]
+        memo[net] = any(self.reads(each, wanted, memo) for _, nets in self.input_pins(instance) for each in nets)
+        return memo[net]
+
+
+def read_points(path):
+    points = {"differs": [], "new": [], "gone": []}
+    resting = None
+    with open(path) as stream:
+        for line in stream:
+            kind, _, value = line.strip().partition(" ")
+            if kind == "resting":
+                resting = int(value)
+            elif kind in points:
+                points[kind].append(value)
+            else:
+                raise ConeError(f"{path}: line not read: {line.strip()}")
+    if resting is None:
+        raise ConeError(f"{path}: no resting count")
+    return points, resting
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="synthesis of the patched RTL")
+    parser.add_argument("--start", required=True, help="netlist of the start layout")
+    parser.add_argument("--points", required=True, help="points that differ, from the register-by-register comparison")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True, help="Tcl edit list")
+    parser.add_argument("--report", required=True, help="changed registers and outputs")
+    args = parser.parse_args()
+
+    try:
+        directions = lef_pin_directions(args.lef)
+        design = Design(read_netlist(args.netlist, args.top), directions)
+        start = read_netlist(args.start, args.top)
+        points, resting = read_points(args.points)
+    except (OSError, NetlistError, ConeError) as error:
+        print(f"FAIL cones: {error}")
+        return 1
+
+    start_registers = {name for name, instance in start.instances.items() if FLOP.match(instance.master)}
+    faults = []
+    new = set(points["new"])
+    # a register that only changed its kind (an enable or reset added) keeps its place
+    renamed = {}
+    start_by_base = defaultdict(list)
+    for name in start_registers:
+        start_by_base[KIND.sub("", name)].append(name)
+    gone = set(points["gone"])
+    for name in sorted(new):
+        matches = [old for old in start_by_base.get(KIND.sub("", name), []) if old in gone]
+        if len(matches) == 1:
+            renamed[name] = matches[0]
+            gone.discard(matches[0])
+    if gone:
+        faults.append(f"registers that the patched RTL drops: {sorted(gone)[:5]}")
+    for name in new:
+        if name not in design.registers:
+            faults.append(f"new register {name} is not in the synthesis")
+        if name in start_registers:
+            faults.append(f"new register {name} is already in the start layout")
+    added = new - set(renamed)
+
+    changed_registers = set()
+    changed_outputs = set()
+    for point in points["differs"]:
+        name, _, pin = point.rpartition(":")
+        if pin == "data" and name in design.registers:
+            changed_registers.add(name)
+        elif not name and pin in design.outputs:
+            changed_outputs.add(pin)
+        else:
+            faults.append(f"point {point} is neither a register's data nor an output")
+
+    # points that read a register without partner were not compared, so they count as changed
+    memo = {}
+    resting_points = set()
+    for name in sorted(design.registers - new):
+        if design.reads(design.module.instances[name].pins["D"][0], new, memo):
+            resting_points.add(name)
+    for name in sorted(design.outputs):
+        if design.reads(name, new, memo):
+            resting_points.add(name)
+    new_reading = {name for name in new if design.reads(design.module.instances[name].pins["D"][0], new, memo)}
+    if len(resting_points) + len(new_reading) != resting and len(resting_points) != resting:
+        faults.append(f"{len(resting_points)} points read a new register, the comparison counts {resting}")
+    changed_registers |= {name for name in resting_points if name in design.registers}
+    changed_outputs |= {name for name in resting_points if name in design.outputs}
+    changed_registers |= new
+    if faults:
+        for fault in faults:
+            print(f"FAIL cones: {fault}")
+        return 1
+
+    # cones, each gate copied once
+    gates = {}
+    roots = {}
+    try:
+        for name in sorted(changed_registers):
+            net = design.module.instances[name].pins["D"][0]
+            roots[("register", name)] = net
+            design.cone(net, gates)
+        for name in sorted(changed_outputs):
+            roots[("output", name)] = name
+            design.cone(name, gates)
+    except ConeError as error:
+        print(f"FAIL cones: {error}")
+        return 1
+
+    # nets of the copy: driven by a copied gate, or a leaf
+    with open(args.out, "w") as out:
+        out.write(f"# generated by scripts/sector_enable_cones.py from {args.netlist}\n")
+        out.write(f"# and {args.points}; sourced by eco/sector_enable.tcl\n\n")
+        net_names = {}
+
+        def net_of(net):
+            if net in net_names:
+                return net_names[net]
+            leaf = design.leaf(net)
+            if leaf is None:
+                handle = f"n{len(net_names)}"
+                out.write(f"eco_net {handle}\n")
+            elif leaf[0] == "port":
+                handle = f"p{len(net_names)}"
+                out.write(f"eco_port_net {handle} {tcl_word(leaf[1])}\n")
+            else:
+                instance = design.module.instances[leaf[1]]
+                owner = renamed.get(leaf[1], leaf[1])
+                handle = f"l{len(net_names)}"
+                out.write(f"eco_pin_net {handle} {tcl_word(database_name(owner))} {tcl_word(leaf[2])} {instance.master}\n")
+            net_names[net] = handle
+            return handle
+
+        for name in sorted(added):
+            instance = design.module.instances[name]
+            clock_net = instance.pins["CLK"][0]
+            peers = sorted(other for other in design.registers - new
+                           if design.module.instances[other].pins["CLK"][0] == clock_net)
+            if not peers:
+                print(f"FAIL cones: no register shares the clock of {name}")
+                return 1
+            out.write(f"eco_register {tcl_word(database_name(name))} {instance.master} "
+                      f"{{{' '.join(database_name(peer) for peer in peers[:400])}}}\n")
+        for old, name in sorted((old, name) for name, old in renamed.items()):
+            out.write(f"eco_rename {tcl_word(database_name(old))} {tcl_word(database_name(name))}\n")
+        for index, (name, instance) in enumerate(sorted(gates.items())):
+            out.write(f"eco_cell g{index} {instance.master}\n")
+            for pin, nets in instance.pins.items():
+                if len(nets) != 1:
+                    print(f"FAIL cones: {name}/{pin} has {len(nets)} nets")
+                    return 1
+                out.write(f"eco_connect g{index} {pin} {net_of(nets[0])}\n")
+        for (kind, name), net in sorted(roots.items()):
+            if kind == "register":
+                owner = renamed.get(name, name)
+                out.write(f"eco_data {tcl_word(database_name(owner))} {net_of(net)}\n")
+            else:
+                out.write(f"eco_output {tcl_word(name)} {net_of(net)}\n")
+
+    with open(args.report, "w") as report:
+        report.write(f"registers changed {len(changed_registers)}\n")
+        for name in sorted(changed_registers):
+            kind = "new" if name in added else "renamed" if name in renamed else "changed"
+            report.write(f"  {kind} {name}\n")
+        report.write(f"outputs changed {len(changed_outputs)}\n")
+        for name in sorted(changed_outputs):
+            report.write(f"  {name}\n")
+        report.write(f"gates copied {len(gates)}\n")
+        counts = defaultdict(int)
+        for instance in gates.values():
+            counts[instance.master] += 1
+        for master, count in sorted(counts.items()):
+            report.write(f"  {master} {count}\n")
+    print(f"cones: {len(changed_registers)} registers ({len(added)} new, {len(renamed)} renamed), "
+          f"{len(changed_outputs)} outputs, {len(gates)} gates, comparison resting {resting}, "
+          f"read from new registers {len(resting_points)} + {len(new_reading)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
