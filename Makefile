@@ -332,6 +332,11 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 signoff_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the same on the sector-enable design, whose sources make lays from the patches
+signoff_function_sector_enable:
+	$(MAKE) --no-print-directory sector_enable_sources
+	signoff run signoff/$(TOP)_sector_enable.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_sector_enable
+
 signoff_early: $(LAYOUT_DIR)/6_place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def --out build/signoff/early
 
@@ -339,12 +344,13 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test xcheck sim sim_faults sim_banks sim_banks_faults signoff_function place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+CI_STEPS := model_test xcheck sim sim_faults sim_banks sim_banks_faults signoff_function \
+	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
-.PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture picture_routed equivalence_placed signoff_function signoff_early model_test ci
+.PHONY: xcheck check_floorplan check_floorplan_faults place_global_faults picture picture_routed equivalence_placed signoff_function signoff_function_sector_enable signoff_early model_test ci
 
 # own checks of the routed design, beside sign-off
 # Like sign-off they judge what is built and build nothing, so a missing layout fails them.

@@ -1,5 +1,3 @@
-design = "design.json"
-
 # axi_clk is clk divided by two at the source, timed together in one period
 related_clocks = [["clk", "axi_clk"]]
 

@@ -1,4 +1,5 @@
 include = ["signoff/station_correlator.limits.toml", "signoff/station_correlator.common.toml"]
+design = "design.json"
 
 [vars]
 layout = "build/pnr"

@@ -1,5 +1,6 @@
 # the kit-update ECO on the frozen routed database
 include = ["signoff/station_correlator.limits.toml", "signoff/station_correlator.common.toml"]
+design = "design.json"
 
 [vars]
 layout = "build/pnr_update"
