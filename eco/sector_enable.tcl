@@ -14,9 +14,9 @@ if {$kit(variant) ne "update"} {
   error "the sector-enable ECO needs the update views, not $kit(variant)"
 }
 set moved_share_limit 0.05
-# The flow's extraction read the capture mode's worst hold 1.4 ps better than sign-off
-# after a first round at 1 ps, so the ECO pads the ends that miss 2 ps.
-set eco_hold_margin 2
+# Sign-off's parasitics read hold up to about 3 ps worse than the flow's extraction (the
+# capture mode's staging-to-SRAM write data at FF), so the ECO pads the ends that miss 5 ps.
+set eco_hold_margin 5
 
 read_db $start_db
 read_corner_libraries
@@ -178,11 +178,13 @@ proc scan_twin {master_name} {
   error "no scan twin of $master_name"
 }
 
+# The new flops drive cones that spread over the aligner and the sequencer, and their
+# clock leaves stand by the AXI port, so each takes the strongest scan twin.
 proc eco_register {name master_name peers} {
   if {[$::block findInst $name] ne "NULL"} {
     error "register $name is already in the database"
   }
-  set master [$::db findMaster [scan_twin $master_name]]
+  set master [$::db findMaster [regsub {SDFHx[12]_} [scan_twin $master_name] SDFHx3_]]
   set inst [odb::dbInst_create $::block $master $name]
   lappend ::new_insts $inst
   lappend ::new_flops $inst
@@ -604,7 +606,20 @@ proc reroute {touched report_name} {
     }
   }
   global_route -end_incremental
-  route_detail_within $::results_dir/$report_name $::route_time_limit
+  if {!$::trial} {
+    route_detail_within $::results_dir/$report_name $::route_time_limit
+  }
+}
+
+# A trial (SECTOR_TRIAL set) times the new cones on global routes and stops there.
+set trial [info exists ::env(SECTOR_TRIAL)]
+proc time_routes {} {
+  if {$::trial} {
+    set_estimate_rc
+    estimate_parasitics -global_routing
+  } else {
+    extract_and_read
+  }
 }
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -617,9 +632,13 @@ foreach inst $new_insts {
 reroute $touched_nets sector_enable_route_drc.rpt
 
 # timing repair in place in every mode, then the changed cells legalized and routed again
-extract_and_read
+time_routes
 report_slack "new cones routed"
 report_scene_slacks
+if {$trial} {
+  report_checks -path_delay max -from [get_cells u_axi_port.sector_enable*] -format full_clock_expanded -fields {slew cap fanout}
+  exit
+}
 set before_repair {}
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
