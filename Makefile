@@ -280,8 +280,8 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def $(call content,scripts/pin
 views: $(VIEW_FILES)
 
 # generated parts of the integration notes, from the frozen layout's views and the sign-off record
-DOC_LAYOUT_RUN := R5
-DOC_RECORD_RUNS := $(TOP)=frozen:S7 $(TOP)_eco=ECO:S8
+DOC_LAYOUT_RUN := R6
+DOC_RECORD_RUNS := $(TOP)=frozen:S11 $(TOP)_eco=ECO:S12
 
 integration_doc:
 	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))

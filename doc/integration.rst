@@ -10,25 +10,33 @@ the function in the specification.
 Layouts and views
 -----------------
 
-The block exists as two layouts. The frozen layout (``build/pnr``) is built
-from the RTL with the frozen kit. The layout after the kit-update ECO
+The block exists as three layouts. The frozen layout (``build/pnr``) is
+built from the RTL with the frozen kit. The layout after the kit-update ECO
 (``build/pnr_update``) is the frozen one changed in place for the updated kit,
 which bars the full-adder, half-adder and majority cells and raises the wire
 capacitance of M1 to M7 by 10%. The ECO replaced the 27 majority cells,
-resized one cell, added none and moved 17 (run E2), and is timed without the
-40 ps claim-loop margin that the frozen design kept for the update. Ports,
-pin positions and layers, the outline and the clock tree are the same in
-both, as sign-off's frozen check shows (run S8), so the top's
-floorplan and connections do not depend on the choice.
+resized 11 cells, added none and moved 21 (run E3), and is timed without the
+40 ps claim-loop margin that the frozen design kept for the update. The
+sector-enable layout (``build/pnr_sector_enable``, from release 1.1) is the
+kit-update layout with the SECTOR_ENABLE register added by a functional ECO
+(run SE1): 1,358 cells added, 443 removed, 9 resized and 3 moved, 24 of the
+added cells flip-flops in the scan chains. Ports, pin positions and layers and
+the outline are the same in all three, as sign-off's frozen checks show (runs
+S12 and S13), so the top's floorplan and connections do not depend on the
+choice. The clock tree of the sector-enable layout differs from the others
+only by the 24 new flip-flops on existing leaves.
 
-Take the ECO layout's views for a chip that is built with the updated kit,
-and the frozen layout's only for a chip that stays on the frozen kit. The
-timing models and the SPEF of each layout are extracted with its own kit's
-rules.
+Take the sector-enable layout's views for a chip that is built with the
+updated kit and uses SECTOR_ENABLE, the kit-update layout's for one built
+with the updated kit without it, and the frozen layout's only for a chip that
+stays on the frozen kit. The timing models and the SPEF of each layout are
+extracted with its own kit's rules.
 
 ``make views`` writes the views of the frozen layout into
-``build/pnr/views/``, and ``make eco_views`` those of the ECO layout into
-``build/pnr_update/views/``. Each first brings its layout up to date with the
+``build/pnr/views/``, ``make eco_views`` those of the kit-update layout into
+``build/pnr_update/views/``, and ``make sector_enable_views`` those of the
+sector-enable layout into ``build/pnr_sector_enable/views/``. Each first
+brings its layout up to date with the
 sources, and redoes a view only when its inputs have changed.
 
 .. list-table::
@@ -96,7 +104,7 @@ scan pairs are on M5 along the south edge. The north edge has no pins.
 
 .. generated pins: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R5): the block measures 337.122 x
+From the pin map of the frozen layout (run R6): the block measures 337.122 x
 170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
 
 .. list-table::
@@ -983,8 +991,10 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (3.2 ps at SS in run R5, 0.8 ps after the ECO in
-run E2). The insertion delay of the trees is part of the timing models' arcs.
+registers that cross (3.2 ps at SS in run R6, 0.6 ps after the kit-update
+ECO in run E3 and 2.0 ps after the sector-enable ECO in run SE1, from the own
+clock-tree check). The insertion delay of the trees is part of the timing
+models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
 must be held low for at least four cycles of its own clock (``rst_n`` four
@@ -1030,8 +1040,8 @@ follows:
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist (runs R5 and E2), changes the inputs and reads the outputs at the
-   falling edge.
+   netlist of each layout (runs R6, E3 and SE1), changes the inputs and
+   reads the outputs at the falling edge.
 3. For each capture cycle, set ``scan_enable`` to 0 with ``scan_clk`` low,
    give one rising edge of ``scan_clk``, and set ``scan_enable`` to 1 again
    with ``scan_clk`` low before the next shift.
@@ -1053,7 +1063,7 @@ leaves the ``axi_clk`` chain shorter than the others.
 
 .. generated chains: scripts/integration_doc.py, make integration_doc
 
-From the scan chain view of the frozen layout (run R5): 16 chains, 8,558
+From the scan chain view of the frozen layout (run R6): 16 chains, 8,558
 flip-flops.
 
 .. list-table::
@@ -1174,7 +1184,7 @@ on M1 and M2.
 
 .. generated supplies: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R5).
+From the pin map of the frozen layout (run R6).
 
 .. list-table::
    :header-rows: 1
@@ -1216,29 +1226,29 @@ estimates, because they rest on the typical-only SRAM views.
      - Power at TT on the workload (mW)
      - Supply current at 0.70 V (mA)
    * - frozen
-     - run S7
+     - run S11
      - 130.5
      - 186
    * - ECO
-     - run S8
-     - 130.6
+     - run S12
+     - 130.7
      - 187
 
 .. end of generated power
 
-The figures above are averages over the simulated workload. In run S7,
+The figures above are averages over the simulated workload. In run S11,
 122.8 mW of the 130.5 mW were in the SRAMs as their views state it. The
 records hold no peak current and no figure at SS or FF. From its M9 pins to
 the cells the block's grid adds a static drop of 1.68% of the supply on
-``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S7,
-estimate), and 1.68% and 1.44% after the ECO (run S8), against the
-specification's 3% per rail. The top's own drop to the M9 pins comes on top
-of it.
+``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S11,
+estimate), and 1.68% and 1.43% after the kit-update ECO (run S12), against
+the specification's 3% per rail. The top's own drop to the M9 pins comes on
+top of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S7 and S8), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S11, S12 and S13), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets
