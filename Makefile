@@ -332,8 +332,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 signoff_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the same on the sector-enable design, whose sources make lays from the patches
-signoff_function_sector_enable:
+# the same on the sector-enable design, whose sources make lays from the patches; its
+# configuration names the update kit's extraction rules, so those views are made first
+signoff_function_sector_enable: build/kit/update/kit.tcl
 	$(MAKE) --no-print-directory sector_enable_sources
 	signoff run signoff/$(TOP)_sector_enable.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_sector_enable
 
