@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, by reading and by
-hand calculation from the kit's Liberty and LEF files. Nothing was
-synthesized, placed or simulated for either review. Each row below gives the
+hand calculation from the kit's Liberty and LEF files, and its release 1.1
+part once more before that work began. Nothing was synthesized, placed or
+simulated for any of the reviews. Each row below gives the
 failing case as it was shown, its severity, the fix that the specification
 now carries (or the reason for none), and the test or run that shows the fix
 working. Bench runs are named by their ``+test=`` argument.
