@@ -519,6 +519,25 @@ cell is held, and only their nets are routed again. The ECO is timed without
 the 40 ps claim-loop margin, which the frozen design kept for it. No macro
 moves, and fewer than 5% of the standard cells may move.
 
+SECTOR_ENABLE (release 1.1) is added by a functional ECO on the kit-update
+ECO's routed database, under the updated kit, so the frozen RTL and both
+earlier layouts stay as they are. The RTL, bench and model changes are
+patches that make applies to copies. The registers whose next state the
+patched RTL changes are found by comparing its synthesis with the start
+layout's netlist register by register, and their fan-in cones are copied
+from that synthesis into the database, with the gates left dead removed. The
+24 new flip-flops are scan flip-flops in chains of their own clock domain
+(the 12 ``axi_clk`` ones in the ``axi_clk`` chain, the 12 ``clk`` ones in the
+shortest ``clk`` chain) on the nearest leaf of their own tree. New cells are
+placed beside the pins they meet and legalized with every other cell held,
+and only changed nets are routed again. Ports, pins, the outline and the
+clock tree (but for the new leaves) are kept, no macro moves, and fewer than
+5% of the standard cells may move. The new paths from SECTOR_ENABLE into the
+aligner cross from ``axi_clk`` to ``clk`` and gain wire and clock skew that
+synthesis does not see, so the ECO's synthesis alone times the paths from
+``axi_clk`` to ``clk`` with 250 ps more setup uncertainty, and builds a
+shallower cone for them.
+
 Clock tree, power and test
 --------------------------
 
