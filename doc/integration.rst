@@ -1229,8 +1229,12 @@ estimates, because they rest on the typical-only SRAM views.
      - run S11
      - 130.5
      - 186
-   * - ECO
+   * - kit-update
      - run S12
+     - 130.7
+     - 187
+   * - sector-enable
+     - run S14
      - 130.7
      - 187
 
@@ -1241,7 +1245,8 @@ The figures above are averages over the simulated workload. In run S11,
 records hold no peak current and no figure at SS or FF. From its M9 pins to
 the cells the block's grid adds a static drop of 1.68% of the supply on
 ``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S11,
-estimate), and 1.68% and 1.43% after the kit-update ECO (run S12), against
+estimate), and 1.68% and 1.43% after the kit-update ECO and after the
+sector-enable ECO (runs S12 and S14), against
 the specification's 3% per rail. The top's own drop to the M9 pins comes on
 top of it.
 

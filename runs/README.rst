@@ -230,3 +230,101 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - as S8
      - ``release_1_0.rst``
+   * - R6
+     - 32085cd
+     - frozen layout rebuilt with hold repaired in ``func``, ``shift`` and
+       ``capture``, GDS
+     - +15.7 (layout tool)
+     - 0.0
+     - +3.0 (layout tool, every mode)
+     - 0
+     - 0 (router)
+     - 55,978 cells, 10,052 hold buffers, 59.3% routed
+     - ``r6_capture.rst``
+   * - E3
+     - 32085cd
+     - kit-update ECO on the layout of R6, GDS
+     - +5.5 (layout tool, without the claim-loop margin)
+     - 0.0
+     - +2.6 (layout tool)
+     - 0
+     - 0 (router)
+     - 27 cells replaced, 11 resized, 0 added, 21 moved
+     - ``r6_capture.rst``
+   * - S11
+     - 32085cd (layout of R6)
+     - whole sign-off with ``--record``, three modes: SIGNOFF PASS
+     - +19.9
+     - 0.0
+     - +0.5
+     - 0
+     - 0 (deck)
+     - 7,015.9 um2 of cells
+     - ``r6_capture.rst``
+   * - S12
+     - 95e4314 (layout of E3)
+     - whole sign-off of the kit-update ECO with ``--record``, three modes:
+       SIGNOFF PASS
+     - +12.3 (without the claim-loop margin)
+     - 0.0
+     - +1.5
+     - 0
+     - 0 (deck)
+     - 7,017.3 um2 of cells
+     - ``r6_capture.rst``
+   * - SE1
+     - 9418612
+     - sector-enable ECO on the layout of E3, GDS
+     - +2.7 (layout tool, without the claim-loop margin)
+     - 0.0
+     - +4.6 (layout tool)
+     - 0
+     - 0 (router)
+     - 1,358 cells added, 443 removed, 9 resized, 3 moved; 59.4% routed
+     - ``se1_sector_enable.rst``
+   * - S13
+     - 9418612 (layout of SE1)
+     - whole sign-off of the sector-enable ECO with ``--record``: gatesim
+       failed ``sector_switch`` from every random start (a bench fault),
+       stopped in the constraint audit
+     - +7.8 (without the claim-loop margin)
+     - 0.0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - not recorded
+     - ``se1_sector_enable.rst``
+   * - S14
+     - 86376c6 (layout of SE1)
+     - whole sign-off of the sector-enable ECO with ``--record``, three
+       modes: SIGNOFF PASS
+     - +7.8 (without the claim-loop margin)
+     - 0.0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - 7,080.8 um2 of cells
+     - ``se1_sector_enable.rst``
+   * - O1
+     - e504c86 (layouts of R6, E3 and SE1)
+     - own checks of ``make signoff`` on the three layouts: 18 of 18 steps
+       passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``se1_sector_enable.rst``
+   * - B1
+     - 6fb53b2
+     - ``make gds kit_update sector_enable_gds`` in a clean checkout: both
+       netlists and the three layouts' final DEFs and netlists bit for bit
+       as R6, E3 and SE1, in 11.9 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``se1_sector_enable.rst``
