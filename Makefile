@@ -221,7 +221,7 @@ $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &
 	$(call LAYOUT,flow/finish.tcl,$(LAYOUT_DIR)/10_final.log)
 
 # last violations mended on the routed database
-$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl)
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl flow/eco_steps.tcl)
 	$(call LAYOUT,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gds.py)
@@ -485,11 +485,11 @@ UPDATE_ENV := CLAIM_LOOP_MARGIN=0 FLOW_KIT=$(UPDATE_KIT) FLOW_RESULTS=$(UPDATE_D
 # sub-make on the ECO's layout they would make the ECO's database its own start.
 ifeq ($(LAYOUT_RULES),1)
 
-$(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl $(call content,eco/kit_update.tcl)
+$(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl $(call content,eco/kit_update.tcl flow/eco_steps.tcl)
 	mkdir -p $(UPDATE_DIR)
 	$(UPDATE_ENV) FLOW_ECO_START=$(LAYOUT_DIR)/11_eco.odb $(call LAYOUT,eco/kit_update.tcl,$(UPDATE_DIR)/10_kit_update.log)
 
-$(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl)
+$(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl flow/eco_steps.tcl)
 	$(UPDATE_ENV) FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
 
 $(UPDATE_DIR)/final.gds: $(UPDATE_DIR)/final.def $(call content,scripts/merge_gds.py)

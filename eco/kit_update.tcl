@@ -2,49 +2,21 @@
 # repaired by sizing under the raised wire capacitance, only the changed cells legalized
 # and only their nets routed again
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/eco_steps.tcl
+set eco_stage kit_update
 
-set start_db build/pnr/11_eco.odb
-if {[info exists ::env(FLOW_ECO_START)]} {
-  set start_db $::env(FLOW_ECO_START)
-}
-if {$kit(variant) ne "update"} {
-  error "the kit-update ECO needs the update views, not $kit(variant)"
-}
-set moved_share_limit 0.05
+set start_db [database_from FLOW_ECO_START build/pnr/11_eco.odb]
+need_update_kit kit-update
 # the frozen flow's hold margin would pad every end again; the ECO aims only past zero
 set eco_hold_margin 1
 
-read_db $start_db
-read_corner_libraries
-read_built_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_routed $start_db
 set block [ord::get_db_block]
-
-proc report_slack {label} {
-  puts "kit_update: $label"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-}
 
 # start state, timed with the update's extraction rules
 extract_and_read
-report_slack "start, raised capacitance"
-proc is_fill {master_name} {
-  foreach pattern $::filler_cells {
-    if {[string match $pattern $master_name]} {
-      return 1
-    }
-  }
-  return 0
-}
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {[is_fill [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock] [$inst getOrient]]
-}
+report_stage_slack "start, raised capacitance"
+set start_cells [placed_cells]
 
 # banned cells and their equivalents
 # A majority gate is AB + BC + AC, which AO222 forms with each input on two pins.
@@ -55,17 +27,10 @@ proc replacement_of {master_name} {
   return ""
 }
 
-set banned {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^(FA|HA|MAJ)} $master_name]} {
-    lappend banned $inst
-  }
-}
+set banned [banned_insts]
 puts "kit_update: [llength $banned] banned cells"
 
-remove_fillers
-global_route -start_incremental
+start_edit
 
 set replaced {}
 foreach inst $banned {
@@ -107,13 +72,13 @@ global_connect
 # timing under the update, repaired in place: sizing first, then every other move but
 # cell moves, then hold
 extract_and_read
-report_slack "banned cells replaced"
+report_stage_slack "banned cells replaced"
 repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
-report_slack "after sizing"
+report_stage_slack "after sizing"
 repair_timing_in_place -setup -setup_margin $setup_margin
-report_slack "after setup repair"
+report_stage_slack "after setup repair"
 repair_hold_in_place $eco_hold_margin
-report_slack "after hold repair"
+report_stage_slack "after hold repair"
 
 # changed cells: new, replaced or resized; every other cell is held where it stands
 set changed {}
@@ -147,20 +112,13 @@ foreach inst [$block getInsts] {
   lappend held $inst
 }
 puts "kit_update: $restored unchanged cells put back in their start places"
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $held
 
 # movement against the start, macros apart
 set moved {}
-set standard_cells 0
 foreach {name entry} $start_cells {
   lassign $entry master_name location is_macro orient
   set inst [$block findInst $name]
-  if {!$is_macro} {
-    incr standard_cells
-  }
   if {$inst eq "NULL"} {
     error "$name is gone from the database"
   }
@@ -180,54 +138,27 @@ dict for {name kind} $changed {
   dict incr counts $kind
 }
 puts "kit_update: changed cells $counts"
-set moved_share [expr {double([llength $moved]) / $standard_cells}]
-puts [format "kit_update: %d of %d standard cells moved (%.2f%%)" [llength $moved] $standard_cells [expr {100.0 * $moved_share}]]
-if {$moved_share >= $moved_share_limit} {
-  error "the ECO moved [llength $moved] cells, over [expr {100 * $moved_share_limit}]%"
-}
+check_moved_share $moved [standard_cell_count $start_cells]
 
 # nets of the changed and moved cells routed again
 set touched_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $changed $name] || $name in $moved} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched_nets [$net getName] $net
-      }
+    foreach net [signal_nets $inst] {
+      dict set touched_nets [$net getName] $net
     }
   }
 }
 puts "kit_update: [dict size $touched_nets] nets to route again"
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-route_detail_within $results_dir/10_kit_update_drc.rpt $route_time_limit
+route_again $touched_nets 10_kit_update_drc.rpt
 
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supplies 0
-check_macros
-puts "kit_update: [count_route_violations $results_dir/10_kit_update_drc_check.rpt] routing violations"
+puts "kit_update: [refill_and_check 10_kit_update_drc_check.rpt] routing violations"
 
-set left {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FA|HA|MAJ)} [[$inst getMaster] getName]]} {
-    lappend left [$inst getName]
-  }
-}
+set left [lmap inst [banned_insts] {$inst getName}]
 if {[llength $left] > 0} {
   error "banned cells left: [lrange $left 0 9]"
 }
 
 write_db $results_dir/10_kit_update.odb
-
-extract_and_read
-report_slack "routed"
-report_corners
+report_routed

@@ -3,43 +3,20 @@
 # scan chains, the scan_enable tree and the nearest clock leaves, incremental routing and
 # timing repair in place
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/eco_steps.tcl
+set eco_stage sector_enable
 
-set start_db build/pnr_update/11_eco.odb
-if {[info exists ::env(FLOW_ECO_START)]} {
-  set start_db $::env(FLOW_ECO_START)
-}
+set start_db [database_from FLOW_ECO_START build/pnr_update/11_eco.odb]
 set edit_list $::env(SECTOR_EDITS)
 set start_chains $::env(SECTOR_START_CHAINS)
-if {$kit(variant) ne "update"} {
-  error "the sector-enable ECO needs the update views, not $kit(variant)"
-}
-set moved_share_limit 0.05
+need_update_kit sector-enable
 # Sign-off's parasitics read hold up to about 3 ps worse than the flow's extraction (the
 # capture mode's staging-to-SRAM write data at FF), so the ECO pads the ends that miss 5 ps.
 set eco_hold_margin 5
 
-read_db $start_db
-read_corner_libraries
-read_built_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_routed $start_db
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc report_slack {label} {
-  puts "sector_enable: $label"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-}
-
-proc is_fill {master_name} {
-  foreach pattern $::filler_cells {
-    if {[string match $pattern $master_name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc location_of {inst} {
   set box [$inst getBBox]
@@ -52,14 +29,8 @@ proc distance {a b} {
 
 # start state
 extract_and_read
-report_slack "start"
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {[is_fill [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock] [$inst getOrient]]
-}
+report_stage_slack "start"
+set start_cells [placed_cells]
 
 # scan chains of the start, traced from scan_in through the flops' SI pins and the
 # buffers between them
@@ -252,8 +223,7 @@ proc eco_output {port net_handle} {
   touch [dict get $::handles $net_handle]
 }
 
-remove_fillers
-global_route -start_incremental
+start_edit
 source $edit_list
 puts "sector_enable: [llength $new_insts] cells added, [llength $new_flops] of them flops"
 
@@ -405,6 +375,20 @@ foreach inst $new_flops {
   puts "sector_enable: [$inst getName] on $domain($inst), leaf [$best getName]"
 }
 
+proc domain_flops {clock} {
+  lmap inst $::new_flops {expr {$::domain($inst) eq $clock ? $inst : [continue]}}
+}
+
+proc centre_of {insts} {
+  set x_sum 0
+  set y_sum 0
+  foreach inst $insts {
+    incr x_sum [lindex $::placed_at($inst) 0]
+    incr y_sum [lindex $::placed_at($inst) 1]
+  }
+  return [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
+}
+
 # scan_enable through a new buffer for each clock domain's group of new flops, fed from the
 # input of the nearest buffer of the scan_enable tree
 # Every leaf of the tree as repaired drives more pins than the tree's fanout allows, so
@@ -420,20 +404,14 @@ if {[llength $enable_buffers] == 0} {
 }
 set enable_index 0
 foreach clock $scan_clocks {
-  set members [lmap inst $new_flops {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+  set members [domain_flops $clock]
   if {[llength $members] == 0} {
     continue
   }
   if {[llength $members] > $scan_buffer_fanout} {
     error "[llength $members] new $clock flops, over the scan_enable fanout of $scan_buffer_fanout"
   }
-  set x_sum 0
-  set y_sum 0
-  foreach inst $members {
-    incr x_sum [lindex $placed_at($inst) 0]
-    incr y_sum [lindex $placed_at($inst) 1]
-  }
-  set centre [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+  set centre [centre_of $members]
   set nearest ""
   foreach buffer $enable_buffers {
     set gap [distance [location_of $buffer] $centre]
@@ -470,17 +448,11 @@ foreach entry $chain_lines {
   dict set lengths $index $length
 }
 foreach clock $scan_clocks {
-  set members [lmap inst $new_flops {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+  set members [domain_flops $clock]
   if {[llength $members] == 0} {
     continue
   }
-  set x_sum 0
-  set y_sum 0
-  foreach inst $members {
-    incr x_sum [lindex $placed_at($inst) 0]
-    incr y_sum [lindex $placed_at($inst) 1]
-  }
-  set centre [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+  set centre [centre_of $members]
   set shortest ""
   dict for {index length} $lengths {
     if {$chain_clock($index) eq $clock && ($shortest eq "" || $length < $shortest)} {
@@ -568,10 +540,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $held
 
 # movement against the start, macros apart
 proc moved_cells {} {
@@ -599,16 +568,7 @@ if {[llength $moved] > 0} {
 # nets of the new cells and of every changed pin routed again
 proc reroute {touched report_name} {
   puts "sector_enable: [dict size $touched] nets to route again"
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  if {!$::trial} {
-    route_detail_within $::results_dir/$report_name $::route_time_limit
-  }
+  route_again $touched $report_name [expr {!$::trial}]
 }
 
 # A trial (SECTOR_TRIAL set) times the new cones on global routes and stops there.
@@ -622,18 +582,15 @@ proc time_routes {} {
   }
 }
 foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      touch $net
-    }
+  foreach net [signal_nets $inst] {
+    touch $net
   }
 }
 reroute $touched_nets sector_enable_route_drc.rpt
 
 # timing repair in place in every mode, then the changed cells legalized and routed again
 time_routes
-report_slack "new cones routed"
+report_stage_slack "new cones routed"
 report_scene_slacks
 if {$trial} {
   report_checks -path_delay max -from [get_cells u_axi_port.sector_enable*] -format full_clock_expanded -fields {slew cap fanout}
@@ -648,11 +605,11 @@ repair_design -slew_margin $slew_margin
 report_check_types -max_slew -max_capacitance -violators
 repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
 repair_timing_in_place -setup -setup_margin $setup_margin
-report_slack "after setup repair"
+report_stage_slack "after setup repair"
 unset_dont_use [get_lib_cells $hold_cells]
 repair_hold_in_place $eco_hold_margin
 set_dont_use [get_lib_cells $hold_cells]
-report_slack "after hold repair"
+report_stage_slack "after hold repair"
 
 set repaired {}
 foreach inst [$block getInsts] {
@@ -674,29 +631,18 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $held
 set touched_nets {}
 foreach inst $repaired {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      touch $net
-    }
+  foreach net [signal_nets $inst] {
+    touch $net
   }
 }
 puts "sector_enable: [llength $repaired] cells added or resized by repair"
 reroute $touched_nets sector_enable_repair_drc.rpt
 
 # fill and checks
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supplies 0
-check_macros
-set violations [count_route_violations $results_dir/sector_enable_drc_check.rpt]
+set violations [refill_and_check sector_enable_drc_check.rpt]
 puts "sector_enable: $violations routing violations"
 if {$violations > 0} {
   error "$violations routing violations left"
@@ -704,13 +650,9 @@ if {$violations > 0} {
 
 # changes against the start
 set counts {added 0 removed 0 resized 0 moved 0}
-set standard_cells 0
 set moved [moved_cells]
 dict for {name entry} $start_cells {
   lassign $entry master_name location is_macro orient
-  if {!$is_macro} {
-    incr standard_cells
-  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     dict incr counts removed
@@ -728,25 +670,11 @@ foreach inst [$block getInsts] {
 close $new_list
 dict set counts moved [llength $moved]
 puts "sector_enable: cells against the start $counts"
-set moved_share [expr {double([llength $moved]) / $standard_cells}]
-puts [format "sector_enable: %d of %d standard cells moved (%.2f%%)" [llength $moved] $standard_cells [expr {100.0 * $moved_share}]]
-if {$moved_share >= $moved_share_limit} {
-  error "the ECO moved [llength $moved] cells, over [expr {100 * $moved_share_limit}]%"
-}
-set banned {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FA|HA|MAJ)} [[$inst getMaster] getName]]} {
-    lappend banned [$inst getName]
-  }
-}
+check_moved_share $moved [standard_cell_count $start_cells]
+set banned [lmap inst [banned_insts] {$inst getName}]
 if {[llength $banned] > 0} {
   error "banned cells: [lrange $banned 0 9]"
 }
 
-write_db $results_dir/sector_enable.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
-
-extract_and_read
-report_slack "routed"
-report_corners
+write_final sector_enable.odb
+report_routed

@@ -1,13 +1,7 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_steps.tcl
 
-set eco_input $results_dir/10_final.odb
-if {[info exists ::env(FLOW_ECO_INPUT)]} {
-  set eco_input $::env(FLOW_ECO_INPUT)
-}
-read_db $eco_input
-read_corner_libraries
-read_built_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_routed [database_from FLOW_ECO_INPUT $results_dir/10_final.odb]
 extract_and_read
 
 # slew limit of the slow libraries
@@ -119,9 +113,7 @@ foreach name $slow_nets {
   puts [format "  %s %.1f ps" $name [net_slew [get_nets $name]]]
 }
 
-# open the edit
-remove_fillers
-global_route -start_incremental
+start_edit
 
 # upsize each driver to the smallest size that meets the target
 set block [ord::get_db_block]
@@ -190,10 +182,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $held
 
 # nets of the resized and moved cells
 set touched_nets {}
@@ -205,11 +194,8 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
   if {$name in $resized || $was_moved} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched_nets [$net getName] $net
-      }
+    foreach net [signal_nets $inst] {
+      dict set touched_nets [$net getName] $net
     }
   }
 }
@@ -219,27 +205,9 @@ if {[llength $strays] > 0} {
   error "legalization moved cells that were not resized: [lrange $strays 0 9]"
 }
 
-# reroute the touched nets
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-route_detail_within $results_dir/11_eco_drc.rpt $route_time_limit
-
-# refill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supplies 0
-check_macros
-puts "eco: [count_route_violations $results_dir/11_eco_drc_check.rpt] routing violations"
-
-write_db $results_dir/11_eco.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+route_again $touched_nets 11_eco_drc.rpt
+puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
+write_final 11_eco.odb
 
 # slews on the extracted wires
 extract_and_read

@@ -1,0 +1,143 @@
+# steps shared by the flow's ECO stage and the ECOs on a routed database, after settings.tcl
+# Each ECO script names itself in eco_stage, which leads its log lines.
+
+set eco_stage eco
+set moved_share_limit 0.05
+
+# the database that an environment variable names, or the default
+proc database_from {variable default} {
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+proc need_update_kit {eco} {
+  if {$::kit(variant) ne "update"} {
+    error "the $eco ECO needs the update views, not $::kit(variant)"
+  }
+}
+
+proc open_routed {db} {
+  read_db $db
+  read_corner_libraries
+  read_built_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc report_stage_slack {label} {
+  puts "$::eco_stage: $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+proc is_fill {master_name} {
+  foreach pattern $::filler_cells {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# every cell but fill: name -> {master location is_macro orientation}
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] isBlock] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc standard_cell_count {cells} {
+  set count 0
+  foreach {name entry} $cells {
+    if {![lindex $entry 2]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc banned_insts {} {
+  set banned {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FA|HA|MAJ)} [[$inst getMaster] getName]]} {
+      lappend banned $inst
+    }
+  }
+  return $banned
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# open the edit
+proc start_edit {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# The caller locks every cell that must stay; they are released once the others are legal.
+proc legalize_around {held} {
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets ({name net} pairs) routed again, the detailed route skipped where detail is 0
+proc route_again {nets report {detail 1}} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {$detail} {
+    route_detail_within $::results_dir/$report $::route_time_limit
+  }
+}
+
+# refill and checks; returns the routing violations that the router's check counts
+proc refill_and_check {report} {
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  check_supplies 0
+  check_macros
+  return [count_route_violations $::results_dir/$report]
+}
+
+proc check_moved_share {moved standard_cells} {
+  set share [expr {double([llength $moved]) / $standard_cells}]
+  puts [format "%s: %d of %d standard cells moved (%.2f%%)" $::eco_stage [llength $moved] $standard_cells [expr {100.0 * $share}]]
+  if {$share >= $::moved_share_limit} {
+    error "the ECO moved [llength $moved] cells, over [expr {100 * $::moved_share_limit}]%"
+  }
+}
+
+proc write_final {db_name} {
+  write_db $::results_dir/$db_name
+  write_def $::results_dir/final.def
+  write_verilog $::results_dir/final.v
+}
+
+proc report_routed {} {
+  extract_and_read
+  report_stage_slack "routed"
+  report_corners
+}
