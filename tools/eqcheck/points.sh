@@ -8,67 +8,29 @@
 # not compared. Exits 0 once the list is complete, 1 when a point stays undecided or the
 # job ended otherwise than with its list.
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
 work=$1 top=$2 netlist=$3 start=$4 boxes=$5 constants=$6 removed=$7
 shift 7
 libs=("$@")
 
-for input in "$netlist" "$start" "$boxes" "${libs[@]}"; do
-  if [[ ! -s $input ]]; then
-    echo "points.sh: missing input $input" >&2
-    exit 5
-  fi
-done
+need_inputs "$netlist" "$start" "$boxes" "${libs[@]}"
 
-mkdir -p "$work"
-work=$(realpath "$work")
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/points.txt"
-mkdir -p "$work/in"
+open_work "$work" points.txt
 cp "$boxes" "$work/in/boxes"
 
 # output ports that only the layout has (scan outputs) leave both copies
-copy_without_ports() {
-  python3 - "$1" "$2" $removed <<'PY'
-import re, sys
-source, target, *removed = sys.argv[1:]
-text = open(source).read()
-for port in removed:
-    head = re.search(r"\bmodule\s+\w+\s*\(([^;]*)\)\s*;", text)
-    names = [name.strip() for name in head.group(1).split(",")] if head else []
-    if port not in names:
-        continue
-    names.remove(port)
-    text = text[:head.start(1)] + ", ".join(names) + text[head.end(1):]
-    text, count = re.subn(r"^(\s*)output(\s+(?:\[[^]]*\]\s*)?" + re.escape(port) + r"\s*;)", r"\1wire\2",
-                          text, count=1, flags=re.M)
-    if not count:
-        sys.exit(f"points.sh: no output declaration of {port} in {source}")
-open(target, "w").write(text)
-PY
-}
-copy_without_ports "$netlist" "$work/in/netlist.v"
-copy_without_ports "$start" "$work/in/start.v"
+copy_without_ports "$netlist" "$work/in/netlist.v" skip $removed
+copy_without_ports "$start" "$work/in/start.v" skip $removed
 
-lib_list=$(printf "'%s', " $(realpath "${libs[@]}"))
-cat > "$work/job.yaml" <<YAML
-input_paths:
-  - ['in/netlist.v', 'in/boxes']
-  - ['in/start.v', 'in/boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${lib_list%, }]
-registers: paired
-search: points
-coarse_cells: true
-clock: ['clk', 'axi_clk']
-control_rule: off
-max_reported_differences: 100000
-budget_wall_s: 900
-threads: ${THREADS:-4}
-report_json: report.json
-log_file: eqcheck.log
-${constants:+constants: $constants}
-YAML
+{
+  job_inputs "'in/netlist.v', 'in/boxes'" "'in/start.v', 'in/boxes'" "${libs[@]}"
+  echo "registers: paired"
+  echo "search: points"
+  job_clocks
+  echo "max_reported_differences: 100000"
+  job_run 900
+} > "$work/job.yaml"
 
 cd "$work"
 status=0
