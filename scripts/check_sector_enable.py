@@ -1,71 +1,25 @@
 #!/usr/bin/env python3
 """Sector-enable ECO against its start layout: outline, ports and pins unchanged, no macro
 moved, no banned cell, and under 5% of the start's standard cells moved. Cells may be
-added, removed and resized; each kind is counted. Fill cells are left out on both sides,
-because the ECO refills the rows."""
+added, removed and resized; each kind is counted."""
 
-import argparse
-import re
 import sys
 
-BANNED = re.compile(r"^(FA|HA|MAJ)")
-FILL = re.compile(r"^(FILLER|DECAP)")
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*?);", re.S)
-PIN = re.compile(r"-\s+(\S+)(.*?);", re.S)
-PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+from eco_def import FILL, added_cells, banned_cells, components, eco_arguments, moved_fault, moved_share, \
+    outline, pins, read_layouts, verdict
 
 
-class CheckError(Exception):
-    pass
-
-
-def section(text, path, name):
-    start = re.search(rf"^{name}\s+(\d+)\s*;", text, re.M)
-    end = re.search(rf"^END {name}", text, re.M)
-    if not start or not end:
-        raise CheckError(f"{path}: no {name} section")
-    return int(start.group(1)), start.end(), end.start()
-
-
-def read_def(path):
-    with open(path) as stream:
-        text = stream.read()
-    outline = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
-    if not outline:
-        raise CheckError(f"{path}: no DIEAREA")
-    count, begin, end = section(text, path, "COMPONENTS")
-    cells = {}
-    for match in COMPONENT.finditer(text, begin, end):
-        name, master, rest = match.groups()
-        place = PLACEMENT.search(rest)
-        if not place:
-            raise CheckError(f"{path}: {name} is not placed")
-        cells[name] = (master, place.group(2), place.group(3), place.group(4))
-    if len(cells) != count:
-        raise CheckError(f"{path}: {len(cells)} components read, the section declares {count}")
-    count, begin, end = section(text, path, "PINS")
-    pins = {}
-    for match in PIN.finditer(text, begin, end):
-        pins[match.group(1)] = " ".join(match.group(2).split())
-    if len(pins) != count:
-        raise CheckError(f"{path}: {len(pins)} pins read, the section declares {count}")
-    return " ".join(outline.group(1).split()), pins, cells
+def read_def(text, path):
+    return outline(text, path), components(text, path), pins(text, path)
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF of the start layout")
-    parser.add_argument("--eco", required=True, help="DEF after the ECO")
-    parser.add_argument("--macros", nargs="+", required=True, help="macro masters")
-    parser.add_argument("--moved-limit", type=float, default=0.05)
-    args = parser.parse_args()
+    args = eco_arguments("DEF of the start layout")
 
-    try:
-        start_outline, start_pins, start = read_def(args.start)
-        eco_outline, eco_pins, eco = read_def(args.eco)
-    except (OSError, CheckError) as error:
-        print(f"FAIL sector enable: {error}")
+    layouts = read_layouts("sector enable", read_def, args.start, args.eco)
+    if layouts is None:
         return 1
+    (start_outline, start, start_pins), (eco_outline, eco, eco_pins) = layouts
 
     faults = []
     if eco_outline != start_outline:
@@ -74,7 +28,7 @@ def main():
     if changed_pins:
         faults.append(f"{len(changed_pins)} ports or pins changed, {', '.join(changed_pins[:5])}")
 
-    banned = sorted(name for name, cell in eco.items() if BANNED.match(cell[0]))
+    banned = banned_cells(eco)
     if banned:
         faults.append(f"{len(banned)} banned cells, {', '.join(banned[:5])}")
 
@@ -107,20 +61,15 @@ def main():
         faults.append("the start has no standard cell")
     if moved_macros:
         faults.append(f"macros moved or removed: {', '.join(moved_macros[:5])}")
-    added = sorted(name for name, cell in eco.items() if name not in start and not FILL.match(cell[0]))
-    share = len(moved) / standard if standard else 1.0
+    added = added_cells(start, eco)
+    share = moved_share(moved, standard)
     print(f"sector enable: {len(added)} cells added, {len(removed)} removed, {len(resized)} resized, "
           f"{len(moved)} of {standard} standard cells moved ({100 * share:.2f}%), "
           f"{len(moved_macros)} of {macros} macros moved, {len(changed_pins)} of {len(start_pins)} pins changed, "
           f"{len(banned)} banned cells")
-    if share >= args.moved_limit:
-        faults.append(f"{100 * share:.2f}% of the standard cells moved, limit {100 * args.moved_limit:.0f}%")
+    faults += moved_fault(share, args.moved_limit)
 
-    if faults:
-        print("FAIL sector enable: " + "; ".join(faults))
-        return 1
-    print("PASS sector enable")
-    return 0
+    return verdict("sector enable", faults)
 
 
 if __name__ == "__main__":
