@@ -150,6 +150,20 @@ def read_netlist(path, top):
     return modules[top]
 
 
+def walk(start, step, key=None):
+    # every item reached from start, each once and the last found first; step(item) gives
+    # the items next to it, and key, where given, what makes two items the same
+    pending = [start]
+    seen = set()
+    while pending:
+        item = pending.pop()
+        name = item if key is None else key(item)
+        if name in seen:
+            continue
+        seen.add(name)
+        pending += step(item)
+
+
 def lef_pin_directions(paths):
     # {master: {pin: direction}} from the MACRO and PIN blocks of LEF files
     directions = {}

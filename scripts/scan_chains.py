@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-from netlist import NetlistError, lef_pin_directions, read_netlist
+from netlist import NetlistError, lef_pin_directions, read_netlist, walk
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -63,51 +63,47 @@ class Connectivity:
         # scan inputs and scan_out ports reached from a net through buffers and
         # inverters, with the number of inverters passed
         found = []
-        pending = [(net, 0)]
-        seen = set()
-        while pending:
-            net, inversions = pending.pop()
-            if net in seen:
-                continue
-            seen.add(net)
+
+        def step(item):
+            net, inversions = item
             if net in scan_outs:
                 found.append((net, inversions))
+            following = []
             for instance, pin in self.loads[net]:
                 if SCAN_FLOP.match(instance.master) and pin == "SI":
                     found.append((instance, inversions))
                 elif pin == "A" and (BUFFER.match(instance.master) or INVERTER.match(instance.master)):
                     output = instance.pins.get("Y", [])
-                    step = 1 if INVERTER.match(instance.master) else 0
-                    pending += [(each, inversions + step) for each in output]
+                    passed = 1 if INVERTER.match(instance.master) else 0
+                    following += [(each, inversions + passed) for each in output]
+            return following
+
+        walk((net, 0), step, key=lambda item: item[0])
         return found
 
     def clock_ports(self, net):
         # ports in the fan-in of a clock pin, through clock gates and combinational cells
         if net in self.clock_cache:
             return self.clock_cache[net]
-        start = net
         found = set()
-        pending = [net]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net in seen:
-                continue
-            seen.add(net)
+
+        def step(net):
             driver = self.driver.get(net)
             if driver is None:
-                continue
+                return []
             instance, pin = driver
             if instance == "port":
                 found.add(pin)
-                continue
+                return []
             if instance.master.startswith("ICG"):
-                pending += instance.pins.get("CLK", [])
-            elif not SEQUENTIAL.match(instance.master):
-                for input_pin, nets in instance.pins.items():
-                    if self.directions[instance.master].get(input_pin) == "input":
-                        pending += nets
-        self.clock_cache[start] = found
+                return instance.pins.get("CLK", [])
+            if SEQUENTIAL.match(instance.master):
+                return []
+            pins = self.directions[instance.master]
+            return [each for input_pin, nets in instance.pins.items() if pins.get(input_pin) == "input" for each in nets]
+
+        walk(net, step)
+        self.clock_cache[net] = found
         return found
 
 

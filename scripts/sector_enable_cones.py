@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-from netlist import NetlistError, lef_pin_directions, read_netlist
+from netlist import NetlistError, lef_pin_directions, read_netlist, walk
 
 FLOP = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fakeram")
@@ -84,20 +84,16 @@ class Design:
 
     def cone(self, net, gates):
         # gates between net and the leaves, in the order that drives them
-        pending = [net]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net in seen:
-                continue
-            seen.add(net)
+        def step(net):
             if self.leaf(net) is not None:
-                continue
+                return []
             instance, _ = self.driver[net]
-            if instance.name not in gates:
-                gates[instance.name] = instance
-                for _, nets in self.input_pins(instance):
-                    pending += nets
+            if instance.name in gates:
+                return []
+            gates[instance.name] = instance
+            return [each for _, nets in self.input_pins(instance) for each in nets]
+
+        walk(net, step)
 
     def reads(self, net, wanted, memo):
         # whether the cone of net reads the output of one of the wanted registers
