@@ -5,26 +5,16 @@ set -u
 results=${FLOW_RESULTS:-build/pnr}
 work=build/own_checks/clock_tree_bad
 mkdir -p $work
+source tests/fault_cases.sh
 if [ -z "${LAYOUT_RUN:-}" ] || [ ! -f $results/11_eco.odb ]; then
-  echo "needs LAYOUT_RUN and $results/11_eco.odb"
-  echo "0 passed, 1 failed"
-  exit 1
+  stop_cases "needs LAYOUT_RUN and $results/11_eco.odb"
 fi
 
-passed=0
-failed=0
+case_width=200
 expect_failure() {
   local name=$1 message=$2
   shift 2
-  env "$@" $LAYOUT_RUN scripts/check_clock_tree.tcl > $work/$name.log 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$message" $work/$name.log; then
-    echo "ok $name: $(grep -m 1 "$message" $work/$name.log | cut -c 1-200)"
-    passed=$((passed + 1))
-  else
-    echo "not ok $name: exit $status, no '$message'"
-    failed=$((failed + 1))
-  fi
+  run_case $name "$message" env "$@" $LAYOUT_RUN scripts/check_clock_tree.tcl
 }
 
 # clock-path transition limit cut to 40 ps at corners that meet 80 ps
@@ -55,5 +45,4 @@ expect_failure zero_balance "^FAIL balance SS" CHECK_CORNER=SS CHECK_MODE=func C
 # no database
 expect_failure no_database "11_eco.odb" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/11_eco.odb
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases

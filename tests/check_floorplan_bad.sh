@@ -5,14 +5,9 @@ results=${FLOW_RESULTS:-build/pnr}
 good_def=$results/6_place_detail.def
 work=$results/check_bad
 mkdir -p $work
-if [ ! -f "$good_def" ]; then
-  echo "no placed DEF in $results"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+source tests/fault_cases.sh
+[ -f "$good_def" ] || stop_cases "no placed DEF in $results"
 
-passed=0
-failed=0
 # The cases run with an empty list of open items, so that a fault is reported as FAIL, never OPEN.
 : > $work/no_pending
 
@@ -89,5 +84,4 @@ if rewire mixed_domains 9 100 10 100 9 150 10 150; then
     -- 'chain 9 clocked by {axi_clk clk}' '^PASS scan_balance$'
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases

@@ -5,28 +5,14 @@ start=${START_DEF:-build/pnr_update/final.def}
 eco=${ECO_DEF:-build/pnr_sector_enable/final.def}
 work=${WORK_DIR:-build/sector_enable/check_bad}
 mkdir -p $work
+source tests/fault_cases.sh
 for file in $start $eco; do
-  if [ ! -f $file ]; then
-    echo "no $file"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
+  [ -f $file ] || stop_cases "no $file"
 done
 
-passed=0
-failed=0
 expect_failure() {
-  local name=$1 eco_def=$2 message=$3
-  python3 scripts/check_sector_enable.py --start $start --eco $eco_def \
-    --macros fakeram7_64x256 fakeram7_256x32 > $work/$name.log 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$message" $work/$name.log; then
-    echo "ok $name: $(grep -m 1 "$message" $work/$name.log)"
-    passed=$((passed + 1))
-  else
-    echo "not ok $name: exit $status, no '$message'"
-    failed=$((failed + 1))
-  fi
+  run_case $1 "$3" python3 scripts/check_sector_enable.py --start $start --eco $2 \
+    --macros fakeram7_64x256 fakeram7_256x32
 }
 
 # the layout as built passes, so that each failure below is the fault's own
@@ -69,5 +55,4 @@ fi
 head -c 2000000 $eco > $work/truncated.def
 expect_failure truncated $work/truncated.def "no COMPONENTS section"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases

@@ -9,6 +9,7 @@ jobs=${CHECK_JOBS:-4}
 top=station_correlator
 views=$layout/views
 work=${WORK_DIR:-build/own_checks/views_bad}
+source tests/fault_cases.sh
 names="$top.gds $top.lef $top.v $top.spef ${top}_scan_chains.txt ${top}_pins.csv"
 for mode in func shift capture; do
   names="$names ${top}_$mode.sdc"
@@ -21,11 +22,7 @@ for mode in func shift capture; do
   done
 done
 for name in $names; do
-  if [ ! -f $views/$name ]; then
-    echo "no $views/$name"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
+  [ -f $views/$name ] || stop_cases "no $views/$name"
 done
 rm -rf $work
 mkdir -p $work
@@ -45,20 +42,11 @@ damage() {
   cat > $work/$case_name/views/$name
 }
 
-passed=0
-failed=0
+case_width=200
 expect_failure() {
-  local case_name=$1 message=$2
-  $python scripts/check_views.py --views $work/$case_name/views --def $layout/final.def --kit $kit \
-    --top $top --work $work/$case_name/logs --jobs $jobs > $work/$case_name.log 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q -- "$message" $work/$case_name.log; then
-    echo "ok $case_name: $(grep -m 1 -- "$message" $work/$case_name.log | cut -c 1-200)"
-    passed=$((passed + 1))
-  else
-    echo "not ok $case_name: exit $status, no '$message'"
-    failed=$((failed + 1))
-  fi
+  local case_name=$1
+  run_case $case_name "$2" $python scripts/check_views.py --views $work/$case_name/views --def $layout/final.def \
+    --kit $kit --top $top --work $work/$case_name/logs --jobs $jobs
 }
 
 # abstract LEF without the scan_enable pin
@@ -117,5 +105,4 @@ new_case spef_missing
 rm $work/spef_missing/views/$top.spef
 expect_failure spef_missing "FAIL files: missing SPEF"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases

@@ -6,14 +6,11 @@ set -u
 good=${FLOW_RESULTS:-build/pnr}
 sdc=${FLOW_SDC:-constraints/func.sdc}
 work=$good/place_global_bad
+source tests/fault_cases.sh
 if [ -z "${LAYOUT_RUN:-}" ] || [ ! -f $good/3_scan_swap.odb ]; then
-  echo "needs LAYOUT_RUN and $good/3_scan_swap.odb"
-  echo "0 passed, 1 failed"
-  exit 1
+  stop_cases "needs LAYOUT_RUN and $good/3_scan_swap.odb"
 fi
 
-passed=0
-failed=0
 expect_stop() {
   local name=$1 message=$2 case_sdc=$3 edit=$4
   local results=$work/$name
@@ -25,14 +22,7 @@ expect_stop() {
     cp $good/3_scan_swap.odb $results/
   fi
   FLOW_RESULTS=$results FLOW_SDC=$case_sdc $LAYOUT_RUN flow/place_global.tcl > $results/place_global.log 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$message" $results/place_global.log; then
-    echo "ok $name: $(grep -m 1 "$message" $results/place_global.log)"
-    passed=$((passed + 1))
-  else
-    echo "not ok $name: exit $status, no '$message'"
-    failed=$((failed + 1))
-  fi
+  judge_case $name "$message" $results/place_global.log $?
 }
 
 expect_stop unconstrained "unconstrained endpoints" tests/cases/func_unconstrained.sdc ""
@@ -40,5 +30,4 @@ expect_stop unmatched "warnings while reading" tests/cases/func_unmatched.sdc ""
 expect_stop illegal_macro "illegal macros" $sdc tests/cases/layout_bad_macro.tcl
 expect_stop unconnected_supply "unconnected supply" $sdc tests/cases/layout_bad_supply.tcl
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases

@@ -5,25 +5,13 @@ set -u
 results=${FLOW_RESULTS:-build/pnr}
 work=build/own_checks/scan_bad
 mkdir -p $work
+source tests/fault_cases.sh
 if [ -z "${SIMULATE_SCAN:-}" ] || [ ! -f $results/5_scan_chains.txt ]; then
-  echo "needs SIMULATE_SCAN and $results/5_scan_chains.txt"
-  echo "0 passed, 1 failed"
-  exit 1
+  stop_cases "needs SIMULATE_SCAN and $results/5_scan_chains.txt"
 fi
 
-passed=0
-failed=0
 expect_failure() {
-  local name=$1 message=$2
-  $SIMULATE_SCAN +chains=$work/$name.txt > $work/$name.log 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$message" $work/$name.log; then
-    echo "ok $name: $(grep -m 1 "$message" $work/$name.log)"
-    passed=$((passed + 1))
-  else
-    echo "not ok $name: exit $status, no '$message'"
-    failed=$((failed + 1))
-  fi
+  run_case $1 "$2" $SIMULATE_SCAN +chains=$work/$1.txt
 }
 
 # chain 5 one flop longer than stitched
@@ -38,5 +26,4 @@ expect_failure shorter_chain "^chain 9: length 371, inverting, [1-9][0-9]* of"
 grep -v '^chain 15 ' $results/5_scan_chains.txt > $work/missing_chain.txt
 expect_failure missing_chain "lists 15 chains"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+end_cases
