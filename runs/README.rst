@@ -328,3 +328,60 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``se1_sector_enable.rst``
+   * - H1
+     - 423bffa (layout of R6)
+     - the flow's timing of the routed layout with its own extraction, with
+       the fast corner alone, and with sign-off's parasitics of S11: where
+       the flow's hold figure and sign-off's part
+     -
+     -
+     - +3.0 own extraction, -3.5 on sign-off's parasitics (``capture``)
+     -
+     -
+     -
+     - ``h1_hold_correlation.rst``
+   * - S15
+     - 423bffa (layout of R6, rebuilt in a clean checkout)
+     - release 1.1: ``make signoff SIGNOFF_ARGS=--release`` in a clean
+       checkout, frozen configuration: SIGNOFF PASS; an attempt with
+       ``--release --record`` together stopped at the start of each sign-off
+     - +19.9
+     - 0.0
+     - +0.5
+     - 0
+     - 0 (deck)
+     - 7,015.9 um2 of cells
+     - ``release_1_1.rst``
+   * - S16
+     - 423bffa (layout of E3, rebuilt in a clean checkout)
+     - release 1.1, kit-update configuration: SIGNOFF PASS
+     - +12.3 (without the claim-loop margin)
+     - 0.0
+     - +1.5
+     - 0
+     - 0 (deck)
+     - 7,017.3 um2 of cells
+     - ``release_1_1.rst``
+   * - S17
+     - 423bffa (layout of SE1, rebuilt in a clean checkout)
+     - release 1.1, sector-enable configuration: SIGNOFF PASS
+     - +7.8 (without the claim-loop margin)
+     - 0.0
+     - +2.5
+     - 0
+     - 0 (deck)
+     - 7,080.8 um2 of cells
+     - ``release_1_1.rst``
+   * - C1
+     - e11c361
+     - clean-up of the ECO scripts, the ECO checks and the fault cases into
+       shared steps, rebuilt from the build of R6: the frozen ECO stage, E3
+       and SE1 final DEFs and netlists bit for bit, the ECO checks and their
+       fault cases as before, ``make ci`` 17 of 17 in 12 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table

@@ -20,23 +20,25 @@ The placed design, with its macros, pins and placement density, is in
 added, drawn alone over the macros, in
 [runs/layout_sector_enable.png](runs/layout_sector_enable.png).
 
-**Status.** Release 1.0 is commit `63f80b9`
-([runs/release_1_0.rst](runs/release_1_0.rst)); the repository keeps no tags,
-so a release is named by its commit (an earlier README named a tag `v1.0`
-that was never kept). Release 1.1 is not made yet. Its content is in place:
-the capture mode is constrained and timed in every configuration, each
-layout has a timing model per mode, and the sector-enable ECO is built on the
-kit-update layout. Each of the three configurations has passed a whole
-sign-off with `--record`, run from the working tree: the frozen layout
-(S11), the kit-update ECO (S12) and the sector-enable ECO (S14; its first
-run, S13, failed on a bench fault, since fixed), with every own check of
-`make signoff` passing (run O1). `signoff/pending` is empty.
-What is still open for the release is the run of `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout and its record.
+**Status.** Release 1.1 is commit `423bffa`
+([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff
+SIGNOFF_ARGS=--release` ran in a clean checkout of that commit: it rebuilt
+both netlists and the three layouts bit for bit, and all three
+configurations gave SIGNOFF PASS under the release bars, with `func`,
+`shift` and `capture` timed at every corner: the frozen layout (S15), the
+kit-update ECO (S16) and the sector-enable ECO (S17), each compared with the
+record that S11, S12 and S14 wrote. Every own check of `make signoff`
+passed in the same checkout. `signoff/pending` is empty. The commits after
+it, from `768086c` to `e11c361`, only gather steps that the ECO scripts,
+the ECO checks and the fault cases repeated into shared files; rebuilt with
+them, the three layouts come out bit for bit (run C1). Release 1.0 is
+commit `63f80b9` ([runs/release_1_0.rst](runs/release_1_0.rst)); the
+repository keeps no tags, so a release is named by its commit (an earlier
+README named a tag `v1.0` that was never kept).
 
 Timing the capture cycle showed a hold miss on the released layout, so the
 flow changed and the frozen and kit-update layouts no longer rebuild bit for
-bit as released: R6 and E3 are the rebuilt ones, with 2,497 more hold
+bit as in release 1.0: R6 and E3 are the rebuilt ones, with 2,497 more hold
 buffers ([runs/r6_capture.rst](runs/r6_capture.rst)). The frozen RTL is
 unchanged since commit `09489a3`; the sector-enable change is a set of
 patches in `eco/sector_enable/` that make applies to copies under `build/`.
@@ -45,40 +47,40 @@ Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R6, the frozen layout, and E3, the kit-update ECO
 on it, both built with the flow of commit `32085cd`; SE1, the sector-enable
 ECO on E3, built with commit `9418612`
-([runs/se1_sector_enable.rst](runs/se1_sector_enable.rst)); S11 and S12,
-their whole sign-offs with the content of commit `95e4314`; S14, the
-sector-enable sign-off at commit `86376c6`; O1, the own checks at commit
-`e504c86`; and B1, a clean checkout of commit `6fb53b2` that rebuilt both
-netlists and all three layouts bit for bit. Every timing, power and IR figure
-rests on the typical-only SRAM views, so it is an estimate. The block is one
-flat level, so its flat timing is the sign-off timing itself.
+([runs/se1_sector_enable.rst](runs/se1_sector_enable.rst)); S15, S16 and
+S17, the release sign-offs of these three layouts at commit `423bffa`, whose
+figures equal those of the recording runs S11, S12 and S14; O1, the own
+checks at commit `e504c86`; and H1, the flow's hold figure set against
+sign-off's at commit `423bffa`. Every timing, power and IR figure rests on
+the typical-only SRAM views, so it is an estimate. The block is one flat
+level, so its flat timing is the sign-off timing itself.
 
 | Target | Specification | Frozen design (R6) | Kit-update ECO (E3) | Sector-enable ECO (SE1) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +19.9 ps in `func` (S11) | +12.3 ps in `func`, at the raised capacitance (S12) | +7.8 ps in `func` (S14) |
-| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +19.9 ps (S11) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +0.5 ps in `func`, `shift` and `capture` (S11) | +1.5 ps in every mode (S12) | +2.5 ps in every mode (S14) |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +844.0 ps, hold as above, crossings pass (S11) | setup +843.7 ps, hold as above, crossings pass (S12) | setup +843.9 ps, hold as above, crossings pass (S14) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +19.9 ps in `func` (S15) | +12.3 ps in `func`, at the raised capacitance (S16) | +7.8 ps in `func` (S17) |
+| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +19.9 ps (S15) | spent on the update: timed without it | timed without it |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +0.5 ps in `func`, `shift` and `capture` (S15) | +1.5 ps in every mode (S16) | +2.5 ps in every mode (S17) |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +844.0 ps, hold as above, crossings pass (S15) | setup +843.7 ps, hold as above, crossings pass (S16) | setup +843.9 ps, hold as above, crossings pass (S17) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
-| Throughput | 24 results per crossing | 24 (S11); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S12) | 24 with every sector enabled, two per enabled sector (S14) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S11) | 8 (S12) | 8 (S14) |
+| Throughput | 24 results per crossing | 24 (S15); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S16) | 24 with every sector enabled, two per enabled sector (S17) |
+| Latency | fixed, at most 9 cycles | 8 in every run (S15) | 8 (S16) | 8 (S17) |
 | Cells | about 50,000 (estimate), at most 100,000 | 30,502 after synthesis; 55,978 routed without fill, of which 10,052 hold buffers (R6) | 55,978; 27 replaced, 11 resized, 21 moved (E3) | 56,893; 1,358 added, 443 removed, 9 resized, 3 moved (SE1) |
 | SLVT share | at most 25% | 2.94% routed (O1) | 2.94% (O1) | 2.91% (O1) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 57.1% placed, 59.3% routed; die 337.12 x 170.64 um, 57,526.5 um2 (R6, S11) | 59.3%, outline unchanged (E3) | 59.4%, outline unchanged (SE1) |
-| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O1) | pins unchanged (S12, frozen check) | pins unchanged (S14, frozen check) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S11) | passes (S12) | passes (S14) |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 57.1% placed, 59.3% routed; die 337.12 x 170.64 um, 57,526.5 um2 (R6, S15) | 59.3%, outline unchanged (E3) | 59.4%, outline unchanged (SE1) |
+| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O1) | pins unchanged (S16, frozen check) | pins unchanged (S17, frozen check) |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S15) | passes (S16) | passes (S17) |
 | Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 372; longest 546 against 534.9 (O1) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 384; longest 557 against 536.4 |
-| Static IR drop | 3% per rail | 1.68% (S11) | 1.68% (S12) | 1.68% (S14) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S11) | pass (S12) | pass (S14) |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 61.0 ps at SS (O1), 36.8 ps at TT (S11) | 65.6 ps at SS (O1), 39.0 ps at TT (S12) | 65.6 ps at SS (O1), 47.1 ps at TT (S14) |
+| Static IR drop | 3% per rail | 1.68% (S15) | 1.68% (S16) | 1.68% (S17) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S15) | pass (S16) | pass (S17) |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 61.0 ps at SS (O1), 36.8 ps at TT (S15) | 65.6 ps at SS (O1), 39.0 ps at TT (S16) | 65.6 ps at SS (O1), 47.1 ps at TT (S17) |
 | `axi_clk` against `clk` at the crossing registers | 20 ps | 3.2 ps at SS (O1) | 0.6 ps at SS (O1) | 2.0 ps at SS (O1) |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O1) | 16 of 16 (O1) | 16 of 16 (O1) |
-| DRC, LVS | no class beyond a stock block's | pass (S11) | pass (S12) | pass (S14) |
-| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 27 majority cells replaced, 0 left; equivalence proved (S12); no macro and 21 cells moved (O1) | no banned cell (O1) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops | | | equivalence proved (S14 and `make sector_enable_equivalence`); no macro, 0 pins and 3 cells moved (O1); frozen check passes with the 24 flip-flops as its only exceptions (S14) |
+| DRC, LVS | no class beyond a stock block's | pass (S15) | pass (S16) | pass (S17) |
+| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 27 majority cells replaced, 0 left; equivalence proved (S16); no macro and 21 cells moved (O1) | no banned cell (O1) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops | | | equivalence proved (S17 and `make sector_enable_equivalence`); no macro, 0 pins and 3 cells moved (O1); frozen check passes with the 24 flip-flops as its only exceptions (S17) |
 
-Power on the simulated workload at TT is 130.5 mW in S11, 122.8 mW of it in
-the SRAMs as their views state it (estimate); 130.7 mW in S12 and in S14.
+Power on the simulated workload at TT is 130.5 mW in S15, 122.8 mW of it in
+the SRAMs as their views state it (estimate); 130.7 mW in S16 and in S17.
 
 ## Closed and open
 
@@ -93,20 +95,27 @@ GDS and the ECO stage, with hold repaired in all three modes; the hand-off
 views, with a timing model per mode and corner and their read-back check;
 the kit-update ECO; the sector-enable ECO with its own check, equivalence and
 scan shift; the whole sign-off of all three configurations in all three
-modes at every corner (S11, S12, S14); the rebuild of both netlists and
-all three layouts from a clean checkout, bit for bit (B1); the design
-review's release 1.1 findings R16 to R19, each with its test or run.
+modes at every corner, recorded (S11, S12, S14) and under the release bars
+from a clean checkout (S15, S16, S17); the rebuild of both netlists and all
+three layouts from a clean checkout, bit for bit (B1, and again in the
+release run); the design review's release 1.1 findings R16 to R19, each with
+its test or run.
 
-Open: nothing is listed in `signoff/pending`. Not done yet: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout for release 1.1 and its record
-(runs/release_1_1.rst). Known weaknesses, each with its figure and cause:
+Open: nothing is listed in `signoff/pending`. Known weaknesses, each with
+its figure and cause:
 
-- Hold at FF is met by +0.5 ps in the frozen design (S11). The capture
-  cycle's write-data ends of the bank SRAMs are the tightest; the flow's
-  own extraction reads them up to 3.5 ps better than sign-off's parasitics,
-  which the routed hold margin of 3 ps only just covers. The sector-enable
-  ECO pads its ends to 5 ps for that reason, which added 545 hold buffers to
-  ends that already met.
+- Hold at FF is met by +0.5 ps in the frozen design (S15). The capture
+  cycle's SRAM ends are the tightest. The flow reads them at +3.0 ps, about
+  2.5 ps better than sign-off, which the routed hold margin of 3 ps only
+  just covers. H1 ([runs/h1_hold_correlation.rst](runs/h1_hold_correlation.rst))
+  puts most of the spread in the flow's extraction, which has no coupling
+  capacitors (8.1 ps better than sign-off's parasitics on one end), partly
+  offset by the flow's session, which reads the capture cycle 4.3 ps worse
+  than sign-off on the same parasitics. Loading the slow corner beside the
+  fast one does not change the flow's figure. Pricing the wires in the
+  flow's last repairs as sign-off does is left for the next rebuild, since
+  it changes every layout. The sector-enable ECO pads its ends to 5 ps for
+  the same reason, which added 545 hold buffers to ends that already met.
 - Hold in the capture cycle costs 1,272 more buffers on the SRAM pins (R6).
   Holding the SRAM write enables low in `test_mode` would remove them, but
   it changes the frozen RTL and what a capture cycle does, so it was not
