@@ -10,6 +10,10 @@ REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) $(addpref
 EQUIVALENCE = THREADS=$(THREADS) tools/eqcheck/prove.sh $(EQ_DIR) $(TOP) $(EQ_REFERENCE) $(EQ_NETLIST) \
 	"$(EQ_HINTS)" "$(EQ_CONSTANTS)" "$(EQ_REMOVED_PORTS)" $(EQ_LIBERTY)
 
+# register-by-register comparison of two netlists: $(EQ_POINTS) DIR TOP NETLIST START BOXES CONSTANTS REMOVED LIBERTY...
+EQ_POINTS = THREADS=$(THREADS) tools/eqcheck/points.sh
+EQ_POINTS_SOURCES := tools/eqcheck/points.sh tools/eqcheck/common.sh
+
 # layout: $(call LAYOUT,script,log)
 # the layout scripts reach the router's own commands through these procs
 export FLOW_HOOKS := tools/layout_hooks.tcl
