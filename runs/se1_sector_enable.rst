@@ -13,7 +13,8 @@ Method
 
 The patched RTL is synthesized with the update kit (``make
 sector_enable_synth``). An equivalence run compares that netlist with the
-start layout's netlist register by register (``tools/eqcheck/points.sh``):
+start layout's netlist register by register (``make sector_enable_cones``,
+through the equivalence checker):
 2 registers differ (``u_axi_port.read_error``, ``write_error``), 24 are new,
 and 69 read a new register and so cannot be compared
 (``s_axi_rdata[11:0]``, the bank read and vote enables ``u_road_select.s2_read``
@@ -103,7 +104,7 @@ Checks
 ------
 
 ``make sector_enable_equivalence`` proves the routed netlist equal to the
-patched RTL (eqcheck exit 0). ``make sector_enable_scan_shift`` shifts through
+patched RTL (the equivalence checker ends with exit 0). ``make sector_enable_scan_shift`` shifts through
 all 16 chains of the routed netlist. ``make check_sector_enable`` passes, and
 ``make check_sector_enable_faults`` shows it failing on a moved macro, a
 banned cell, a moved pin, a grown outline, cells moved over 5% and a cut DEF.
