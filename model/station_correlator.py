@@ -268,6 +268,8 @@ class StationCorrelator:
         self.issuing = False
         self.in_flight = deque()
         self.pending = deque()
+        self.unjudged = None
+        self.unjudged_command = 0
         self.first_claim = {}
         self.link_errors = [0] * SECTORS
         self.strobe_errors = 0
@@ -349,10 +351,13 @@ class StationCorrelator:
 
     # one clk cycle
 
+    # The core registers link events at the pins and judges them in the next cycle, so the words
+    # and command of one step are judged at the start of the next.
     def step(self, word, command=0):
+        self._judge()
+        self.unjudged_command = command
         if not self.running:
             if not word.bx_start:
-                self._command(command)
                 return []
             self.running = True
             self.cycle = 0
@@ -383,15 +388,10 @@ class StationCorrelator:
             self._evaluate(self.in_flight.popleft())
 
         # receive
-        link_error = self._receive(word)
+        self._receive(word)
 
-        # counters
-        for sector in range(SECTORS):
-            if link_error[sector]:
-                self.link_errors[sector] = min(self.link_errors[sector] + 1, COUNTER_LIMIT)
         if strobe_error:
             self.strobe_errors = min(self.strobe_errors + 1, COUNTER_LIMIT)
-        self._command(command)
 
         results = []
         while self.pending and self.pending[0].cycle == self.cycle:
@@ -399,13 +399,7 @@ class StationCorrelator:
         return results
 
     def _receive(self, word):
-        if not self.crossing_loaded and word.theta_valid:
-            lowest = (word.theta_valid & -word.theta_valid).bit_length() - 1
-            self.crossing_reference = field_of(word.theta_data[lowest], 127, 126)
-            self.crossing_loaded = True
-            self.events["crossing number loaded"] += 1
-
-        link_error = [False] * SECTORS
+        framing = []
         for sector in range(SECTORS):
             buffer = self.receive[sector]
             phi_valid = bool(word.phi_valid >> sector & 1)
@@ -419,21 +413,39 @@ class StationCorrelator:
                 reasons.append("first phi without theta")
             if theta_valid and not first_phi:
                 reasons.append("theta without first phi")
-            if self.crossing_loaded:
-                phi_wrong = phi_valid and field_of(word.phi_data[sector], 24, 23) != self.crossing_reference
-                theta_wrong = theta_valid and field_of(word.theta_data[sector], 127, 126) != self.crossing_reference
-                if phi_wrong or theta_wrong:
-                    reasons.append("wrong crossing number")
 
             if phi_valid:
                 buffer.phi.append(word.phi_data[sector])
             if first_phi and theta_valid:
                 buffer.theta = word.theta_data[sector]
-            if reasons:
-                buffer.link_error = True
-                link_error[sector] = True
-                self.events.update(f"link error, {reason}" for reason in reasons)
-        return link_error
+            framing.append((buffer, reasons))
+        self.unjudged = word, framing
+
+    # the crossing number of the last step's words, their link errors and the last step's command
+    def _judge(self):
+        if self.unjudged is not None:
+            word, framing = self.unjudged
+            self.unjudged = None
+            if not self.crossing_loaded and word.theta_valid:
+                lowest = (word.theta_valid & -word.theta_valid).bit_length() - 1
+                self.crossing_reference = field_of(word.theta_data[lowest], 127, 126)
+                self.crossing_loaded = True
+                self.events["crossing number loaded"] += 1
+
+            for sector, (buffer, reasons) in enumerate(framing):
+                phi_valid = bool(word.phi_valid >> sector & 1)
+                theta_valid = bool(word.theta_valid >> sector & 1)
+                if self.crossing_loaded:
+                    phi_wrong = phi_valid and field_of(word.phi_data[sector], 24, 23) != self.crossing_reference
+                    theta_wrong = theta_valid and field_of(word.theta_data[sector], 127, 126) != self.crossing_reference
+                    if phi_wrong or theta_wrong:
+                        reasons = reasons + ["wrong crossing number"]
+                if reasons:
+                    buffer.link_error = True
+                    self.link_errors[sector] = min(self.link_errors[sector] + 1, COUNTER_LIMIT)
+                    self.events.update(f"link error, {reason}" for reason in reasons)
+        self._command(self.unjudged_command)
+        self.unjudged_command = 0
 
     def _evaluate(self, operation):
         sector = operation.sector

@@ -354,13 +354,25 @@ def test_clear_in_cycle_of_error_loses_it():
     word = LinkWord(bx_start=1)
     word.send(1, theta=theta_word(0))
     model.step(word)
-    assert model.link_errors[1] == 1
     word = LinkWord()
     word.send(1, theta=theta_word(0))
     model.step(word, command=CLEAR_COUNTERS)
-    assert model.link_errors[1] == 0
-    model.step(word)
     assert model.link_errors[1] == 1
+    model.step(word)
+    assert model.link_errors[1] == 0
+    model.step(LinkWord())
+    assert model.link_errors[1] == 1
+
+
+def test_link_words_judged_in_next_cycle():
+    model = StationCorrelator()
+    word = LinkWord(bx_start=1)
+    word.send(2, phi=phi(0x30, 3), theta=theta_word(0, 0, 3))
+    word.send(6, theta=theta_word(0, 0, 3))
+    model.step(word)
+    assert (model.crossing_loaded, model.link_errors[6]) == (False, 0)
+    model.step(LinkWord())
+    assert (model.crossing_loaded, model.crossing_reference, model.link_errors[6]) == (True, 3, 1)
 
 
 # strobe errors
@@ -415,6 +427,7 @@ def test_crossing_number_loads_from_lowest_sector():
     word.send(9, phi=phi(0x30, 3), theta=theta_word(0, 0, 3))
     word.send(4, phi=phi(0x30, 1), theta=theta_word(0, 0, 1))
     model.step(word)
+    model.step(LinkWord())
     assert (model.crossing_loaded, model.crossing_reference) == (True, 1)
     assert model.link_errors[4] == 0 and model.link_errors[9] == 1
     assert model.axi_read(STATUS) == 0b0111
@@ -440,6 +453,7 @@ def test_load_in_slot_0_is_not_advanced():
     word.send(3, phi=phi(0x30, 2), theta=theta_word(0, 0, 2))
     word.send(5, phi=phi(0x30, 3), theta=theta_word(0, 0, 3))
     model.step(word)
+    model.step(LinkWord())
     assert model.crossing_reference == 2
     assert model.link_errors[3] == 0 and model.link_errors[5] == 1
 
@@ -453,14 +467,29 @@ def test_resynchronize_unloads_until_next_theta():
     word = LinkWord()
     word.send(1, phi=phi(0x30, 2), theta=theta_word(0, 0, 2))
     model.step(word, command=RESYNCHRONIZE)
+    model.step(LinkWord())
     assert model.link_errors[1] == 1
     assert not model.crossing_loaded
 
-    model.step(LinkWord())
     word = LinkWord()
     word.send(2, phi=phi(0x30, 2), theta=theta_word(0, 0, 2))
     model.step(word)
+    model.step(LinkWord())
     assert (model.crossing_loaded, model.crossing_reference, model.link_errors[2]) == (True, 2, 0)
+
+
+def test_load_in_slot_27_takes_the_next_number():
+    model = crossing_model()
+    model.step(LinkWord(bx_start=1))
+    for cycle in range(1, SLOTS - 1):
+        model.step(LinkWord())
+    word = LinkWord()
+    word.send(7, phi=phi(0x30, 1), theta=theta_word(0, 0, 1))
+    word.send(8, phi=phi(0x30, 2), theta=theta_word(0, 0, 2))
+    model.step(word)
+    model.step(LinkWord(bx_start=1))
+    assert (model.crossing_loaded, model.crossing_reference) == (True, 2)
+    assert model.link_errors[7:9] == [0, 1]
 
 
 # tables
