@@ -286,8 +286,8 @@ Order and conflicts
      - the core's copy takes the register at the end of every slot 0, so a
        write applies to the candidates of the first crossing whose slot 0
        ends after the write has landed, and never to part of a crossing; the
-       crossing-number reference takes the register as it stands in its
-       loading cycle
+       crossing-number reference takes the register as it stands in the cycle
+       after the theta words that load it (specification, Sector enable)
 
 Resets
 ------

@@ -320,6 +320,41 @@ then count link errors and issue nothing.
 The paths from SECTOR_ENABLE to the copy and to the reference load are
 synchronous paths between ``axi_clk`` and ``clk``, timed like CONTROL's.
 
+A write changes SECTOR_ENABLE at the ``axi_clk`` edge that ends its
+handshake, so the new value stands from the next ``clk`` cycle on, the cycle
+in which the write lands. Because ``axi_clk`` rises at every second ``clk``
+edge, a write lands only in every second cycle, and the slots that it can
+reach depend on the phase of ``bx_start`` against ``axi_clk``. The copy takes
+the value that stands in slot 0. The reference load takes the value that
+stands in the cycle in which the theta words are judged, one cycle after
+they arrive in cycle T. Every landing cycle has one outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write lands in
+     - Effect
+   * - slot 25, 26 or 27
+     - every candidate issued from the next slot 0 takes the new value. The
+       crossing being issued keeps the old one, since its last candidate
+       reaches S1 in slot 24.
+   * - slot 0
+     - every candidate issued from this slot 0 takes the new value
+   * - slot 1
+     - the crossing issued from this slot 0 keeps the old value throughout,
+       and the next one takes the new value
+   * - cycle T or T + 1, with the reference unloaded
+     - the new value decides which sector's theta word of cycle T loads the
+       reference, and every word of cycle T is compared with the number so
+       loaded
+   * - cycle T + 2 or later
+     - the words of cycle T have loaded the reference with the old value
+
+No landing cycle gives a crossing part of one mask. ENABLE is also taken as
+it stands in slot 0, so when CONTROL and SECTOR_ENABLE are written next to
+the same slot 0, the crossing issued from it takes the ENABLE and the mask
+that stand in that slot, in whichever order the two writes land.
+
 Pipeline
 --------
 
