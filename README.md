@@ -134,14 +134,18 @@ its figure and cause:
   the rebuilt layout (its balance at TT is -0.1 ps against the case's 2 ps),
   so `make check_clock_tree_faults` reports it as a miss; the other cases,
   and a new one with a limit of 0, fail as they should.
-- The testbench's sector-enable tests leave three points open: a
-  SECTOR_ENABLE write in the three cycles before slot 0 may apply to that
-  crossing or the next (never to part of one), the cycle in which the
-  reference load samples the register is not varied, and ENABLE and
-  SECTOR_ENABLE are never changed next to the same slot 0. The Python model
-  judges a link word in its own cycle, one cycle before the RTL, so a write
-  that lands exactly one cycle after a theta word can load the reference
-  differently in the two.
+- The sector-enable bench checks a SECTOR_ENABLE write landing in every
+  slot against its one outcome, writes landing from one cycle before to three
+  cycles after the theta words that load the reference, both ways, and CONTROL
+  and SECTOR_ENABLE written next to the same slot 0 in both orders. The model
+  and the bench's scoreboard judge link words one cycle after the pins, as the
+  RTL does. The cycle in which an AXI reset returns SECTOR_ENABLE to 0xFFF is
+  modelled by the scoreboard but checked by no test. Next to slot 0 it cannot
+  show, since the same edge clears ENABLE, and no test puts it next to a
+  reference load.
+- The `axi_reset` test fails with `+seed=2` and `+seed=4`, on the released
+  bench as on the sector-enable one, where a candidate reads a table entry
+  that the scoreboard holds as never loaded. Every run uses seed 1.
 
 ## Building and testing
 
