@@ -68,3 +68,8 @@ proc global_route_overflow {args} {
 proc repair_hold_in_place {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
+
+# a gate's inputs that carry one signal are timed one by one, as sign-off's timer does
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
