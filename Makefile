@@ -184,7 +184,7 @@ export FLOW_KIT := $(KIT_DIR)
 LAYOUT_RULES ?= 1
 ifeq ($(LAYOUT_RULES),1)
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,$(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl)
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,$(FUNC_SDC) flow/settings.tcl $(FLOW_HOOKS) flow/floorplan.tcl)
 	mkdir -p $(LAYOUT_DIR)
 	$(call LAYOUT,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
@@ -221,7 +221,7 @@ $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &
 	$(call LAYOUT,flow/finish.tcl,$(LAYOUT_DIR)/10_final.log)
 
 # last violations mended on the routed database
-$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl flow/eco_steps.tcl)
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl flow/eco_steps.tcl flow/extract.tcl)
 	$(call LAYOUT,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gds.py)
@@ -462,18 +462,33 @@ hold_report:
 	  done; \
 	done
 
-# worst setup and hold of each mode and corner in the flow's own timing of the routed
-# layout, on its own extraction and on the parasitics of the last whole sign-off
-SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+# the flow's hold slack against sign-off's on each mode's worst 100 hold ends at FF, on the
+# parasitics of the flow's last hold repair (the last whole sign-off's tables)
+SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+SLACK_SPEF ?= $(LAYOUT_DIR)/11_eco.spef
 flow_slacks:
-	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
-	mkdir -p $(OWN_CHECKS_DIR)
-	$(LAYOUT_RUN) scripts/flow_slacks.tcl > $(OWN_CHECKS_DIR)/flow_slacks_own.log 2>&1
-	SLACK_SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SLACK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
-	  $(LAYOUT_RUN) scripts/flow_slacks.tcl > $(OWN_CHECKS_DIR)/flow_slacks_signoff.log 2>&1
-	grep -h -E '^(parasitics|slack):' $(OWN_CHECKS_DIR)/flow_slacks_own.log $(OWN_CHECKS_DIR)/flow_slacks_signoff.log
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(foreach mode,$(CLOCK_MODES),$(SIGNOFF_TIMING)/$(mode)/FF/sta.tsv))
+	mkdir -p $(OWN_CHECKS_DIR)/flow_slacks
+	failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	  log=$(OWN_CHECKS_DIR)/flow_slacks/$$mode.log; \
+	  SLACK_MODE=$$mode SLACK_SIGNOFF=$(SIGNOFF_TIMING)/$$mode/FF/sta.tsv SLACK_SPEF=$(SLACK_SPEF) \
+	    $(LAYOUT_RUN) scripts/flow_slacks.tcl > $$log 2>&1; \
+	  grep -h '^\(PASS\|FAIL\) flow_slacks' $$log || { echo "FAIL flow_slacks $$mode: no verdict ($$log)"; failed=1; }; \
+	  grep -q '^PASS flow_slacks' $$log || failed=1; \
+	done; \
+	exit $$failed
 
-.PHONY: hold_report flow_slacks
+# the router's own extraction reads these ends several ps apart from sign-off, so the check
+# must fail on it
+flow_slacks_faults:
+	! $(MAKE) --no-print-directory flow_slacks SLACK_SPEF=router OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/flow_slacks_bad \
+	  > $(OWN_CHECKS_DIR)/flow_slacks_bad.log 2>&1
+	cat $(OWN_CHECKS_DIR)/flow_slacks_bad.log
+	grep -q '^FAIL flow_slacks [a-z]* FF: [1-9]' $(OWN_CHECKS_DIR)/flow_slacks_bad.log
+	@echo "PASS: the flow's hold figure on the router's own extraction fails the comparison with sign-off"
+
+.PHONY: hold_report flow_slacks flow_slacks_faults
 
 # kit-update ECO on the frozen routed database, timed without the claim-loop margin that
 # the frozen design keeps for it
@@ -489,7 +504,7 @@ $(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl 
 	mkdir -p $(UPDATE_DIR)
 	$(UPDATE_ENV) FLOW_ECO_START=$(LAYOUT_DIR)/11_eco.odb $(call LAYOUT,eco/kit_update.tcl,$(UPDATE_DIR)/10_kit_update.log)
 
-$(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl flow/eco_steps.tcl)
+$(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl flow/eco_steps.tcl flow/extract.tcl)
 	$(UPDATE_ENV) FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
 
 $(UPDATE_DIR)/final.gds: $(UPDATE_DIR)/final.def $(call content,scripts/merge_gds.py)

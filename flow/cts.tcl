@@ -30,10 +30,113 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# the port behind a net, through buffers
+proc port_behind {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+# port registers
+# The receive registers of each clock are built a lead before the rest of their clock and
+# its output registers at the mean of all its registers, so that the receive registers sit
+# receive_lead before that mean (specification, Clocking). The receive registers are about
+# half of the clk domain, so the lead over the rest is about twice receive_lead.
+proc data_ports {direction} {
+  set ports {}
+  foreach port [get_ports -filter "direction == $direction" *] {
+    set name [get_name $port]
+    if {$name in {clk axi_clk scan_clk test_mode scan_enable} || $name in $::reset_ports ||
+        [string match scan_* $name]} {
+      continue
+    }
+    lappend ports $port
+  }
+  return $ports
+}
+proc scan_flop {cell} {
+  return [string match SDFH* [get_property $cell ref_name]]
+}
+set receive_cells {}
+foreach cell [get_fanout -from [data_ports input] -endpoints_only -only_cells] {
+  if {[scan_flop $cell]} {
+    dict set receive_cells [get_full_name $cell] 1
+  }
+}
+set output_cells {}
+foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
+  if {[scan_flop $cell] && ![dict exists $receive_cells [get_full_name $cell]]} {
+    dict set output_cells [get_full_name $cell] 1
+  }
+}
+set register_group {}
+foreach clock {clk axi_clk} {
+  set receive {}
+  set output {}
+  set rest {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    if {![scan_flop $cell]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $receive_cells $name]} {
+      lappend receive $name
+    } elseif {[dict exists $output_cells $name]} {
+      lappend output $name
+    } else {
+      lappend rest $name
+    }
+  }
+  set total [expr {double([llength $receive] + [llength $output] + [llength $rest])}]
+  set receive_share [expr {[llength $receive] / $total}]
+  set output_share [expr {[llength $output] / $total}]
+  set rest_lead [expr {$receive_lead * (1.0 - $output_share) / (1.0 - $output_share - $receive_share)}]
+  set output_lead [expr {$rest_lead - $receive_share * $rest_lead / (1.0 - $output_share)}]
+  puts [format "cts: %s receive %d, output %d, rest %d; receive %.1f ps and output %.1f ps before the rest" \
+    $clock [llength $receive] [llength $output] [llength $rest] $rest_lead $output_lead]
+  foreach name $receive {
+    set_clock_latency 0 [get_pins $name/CLK]
+    dict set register_group $name receive
+  }
+  foreach name $output {
+    set_clock_latency [expr {$rest_lead - $output_lead}] [get_pins $name/CLK]
+    dict set register_group $name output
+  }
+  foreach name $rest {
+    set latency $rest_lead
+    if {[string match $staging_pattern $name]} {
+      set latency [expr {$rest_lead + $staging_delay}]
+    }
+    set_clock_latency $latency [get_pins $name/CLK]
+    dict set register_group $name rest
+  }
+}
+
 # tree at SS, clock wires priced as M5
 set_wire_rc -clock -layer $clock_wire_layer
+# No tree in front of the clock muxes: it would split a mux's two clock pins onto different
+# branches, and the port budgets would carry that split as skew.
+foreach port {clk axi_clk} {
+  foreach iterm [[clock_mux $port] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq $port} {
+      set_cts_config -skip_nets [[$iterm getNet] getName]
+    }
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters -latency_as_skew
 
 # each sram clock pin joins the nearest leaf net that the same clock net feeds through buffers alone
 proc buffered_root {net} {
@@ -52,11 +155,17 @@ proc buffered_root {net} {
 }
 
 set leaf_drivers {}
+set skewed_leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  if {![dict exists $register_group $name] || [dict get $register_group $name] ne "rest" ||
+      [string match $staging_pattern $name]} {
+    dict set skewed_leaves [$net getName] 1
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       dict set leaf_drivers [$net getName] $iterm
@@ -99,7 +208,7 @@ foreach entry $sram_clocks {
   set best_distance 0
   foreach own_tile [list 1 0] {
     dict for {net_name driver} $leaf_drivers {
-      if {[dict get $leaf_roots $net_name] ne $root} {
+      if {[dict get $leaf_roots $net_name] ne $root || [dict exists $skewed_leaves $net_name]} {
         continue
       }
       if {$own_tile && ($tile eq "" || ![dict exists $leaf_tiles $net_name $tile])} {
@@ -205,6 +314,251 @@ for {set step 0} {$step < 40} {incr step} {
 
 read_constraints_again
 read_test_constraints
+
+# scan_clk into the clock muxes
+# axi_clk reaches its mux later than clk reaches its own, and the crossing delay above
+# makes up for that behind the mux. scan_clk's branch into the earlier tree's mux gets the
+# same difference, so that in the test modes both trees line up as they do in func.
+proc mux_pins {mux port} {
+  set pins {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq $port} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc pin_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+set clk_mux [clock_mux clk]
+set axi_mux [clock_mux axi_clk]
+for {set step 0} {$step < 8} {incr step} {
+  estimate_parasitics -placement
+  read_constraints_again
+  set_mode func
+  set func_gap [expr {[pin_arrival [mux_pins $axi_mux axi_clk]] - [pin_arrival [mux_pins $clk_mux clk]]}]
+  set_mode capture
+  set scan_gap [expr {[pin_arrival [mux_pins $axi_mux scan_clk]] - [pin_arrival [mux_pins $clk_mux scan_clk]]}]
+  set_mode func
+  set missing [expr {$func_gap - $scan_gap}]
+  puts [format "cts: axi_clk %.1f ps after clk at the muxes in func, scan_clk %.1f ps in capture" $func_gap $scan_gap]
+  if {abs($missing) < $scan_mux_step / 2.0} {
+    break
+  }
+  set late_mux [expr {$missing > 0 ? $axi_mux : $clk_mux}]
+  set branch [string map {. _ [ _ ] _ \\ {}} [$late_mux getName]]_scan_clk
+  set pins [mux_pins $late_mux scan_clk]
+  if {[$block findNet $branch] eq "NULL"} {
+    set source [[lindex $pins 0] getNet]
+    set net [odb::dbNet_create $block $branch]
+    $net setSigType CLOCK
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${branch}_delay_$step]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    insert_buffer -buffer_cell $port_buffer -net $branch -buffer_name ${branch}_delay_$step -net_name ${branch}_$step
+  }
+}
+detailed_placement
+
+# scan re-order
+# The flops between each chain's first and last flop are ordered again behind the tree, so
+# that most hops stay within one leaf and the others run from a later leaf to an earlier
+# one. Each chain keeps its ends, its clock and its length.
+estimate_parasitics -placement
+read_constraints_again
+proc sta_pin {inst pin} {
+  return [get_pins "[string map {\\[ [ \\] ]} [$inst getName]]/$pin"]
+}
+proc next_in_chain {inst} {
+  set pending [list [[$inst findITerm QN] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $load
+      }
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend ::scan_path_buffers $load
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+proc chain_order {first last} {
+  set order [list $first]
+  set inst $first
+  while {$inst ne $last} {
+    set inst [next_in_chain $inst]
+    if {$inst eq ""} {
+      error "scan chain from [$first getName] ends before [$last getName]"
+    }
+    lappend order $inst
+  }
+  return $order
+}
+proc read_chains {file} {
+  set channel [open $file]
+  set chains {}
+  foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last]} {
+      error "$file: unparsed line: $line"
+    }
+    lappend chains [list $index $clock $length $first $last]
+  }
+  close $channel
+  return $chains
+}
+proc write_chains {file chains} {
+  set channel [open $file w]
+  foreach chain $chains {
+    lassign $chain index clock first last
+    set order [chain_order [[ord::get_db_block] findInst $first] [[ord::get_db_block] findInst $last]]
+    puts $channel "chain $index clock $clock length [llength $order] first $first last $last"
+  }
+  close $channel
+}
+
+set ::scan_path_buffers {}
+set stitched [read_chains $results_dir/5_scan_chains.txt]
+set dbu [$block getDbUnitsPerMicron]
+set same_leaf_before 0
+set same_leaf_after 0
+set uphill_before 0
+set uphill_after 0
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+proc arrival_of {inst} {
+  set pin [sta_pin $inst CLK]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+foreach chain $stitched {
+  lassign $chain index clock length first_name last_name
+  set first [$block findInst $first_name]
+  set last [$block findInst $last_name]
+  set order [chain_order $first $last]
+  if {[llength $order] != $length} {
+    error "scan chain $index has [llength $order] flops, the summary $length"
+  }
+  foreach inst $order {
+    set leaf($inst) [leaf_of $inst]
+    set arrival($inst) [arrival_of $inst]
+    lassign [$inst getLocation] x y
+    set position($inst) [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set from [lindex $order [expr {$i - 1}]]
+    set to [lindex $order $i]
+    if {$leaf($from) eq $leaf($to)} {
+      incr same_leaf_before
+    } elseif {$arrival($to) > $arrival($from) - $scan_hop_guard} {
+      incr uphill_before
+    }
+  }
+
+  # nearest flop next, with a price on hops that leave the leaf towards a later one
+  set pool [lrange $order 1 end-1]
+  set current $first
+  set reordered [list $first]
+  while {[llength $pool] > 0} {
+    set best_index -1
+    set best_cost 0
+    lassign $position($current) x0 y0
+    set index_in_pool 0
+    foreach candidate $pool {
+      lassign $position($candidate) x1 y1
+      set cost [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$leaf($candidate) ne $leaf($current)} {
+        set cost [expr {$cost + $scan_leaf_price + $scan_uphill_price * max(0.0, $arrival($candidate) - $arrival($current) + $scan_hop_guard)}]
+      }
+      if {$best_index < 0 || $cost < $best_cost} {
+        set best_index $index_in_pool
+        set best_cost $cost
+      }
+      incr index_in_pool
+    }
+    set current [lindex $pool $best_index]
+    set pool [lreplace $pool $best_index $best_index]
+    lappend reordered $current
+  }
+  lappend reordered $last
+
+  for {set i 1} {$i < [llength $reordered]} {incr i} {
+    set from [lindex $reordered [expr {$i - 1}]]
+    set to [lindex $reordered $i]
+    if {$leaf($from) eq $leaf($to)} {
+      incr same_leaf_after
+    } elseif {$arrival($to) > $arrival($from) - $scan_hop_guard} {
+      incr uphill_after
+    }
+    set scan_input [$to findITerm SI]
+    $scan_input disconnect
+    set qn [$from findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "[string map {. _ [ _ ] _ \\ {} $ _} [$from getName]]_scan_qn"]
+      $qn connect $net
+    }
+    $scan_input connect [$qn getNet]
+  }
+}
+set removed 0
+foreach buffer [lsort -unique $::scan_path_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  set loads 0
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$output getBTerms]]
+  }
+  if {$loads == 0} {
+    [$buffer findITerm A] disconnect
+    if {$output ne "NULL"} {
+      [$buffer findITerm Y] disconnect
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+}
+puts "cts: scan hops within a leaf $same_leaf_before before the re-order, $same_leaf_after after; towards a later leaf $uphill_before before, $uphill_after after; $removed scan buffers removed"
+write_chains $results_dir/7_scan_chains.txt [lmap chain $stitched {lassign $chain index clock length first last; list $index $clock $first $last}]
+set channel [open $results_dir/5_scan_chains.txt]
+set stitched_text [read $channel]
+close $channel
+set channel [open $results_dir/7_scan_chains.txt]
+set reordered_text [read $channel]
+close $channel
+if {$stitched_text ne $reordered_text} {
+  error "the re-ordered chains differ from the stitched summary in ends or length"
+}
+
+estimate_parasitics -placement
+read_constraints_again
 report_clock_skew
 report_clock_skew -hold
 

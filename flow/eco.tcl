@@ -207,6 +207,11 @@ if {[llength $strays] > 0} {
 
 route_again $touched_nets 11_eco_drc.rpt
 puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
+
+# last hold repair on sign-off's parasitics
+set hold_added [repair_hold_on_signoff_parasitics 11_eco_parasitics $signoff_hold_margin 3]
+puts "eco: [llength $hold_added] hold buffers added on sign-off's parasitics"
+report_scene_slacks
 write_final 11_eco.odb
 
 # slews on the extracted wires

@@ -141,3 +141,83 @@ proc report_routed {} {
   report_stage_slack "routed"
   report_corners
 }
+
+# worst hold slack over every mode and corner of the session
+proc worst_hold {} {
+  set worst ""
+  foreach scene [sta::scenes] {
+    with_output_to_variable text {report_checks -path_delay min -scenes [$scene name] -format end -group_path_count 1 -digits 2}
+    foreach line [split $text \n] {
+      if {[regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no hold slack in the reports"
+  }
+  return $worst
+}
+
+# Hold is repaired in place on sign-off's parasitics: ends under the margin are padded, the
+# new cells legalized with every other cell held, routed and filled, and the layout extracted
+# again, until sign-off's parasitics show no end under zero.
+proc repair_hold_on_signoff_parasitics {name margin rounds} {
+  set block [ord::get_db_block]
+  set added {}
+  for {set round 1} {1} {incr round} {
+    read_signoff_parasitics ${name}_$round
+    set worst [worst_hold]
+    puts [format "%s: worst hold %.2f ps on sign-off's parasitics, round %d" $::eco_stage $worst $round]
+    if {$worst >= 0 && ($round > 1 || $worst >= $margin)} {
+      break
+    }
+    if {$round > $rounds} {
+      error [format "hold misses by %.2f ps after %d rounds" $worst $rounds]
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    start_edit
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_hold_in_place $margin
+    set_dont_use [get_lib_cells $::hold_cells]
+    set repaired {}
+    set held {}
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
+        lappend repaired $inst
+        continue
+      }
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      if {[$inst getLocation] ne [lindex [dict get $before $inst_name] 1]} {
+        $inst setLocation {*}[lindex [dict get $before $inst_name] 1]
+      }
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+    legalize_around $held
+    set touched {}
+    foreach inst $repaired {
+      foreach net [signal_nets $inst] {
+        dict set touched [$net getName] $net
+      }
+      if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+      }
+    }
+    puts "$::eco_stage: [llength $repaired] cells added or resized for hold, [dict size $touched] nets to route"
+    route_again $touched ${name}_${round}_drc.rpt
+    set violations [refill_and_check ${name}_${round}_drc_check.rpt]
+    if {$violations > 0} {
+      error "$violations routing violations after the hold repair"
+    }
+  }
+  return $added
+}

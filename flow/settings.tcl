@@ -1,4 +1,5 @@
 # design and inputs
+set flow_dir [file dirname [file normalize [info script]]]
 set design_name station_correlator
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
@@ -21,6 +22,10 @@ if {![info exists ::env(FLOW_HOOKS)]} {
   error "FLOW_HOOKS names no file of router commands"
 }
 source $::env(FLOW_HOOKS)
+
+# Sign-off's timer takes the two clock pins of a clock mux one by one. Timed as switching
+# together, each mux read about 2 ps later on one tree and earlier on the other.
+time_inputs_apart
 
 # kit views, slow corner
 set kit_dir build/kit/frozen
@@ -251,15 +256,29 @@ set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
 set sram_clock_pin clk
+# receive registers ahead of their clock's mean at SS, and the staging register's delay
+# after the rest of axi_clk (specification, Clocking)
+set receive_lead 30
+set staging_pattern {*u_staging.*word_data*}
+set staging_delay 16
+set scan_mux_step 10
+
+# scan re-order: a hop into another leaf costs as much as this many um of wire, and each ps
+# by which it runs towards a later leaf as much again as scan_uphill_price um
+set scan_leaf_price 20
+set scan_uphill_price 30
+set scan_hop_guard 2
 set crossing_skew_limit 20
 set setup_margin 5
 set hold_buffer_percent 40
 
-# Hold is repaired to 0 on estimates and to a small margin on extracted routes, where the
-# flow's timing lies within a few ps of sign-off's. The kit's delay cells give a hold
-# buffer's delay in less area, so they are free for hold repair alone.
+# Hold is repaired to 0 on estimates and on the router's extraction, and last to a margin of
+# 1 ps on sign-off's parasitics, where the flow reads the worst ends within 0.2 ps of
+# sign-off. The kit's delay cells give a hold buffer's delay in less area, so they are free
+# for hold repair alone.
 set hold_margin 0
-set routed_hold_margin 3
+set routed_hold_margin 0
+set signoff_hold_margin 1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc repair_hold {margin} {
@@ -358,6 +377,24 @@ proc read_constraints_again {} {
 
 proc extract_and_read {} {
   extract_wires $::kit(rcx_rules)
+  read_constraints_again
+}
+
+# parasitics as sign-off extracts them
+# The router's own extraction reads the tightest hold ends up to 8 ps better than sign-off's
+# parasitics, so the last hold repair and the flow's own figures read an OpenROAD extraction
+# with couplings of the written DEF, made as sign-off makes its own.
+set extract_threads 4
+proc read_signoff_parasitics {name} {
+  set def $::results_dir/$name.def
+  set spef $::results_dir/$name.spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_KIT) $::kit_dir
+  exec openroad -exit -no_init -no_splash -threads $::extract_threads \
+    -log $::results_dir/$name.extract.log $::flow_dir/extract.tcl > /dev/null
+  read_spef $spef
   read_constraints_again
 }
 
