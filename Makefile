@@ -172,6 +172,27 @@ sim_banks_faults: $(BANKS_DIR)/7/sc_pkg.sv $(BANKS_DIR)/6/cases/README.rst
 
 .PHONY: sim_banks sim_banks_faults
 
+# scan test from power-up, then out of test mode through both resets, every table loaded
+# again and traffic that the scoreboard checks
+RELOAD_DIR := build/scan_reload
+RELOAD_FILES = $(BENCH_FILES) tests/bench/scan_reload_tb.sv
+
+# $(call reload_run,simulator command,log): passes on exit 0 with the BENCH PASS line
+reload_run = $(1) < /dev/null > $(2) 2>&1; status=$$?; \
+	grep -E '^(scan test|test mode|results before|reload|FIGURE|scan_reload|ERROR|BENCH)' $(2); \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(2) || { echo "FAIL: exit $$status ($(2))"; exit 1; }
+
+sim_scan_reload: $(RTL_FILES) $(RELOAD_FILES)
+	mkdir -p $(RELOAD_DIR)
+	$(call reload_run,$(call SIMULATE,scan_reload_tb,$(SIM_MODELS) $(RTL_FILES) $(RELOAD_FILES),$(SEED)),$(RELOAD_DIR)/rtl.log)
+
+# each table left out of the reload in turn, then the reset as test mode ends
+sim_scan_reload_faults: $(RTL_FILES) $(RELOAD_FILES)
+	SIMULATE_RELOAD="$(call SIMULATE,scan_reload_tb,$(SIM_MODELS) $(RTL_FILES) $(RELOAD_FILES),$(SEED))" \
+	  bash tests/scan_reload_bad.sh
+
+.PHONY: sim_scan_reload sim_scan_reload_faults
+
 # layout stages, each a script in flow/
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
@@ -345,7 +366,7 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test xcheck sim sim_faults sim_banks sim_banks_faults signoff_function \
+CI_STEPS := model_test xcheck sim sim_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
 	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
