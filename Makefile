@@ -367,7 +367,7 @@ model_test:
 
 # the checks of continuous integration, in order
 CI_STEPS := model_test xcheck sim sim_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
-	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
@@ -430,6 +430,22 @@ $(SCAN_DIR)/cells_slvt.v:
 scan_shift: $(SCAN_CELLS)
 	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
 	$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_FILES) +chains=$(CHAIN_FILE),1) 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# the table reload bench on a netlist with scan chains, whose shifts fill every flip-flop with
+# scan data: the routed netlist, and in continuous integration the placed one
+# $(call reload_netlist,netlist,log)
+reload_netlist = $(call reload_run,$(call SIMULATE_NETLIST,scan_reload_tb,$(SCAN_CELLS) $(wildcard sim/fakeram7_*.sv) \
+	$(1) $(RELOAD_FILES),$(SEED)),$(2))
+
+scan_reload_netlist: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/final.v)
+	mkdir -p $(OWN_CHECKS_DIR)/scan_reload
+	$(call reload_netlist,$(LAYOUT_DIR)/final.v,$(OWN_CHECKS_DIR)/scan_reload/routed.log)
+
+scan_reload_placed: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/6_place_detail.v)
+	mkdir -p $(OWN_CHECKS_DIR)/scan_reload
+	$(call reload_netlist,$(LAYOUT_DIR)/6_place_detail.v,$(OWN_CHECKS_DIR)/scan_reload/placed.log)
 
 scan_shift_faults: $(SCAN_CELLS)
 	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
@@ -527,7 +543,7 @@ ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
-eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report: eco_%:
+eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
@@ -543,16 +559,16 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff_eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area hold_report check_views \
-	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report check_views \
+	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area check_views check_views_faults signoff
+.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
 
 # the sector-enable ECO on the kit-update ECO's layout
 include eco/sector_enable.mk
