@@ -1050,6 +1050,25 @@ follows:
    because the registers hold the shifted data and capture cycles may have
    written scan data into the SRAMs.
 
+When ``test_mode`` falls, the second stage of each reset synchronizer still
+holds scan data, so the logic runs on from the scanned-in state for the first
+two rising edges of its clock. In those edges the SRAMs can be written, and
+``result_valid`` can be high with scan data up to the third rising edge of
+``clk``. Both reset pins must therefore be low before ``test_mode`` falls and
+stay low for at least four cycles of their own clock after it, with ``clk``
+and ``axi_clk`` running, and the results are ignored until the core's reset
+has taken hold. The port takes its first transfer once both domains have left
+reset, which is the fourth rising edge of ``axi_clk`` after ``axi_rst_n``
+rises when ``rst_n`` rises no later, so the reload can be offered as soon as
+the pins rise.
+
+The tables can be loaded in any order. CONTROL returns to 0 with the AXI
+reset, so no crossing is issued during the reload, and ENABLE is set after
+the last table write. STAGING and ROAD_ADDR keep scan data through the reset,
+so each road is loaded with ROAD_ADDR and all eight STAGING words before its
+ROAD_COMMIT. A reload of every entry takes 10,752 writes, about 80,000
+``clk`` cycles (71 us) while no crossing is issued.
+
 The capture mode times the paths between the two domains on ``scan_clk``
 alone, without the 20 ps between the functional clock pins. The port budgets
 of both test modes are given under Port budgets.
