@@ -134,6 +134,14 @@ its figure and cause:
   the rebuilt layout (its balance at TT is -0.1 ps against the case's 2 ps),
   so `make check_clock_tree_faults` reports it as a miss; the other cases,
   and a new one with a limit of 0, fail as they should.
+- The table reload bench fails a missing reload through the scoreboard's
+  rule that no candidate may read an entry that was never written. On the
+  RTL the shifts reach no flip-flop and a write enable that is unknown
+  writes nothing, so a table that kept its contents through scan test
+  would look the same there. Only the netlist runs put scan data into the
+  SRAMs (5 words in the two capture cycles and 2 more as test mode ends,
+  frozen layout, seed 1), and the bench does not run on the sector-enable
+  layout.
 - The testbench's sector-enable tests leave three points open: a
   SECTOR_ENABLE write in the three cycles before slot 0 may apply to that
   crossing or the next (never to part of one), the cycle in which the
@@ -153,6 +161,8 @@ A stage is redone when the content of one of its sources changes.
     make ci          # the test command: everything continuous integration runs
     make sim         # every testbench test in the simulator
     make sim_banks   # every testbench test at BANKS_READ 6 and 7
+    make sim_scan_reload          # scan test, both resets, a reload of every table, then traffic
+    make scan_reload_netlist      # the same on the routed netlist of the frozen layout
     make synth       # synthesis
     make place       # floorplan, power grid, scan, placement (build/pnr/)
     make gds         # clock tree, routing, fill, ECO stage, final DEF, netlist and GDS
@@ -170,35 +180,38 @@ A stage is redone when the content of one of its sources changes.
     make signoff     # rebuilds everything, then the three sign-offs and the own checks
 
 `make ci` runs the reference model's unit tests, the four-state check, every
-testbench test in the simulator (with a fault case) and again at BANKS_READ 6
-and 7 against the model's cases for those values (with a fault case), `signoff
-run --only lock,design,bench,coverage,mutants`, the patched model's unit
-tests, every bench test of the sector-enable design on the patched RTL and
-sign-off's same function checks on it, the flow through global and detailed
-placement with scan (which stops on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the
-equivalence proof of the placed netlist against the RTL, `signoff run
---early` on the placed design, and the floorplan and scan check with the
-fault cases of these checks. It ends with a line that counts the steps that
-passed and failed, and takes about 8 minutes.
+testbench test in the simulator (with a fault case), the table reload after
+scan test (with fault cases that leave out one table or the reset), every
+testbench test again at BANKS_READ 6 and 7 against the model's cases for those
+values (with a fault case), `signoff run --only
+lock,design,bench,coverage,mutants`, the patched model's unit tests, every
+bench test of the sector-enable design on the patched RTL and sign-off's same
+function checks on it, the flow through global and detailed placement with
+scan (which stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), the equivalence proof of
+the placed netlist against the RTL, the table reload after scan test on the
+placed netlist, `signoff run --early` on the placed design, and the floorplan
+and scan check with the fault cases of these checks. It ends with a line that
+counts the steps that passed and failed, and takes about 8 minutes.
 
-`make signoff` builds the three layouts and their views from the sources,
-then runs `signoff run` on each configuration in turn
+`make signoff` builds the three layouts and their views from the sources, then
+runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
 about 45 minutes each with `THREADS=8`, most of it in the constraint audit;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
 trees and the balance of `axi_clk` against `clk`, the SLVT share, the scan
-shift through every chain on the routed netlist, the read-back of every
-hand-off view with the open tools, and on the frozen layout the floorplan
-check on the placement (utilization, keep-outs, pin sides, pin layers, macro
-orientation, chains and their balance), the area report and the hold report;
-for the kit-update ECO the count of banned cells and moved cells and macros,
-and for the sector-enable ECO its own check of moves, pins and outline and
-its equivalence with the patched RTL. The layers of every routed wire are
-judged by sign-off's routing check, not by an own script. Every step runs,
-and any failure fails the target.
+shift through every chain on the routed netlist, the table reload after scan
+test on the routed netlists of the frozen and kit-update layouts, the
+read-back of every hand-off view with the open tools, and on the frozen layout
+the floorplan check on the placement (utilization, keep-outs, pin sides, pin
+layers, macro orientation, chains and their balance), the area report and the
+hold report; for the kit-update ECO the count of banned cells and moved cells
+and macros, and for the sector-enable ECO its own check of moves, pins and
+outline and its equivalence with the patched RTL. The layers of every routed
+wire are judged by sign-off's routing check, not by an own script. Every step
+runs, and any failure fails the target.
 
 The ECO configurations read the update's extraction rules at every corner
 and time the constraints without the claim-loop margin, which the frozen
