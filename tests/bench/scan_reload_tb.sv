@@ -33,7 +33,6 @@ module scan_reload_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SECTORS = 12;
   localparam int SLOTS = 28;
   localparam int FRAME_BITS = 1945;
   localparam int ROADS = 1024;
