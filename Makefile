@@ -172,6 +172,27 @@ sim_banks_faults: $(BANKS_DIR)/7/sc_pkg.sv $(BANKS_DIR)/6/cases/README.rst
 
 .PHONY: sim_banks sim_banks_faults
 
+# scan test from power-up, then out of test mode through both resets, every table loaded
+# again and traffic that the scoreboard checks
+RELOAD_DIR := build/scan_reload
+RELOAD_FILES = $(BENCH_FILES) tests/bench/scan_reload_tb.sv
+
+# $(call reload_run,simulator command,log): passes on exit 0 with the BENCH PASS line
+reload_run = $(1) < /dev/null > $(2) 2>&1; status=$$?; \
+	grep -E '^(scan test|test mode|results before|reload|FIGURE|scan_reload|ERROR|BENCH)' $(2); \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(2) || { echo "FAIL: exit $$status ($(2))"; exit 1; }
+
+sim_scan_reload: $(RTL_FILES) $(RELOAD_FILES)
+	mkdir -p $(RELOAD_DIR)
+	$(call reload_run,$(call SIMULATE,scan_reload_tb,$(SIM_MODELS) $(RTL_FILES) $(RELOAD_FILES),$(SEED)),$(RELOAD_DIR)/rtl.log)
+
+# each table left out of the reload in turn, then the reset as test mode ends
+sim_scan_reload_faults: $(RTL_FILES) $(RELOAD_FILES)
+	SIMULATE_RELOAD="$(call SIMULATE,scan_reload_tb,$(SIM_MODELS) $(RTL_FILES) $(RELOAD_FILES),$(SEED))" \
+	  bash tests/scan_reload_bad.sh
+
+.PHONY: sim_scan_reload sim_scan_reload_faults
+
 # layout stages, each a script in flow/
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
@@ -345,8 +366,8 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test xcheck sim sim_faults sim_banks sim_banks_faults signoff_function \
-	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+CI_STEPS := model_test xcheck sim sim_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
+	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
@@ -409,6 +430,22 @@ $(SCAN_DIR)/cells_slvt.v:
 scan_shift: $(SCAN_CELLS)
 	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
 	$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_FILES) +chains=$(CHAIN_FILE),1) 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# the table reload bench on a netlist with scan chains, whose shifts fill every flip-flop with
+# scan data: the routed netlist, and in continuous integration the placed one
+# $(call reload_netlist,netlist,log)
+reload_netlist = $(call reload_run,$(call SIMULATE_NETLIST,scan_reload_tb,$(SCAN_CELLS) $(wildcard sim/fakeram7_*.sv) \
+	$(1) $(RELOAD_FILES),$(SEED)),$(2))
+
+scan_reload_netlist: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/final.v)
+	mkdir -p $(OWN_CHECKS_DIR)/scan_reload
+	$(call reload_netlist,$(LAYOUT_DIR)/final.v,$(OWN_CHECKS_DIR)/scan_reload/routed.log)
+
+scan_reload_placed: $(SCAN_CELLS)
+	$(call need_layout,$(LAYOUT_DIR)/6_place_detail.v)
+	mkdir -p $(OWN_CHECKS_DIR)/scan_reload
+	$(call reload_netlist,$(LAYOUT_DIR)/6_place_detail.v,$(OWN_CHECKS_DIR)/scan_reload/placed.log)
 
 scan_shift_faults: $(SCAN_CELLS)
 	$(call need_layout,$(LAYOUT_DIR)/final.v $(CHAIN_FILE))
@@ -521,7 +558,7 @@ ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
-eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report: eco_%:
+eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
@@ -537,16 +574,16 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff_eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift check_floorplan_built area hold_report check_views \
-	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_check_views check_kit_update
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report check_views \
+	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults signoff_full check_floorplan_built area check_views check_views_faults signoff
+.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
 
 # the sector-enable ECO on the kit-update ECO's layout
 include eco/sector_enable.mk
