@@ -36,8 +36,10 @@ expect_failure unknown_mode "unknown corner TT or mode scan" CHECK_CORNER=TT CHE
 grep -v '^set_max_transition' constraints/func.sdc > $work/func_no_limit.sdc
 expect_failure no_limit "sets no clock-path transition limit" CHECK_CORNER=TT CHECK_MODE=func FLOW_SDC=$work/func_no_limit.sdc
 
-# axi_clk balance held to 2 ps
-expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_BALANCE_LIMIT=2
+# axi_clk put about 100 ps behind clk by eight buffers planted behind its mux
+PLANT_DB=$results/11_eco.odb PLANT_BUFFERS=8 PLANT_OUT=$work/unbalanced.odb \
+  $LAYOUT_RUN tests/plant_clock_delay.tcl > $work/plant.log 2>&1 || stop_cases "planting the delay failed ($work/plant.log)"
+expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/unbalanced.odb
 
 # axi_clk balance held to 0 ps, which no built tree meets
 expect_failure zero_balance "^FAIL balance SS" CHECK_CORNER=SS CHECK_MODE=func CHECK_BALANCE_LIMIT=0
