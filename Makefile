@@ -489,12 +489,13 @@ check_views_faults:
 # in every mode
 HOLD_CORNERS := FF SS
 hold_report:
-	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/11_eco.spef)
 	mkdir -p $(OWN_CHECKS_DIR)/hold
 	for corner in $(HOLD_CORNERS); do \
 	  for mode in $(CLOCK_MODES); do \
 	    log=$(OWN_CHECKS_DIR)/hold/$${corner}_$${mode}.log; \
-	    HOLD_DB=$(LAYOUT_DIR)/11_eco.odb HOLD_CORNER=$$corner HOLD_MODE=$$mode $(LAYOUT_RUN) scripts/hold_classes.tcl > $$log 2>&1 || exit 1; \
+	    HOLD_DB=$(LAYOUT_DIR)/11_eco.odb HOLD_SPEF=$(LAYOUT_DIR)/11_eco.spef HOLD_CORNER=$$corner HOLD_MODE=$$mode \
+	      $(LAYOUT_RUN) scripts/hold_classes.tcl > $$log 2>&1 || exit 1; \
 	    sed -n '/^hold buffers of/,/^mean clock arrival/p' $$log; \
 	  done; \
 	done

@@ -209,18 +209,18 @@ route_again $touched_nets 11_eco_drc.rpt
 puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
 
 # last hold repair on sign-off's parasitics
-set hold_added [repair_hold_on_signoff_parasitics 11_eco_parasitics $signoff_hold_margin 3]
+set hold_added [repair_hold_on_signoff_parasitics 11_eco $signoff_hold_margin 3]
 puts "eco: [llength $hold_added] hold buffers added on sign-off's parasitics"
 report_scene_slacks
 write_final 11_eco.odb
 
-# slews on the extracted wires
-extract_and_read
+# slews after the edit, on sign-off's parasitics of the final layout and against the limits
+# themselves, since the targets only kept a margin for the routes to come
 foreach name $slow_nets {
   puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
 }
-set left [concat [slow_nets $liberty_slew_limit] [slow_clock_nets $clock_slew_target]]
-puts "eco: [llength $left] nets over $liberty_slew_limit ps, or over $clock_slew_target ps on the clock trees, after the edit"
+set left [concat [slow_nets $liberty_slew_limit] [slow_clock_nets $clock_slew_limit]]
+puts "eco: [llength $left] nets over $liberty_slew_limit ps, or over $clock_slew_limit ps on the clock trees, after the edit"
 if {[llength $left] > 0} {
   error "nets still over the slew limit: [lrange $left 0 9]"
 }

@@ -163,15 +163,21 @@ proc worst_hold {} {
 
 # Hold is repaired in place on sign-off's parasitics: ends under the margin are padded, the
 # new cells legalized with every other cell held, routed and filled, and the layout extracted
-# again, until sign-off's parasitics show no end under zero.
+# again, until sign-off's parasitics show no end under zero. The last extraction stays as
+# NAME.spef.
 proc repair_hold_on_signoff_parasitics {name margin rounds} {
   set block [ord::get_db_block]
   set added {}
   for {set round 1} {1} {incr round} {
-    read_signoff_parasitics ${name}_$round
+    read_signoff_parasitics ${name}_parasitics_$round
     set worst [worst_hold]
     puts [format "%s: worst hold %.2f ps on sign-off's parasitics, round %d" $::eco_stage $worst $round]
     if {$worst >= 0 && ($round > 1 || $worst >= $margin)} {
+      # the last extraction is of the layout as it stays
+      file rename -force $::results_dir/${name}_parasitics_$round.spef $::results_dir/$name.spef
+      foreach file [glob -nocomplain $::results_dir/${name}_parasitics_*.def $::results_dir/${name}_parasitics_*.spef] {
+        file delete $file
+      }
       break
     }
     if {$round > $rounds} {
@@ -213,8 +219,8 @@ proc repair_hold_on_signoff_parasitics {name margin rounds} {
       }
     }
     puts "$::eco_stage: [llength $repaired] cells added or resized for hold, [dict size $touched] nets to route"
-    route_again $touched ${name}_${round}_drc.rpt
-    set violations [refill_and_check ${name}_${round}_drc_check.rpt]
+    route_again $touched ${name}_hold_${round}_drc.rpt
+    set violations [refill_and_check ${name}_hold_${round}_drc_check.rpt]
     if {$violations > 0} {
       error "$violations routing violations after the hold repair"
     }

@@ -1,5 +1,6 @@
 # hold buffers of a layout (HOLD_DB) by the class of the endpoints that they pad, with the
-# hold timing of each class at one corner (HOLD_CORNER, default FF) in one mode (HOLD_MODE)
+# hold timing of each class at one corner (HOLD_CORNER, default FF) in one mode (HOLD_MODE),
+# on the parasitics of HOLD_SPEF where it is set
 source [file dirname [info script]]/../flow/settings.tcl
 
 foreach name {HOLD_DB} {
@@ -28,6 +29,11 @@ set_estimate_rc
 if {[info exists ::env(HOLD_ESTIMATE)]} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -$::env(HOLD_ESTIMATE)
+} elseif {[info exists ::env(HOLD_SPEF)]} {
+  if {![file exists $::env(HOLD_SPEF)]} {
+    error "no SPEF $::env(HOLD_SPEF)"
+  }
+  read_spef $::env(HOLD_SPEF)
 } else {
   extract_wires $kit(rcx_rules)
 }
