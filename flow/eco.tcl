@@ -2,7 +2,10 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/eco_steps.tcl
 
 open_routed [database_from FLOW_ECO_INPUT $results_dir/10_final.odb]
-extract_and_read
+
+# slews as sign-off's parasitics give them
+read_signoff_parasitics 11_eco_start
+file delete $results_dir/11_eco_start.def $results_dir/11_eco_start.spef
 
 # slew limit of the slow libraries
 set liberty_slew_limit ""
@@ -166,10 +169,30 @@ foreach name $slow_nets {
     replace_cell $inst_name $chosen
   }
   if {$chosen eq ""} {
-    error "no size of $master brings $name under [dict get $targets $name] ps"
+    replace_cell $inst_name $master
+    puts [format "eco: no size of %s brings %s under %.0f ps, so it is buffered" $master $name [dict get $targets $name]]
+    lappend unsized $name
+    continue
   }
   puts [format "eco: %s %s -> %s, %.1f ps" $inst_name $master $chosen [net_slew $net]]
   lappend resized $inst_name
+}
+
+# nets that no size mends, mostly long wires, get buffers from the design repair
+if {[info exists unsized]} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_design -slew_margin $slew_margin
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend resized [$inst getName]
+    }
+  }
+  foreach name $unsized {
+    puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
+  }
 }
 
 # legalize the resized cells with every other cell held in place
@@ -208,7 +231,15 @@ if {[llength $strays] > 0} {
 route_again $touched_nets 11_eco_drc.rpt
 puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
 
-# last hold repair on sign-off's parasitics
+# spare hold buffers of the frozen flow out, then the last hold repair on sign-off's parasitics
+if {![info exists ::env(FLOW_ECO_INPUT)]} {
+  read_signoff_parasitics 11_eco_spare
+  file delete $results_dir/11_eco_spare.def $results_dir/11_eco_spare.spef
+  start_edit
+  set touched_nets [remove_spare_hold_buffers $signoff_hold_margin $spare_hold_rounds]
+  route_again $touched_nets 11_eco_spare_drc.rpt
+  puts "eco: [refill_and_check 11_eco_spare_drc_check.rpt] routing violations after the spare hold buffers"
+}
 set hold_added [repair_hold_on_signoff_parasitics 11_eco $signoff_hold_margin 3]
 puts "eco: [llength $hold_added] hold buffers added on sign-off's parasitics"
 report_scene_slacks

@@ -227,3 +227,95 @@ proc repair_hold_on_signoff_parasitics {name margin rounds} {
   }
   return $added
 }
+
+proc chain_root {array_name inst} {
+  upvar $array_name group
+  while {$group($inst) ne $inst} {
+    set inst $group($inst)
+  }
+  return $inst
+}
+
+# Hold buffers that the routed layout does not need are taken out, one of each chain a round,
+# where the worst hold slack through the buffer covers twice its delay, for the slow corner,
+# and the margin. They come from repairs on estimates that the routes then made faster.
+proc remove_spare_hold_buffers {margin rounds} {
+  set block [ord::get_db_block]
+  set touched {}
+  set removed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+      if {[string match hold* [$inst getName]]} {
+        lappend buffers $inst
+      }
+    }
+    # chains: a hold buffer joins the one that drives it
+    array unset group
+    foreach inst $buffers {
+      set group($inst) $inst
+    }
+    foreach inst $buffers {
+      set net [[$inst findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [info exists group([$iterm getInst])]} {
+          set group([chain_root group $inst]) [chain_root group [$iterm getInst]]
+        }
+      }
+    }
+    set best {}
+    foreach inst $buffers {
+      set name [string map {\\[ [ \\] ]} [$inst getName]]
+      set output [get_pins $name/Y]
+      set input [get_pins $name/A]
+      set slack [get_property $output slack_min]
+      if {$slack in {INF -INF}} {
+        continue
+      }
+      set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      set spare [expr {$slack - 2.0 * $delay - $margin}]
+      if {$spare < 0} {
+        continue
+      }
+      set chain [chain_root group $inst]
+      if {![dict exists $best $chain] || [lindex [dict get $best $chain] 1] < $spare} {
+        dict set best $chain [list $inst $spare]
+      }
+    }
+    if {[dict size $best] == 0} {
+      break
+    }
+    set names {}
+    set drivers {}
+    dict for {chain entry} $best {
+      set inst [lindex $entry 0]
+      set driver_pin ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_pin $iterm
+        }
+      }
+      lappend drivers $driver_pin
+      lappend names [string map {\\[ [ \\] ]} [$inst getName]]
+    }
+    remove_buffers {*}$names
+    incr removed [llength $names]
+    foreach driver_pin $drivers {
+      if {$driver_pin ne "" && [$driver_pin getNet] ne "NULL"} {
+        dict set touched [[$driver_pin getNet] getName] 1
+      }
+    }
+    puts "$::eco_stage: round $round, [llength $names] spare hold buffers removed"
+  }
+  puts "$::eco_stage: $removed spare hold buffers removed in all"
+
+  # a net merged again in a later round is gone
+  set nets {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}

@@ -279,6 +279,7 @@ set hold_buffer_percent 40
 set hold_margin 0
 set routed_hold_margin 0
 set signoff_hold_margin 1
+set spare_hold_rounds 12
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc repair_hold {margin} {
