@@ -289,7 +289,7 @@ $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) &: $(LAYOUT_DIR)/11_eco.odb \
 	mkdir -p $(VIEWS_DIR)
 	VIEW_STEP=spef_sdc $(call LAYOUT,flow/views.tcl,$(VIEWS_DIR)/spef_sdc.log)
 
-# scan chains traced from the routed netlist and compared with the stitch stage's summary
+# scan chains traced from the routed netlist and compared with the chain summary
 $(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/final.v $(KIT_DIR)/kit.tcl $(call content,scripts/scan_chains.py scripts/netlist.py)
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/scan_chains.py --netlist $< --lef $(KIT_DIR)/lef/*.lef --top $(TOP) --summary $(CHAIN_FILE) --out $@
@@ -378,7 +378,8 @@ ci:
 # Like sign-off they judge what is built and build nothing, so a missing layout fails them.
 OWN_CHECKS_DIR := build/own_checks
 CELL_MODELS_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CHAIN_FILE := $(LAYOUT_DIR)/5_scan_chains.txt
+# the chain summary as the clock-tree stage writes it again after the re-order
+CHAIN_FILE := $(LAYOUT_DIR)/7_scan_chains.txt
 CLOCK_CORNERS := SS TT FF
 CLOCK_MODES := func shift capture
 need_layout = @for file in $(1); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
