@@ -295,3 +295,93 @@ or simulated for it.
      - A reset crossings entry for ``capture``, with the reason that
        ``test_mode`` holds both internal resets inactive.
      - crossings check in ``capture`` in all three sign-offs
+
+Review of release 1.2
+---------------------
+
+The plan for release 1.2 (hold recovery by a rebuild of the layouts from the
+frozen RTL, with both ECOs done again) was reviewed once by reading, against
+the released RTL, constraints, flow scripts and run records. A first draft
+held the SRAM enables low for all of ``test_mode`` and let scan test keep the
+tables; R20 and R21 removed that change, and the RTL stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - Scan test ends with ``test_mode`` and ``scan_enable`` at 0 and
+       ``rst_n`` held low. The internal reset is synchronous and comes
+       through a synchronizer whose flip-flops hold scan data, so at the
+       first ``clk`` edge each bank SRAM samples its enables from
+       road-select registers that still hold shifted values and writes a
+       staging word that has no reset. If scan test kept the tables, nobody
+       would load them again, and the block would claim and report from scan
+       data without counting an error.
+     - high
+     - Scan test does not keep the tables. The specification and the
+       integration notes keep the rule that every table is loaded again
+       after scan test, with both resets held across the fall of
+       ``test_mode``.
+     - bench ``scan_reload_tb``: shift, capture, shift, both resets, every
+       table loaded again, then 30 crossings checked by the scoreboard, on
+       the RTL and the placed netlist in CI and on the routed netlists among
+       the own checks; fault cases without each reload and without the reset
+       fail
+   * - R21
+     - Enables held low for all of ``test_mode`` would keep every macro
+       output fixed through scan test, so the read selects, the road-select
+       data into S1 and the output-table data into S7 (over 2,000 cells)
+       would see unknown values in every pattern.
+     - medium
+     - The SRAM wrappers stay as released. The capture cycle's hold on the
+       write-data pins is fixed at its cause, in the clock tree: the staging
+       register's clock is built to arrive with the bank SRAMs' clocks, and
+       ``scan_clk``'s branches into the two clock muxes are matched to the
+       functional clocks' difference.
+     - ``make hold_report`` by class in ``capture`` before and after; sign-off
+       hold in ``capture`` at FF in all three configurations
+   * - R22
+     - The link-word registers are half of the ``clk`` domain's registers.
+       Placed at the mean, an input end still needs about 32 ps (derates of
+       both clock paths, 8 ps uncertainty, hold time) against about 21 ps
+       from the port buffer, and moving half the domain moves the mean with
+       it.
+     - medium
+     - The input receive registers are built a lead before their clock's
+       mean and the output registers at the mean, within sign-off's
+       port-register window at every corner (specification, Clock tree,
+       power and test). The hold that the lead costs on the aligner's
+       outgoing paths and the setup on the input paths are budgeted.
+     - trial tree with the count by class (run H2); sign-off clocks check at
+       every corner; hold on the paths into the road-select SRAM in the
+       routed run
+   * - R23
+     - The frozen setup slack at SS moved between +7.1 and +22.3 ps over
+       rebuilds of the same RTL and floorplan, so a floor at release 1.1's
+       +19.9 ps could fail a sound rebuild.
+     - low
+     - Setup is positive at SS in every mode of every configuration, with
+       the 40 ps claim-loop margin kept in the frozen one, and is reported
+       against release 1.1's figures.
+     - all three sign-offs
+   * - R24
+     - Re-ordering whole chains by clock arrival would move each chain's
+       first and last flip-flop, put the chain's skew against the
+       ``scan_in`` and ``scan_out`` port checks, break the views' and the
+       sector-enable ECO's chain read-back against the summary written at
+       stitch time, and could put a synchronizer's first stage at a chain
+       end.
+     - low
+     - Each chain keeps the first and last flip-flop chosen at stitch time.
+       Only the flip-flops between them are ordered again, by leaf and
+       arrival, and the summary is written again from the re-ordered netlist
+       and must equal the stitched one.
+     - scan-chain view read-back (``make check_views``); scan shift
+       simulation of all 16 chains in every configuration; the floorplan and
+       scan check against R14

@@ -583,20 +583,58 @@ time of 50 ps (55 ps with its derate) does not shrink at FF, so the roughly
 buffers. The write data pins are fed from the staging register, which never
 changes at an edge where an SRAM writes in the functional mode, and the SRAMs
 do not write while shifting. A capture cycle can do both at one edge, so the
-write data pins get hold buffers for the capture mode.
+write data pins keep their hold check in the capture mode, where the staging
+register's clock is brought to the SRAMs' arrival (below).
 
-Most hold buffers come from the port budgets and the scan hops. The link
-ports' minimum input delay is 0 at the mean clock arrival, so a receive
-register clocked after the mean needs its port bit delayed, and the aligner's
-link words sit behind clock gates whose branches arrive about 20 ps after the
-mean at FF. A scan hop from QN to the next SI has little more delay than the
-8 ps hold uncertainty and the SI hold time together. The flow reads the
-constraints again after every extraction and every change to the trees, so
-that the port budgets' reference register is the one nearest the mean as
-timed. Hold is repaired to 0 on placement and global-route estimates and to
-3 ps on extracted routes, only at the ends that miss, and the kit's HB delay
-cells are free for hold repair alone, because they give a buffer's delay in
-less area.
+The link ports' minimum input delay is 0 at the mean clock arrival, and the
+port budgets take the register nearest the mean as their reference, so an
+input end sees the early reference clock against its own late clock. At FF,
+with clock arrivals near 230 ps, the derates of the two clock paths take about
+25 ps, the hold uncertainty 8 ps and the hold time about 5 ps, against about
+16 ps from the input pin and port buffer. A receive register at the mean is
+therefore about 22 ps short. The tree builds the input receive registers a
+lead before their clock's mean instead, and the output registers at the mean.
+The receive registers are about half of the ``clk`` domain (4,371 of 8,186),
+so moving them moves the mean by half as much, and the lead over the rest of
+the domain is about 2.2 times the lead over the mean. The lead is asked as
+30 ps at SS, which leaves the receive registers inside sign-off's window for
+registers on port paths (5% of the period, 44.6 ps) at every corner, and it
+comes to about 17 ps at FF. The rest of the shortfall, about 5 ps, is one
+small delay cell on the port bit, shared by the bit's two receive registers.
+The lead costs hold on the aligner's outgoing paths, whose registers launch
+early into a later domain, and setup on the input paths. The road-select
+SRAM's address pins keep over 30 ps of hold at FF, and the input paths over
+55 ps of setup at SS.
+
+The staging register's clock is asked 16 ps at SS after the rest of the
+``axi_clk`` domain, so that it arrives with the bank SRAMs' clocks, whose own
+buffers hang one level above a register leaf. In the capture cycle
+``scan_clk`` drives both trees through the clock muxes, so its branch into
+the earlier tree's mux is delayed by the difference that the functional
+clocks have at the muxes, and the trees then line up as they do in the
+functional mode. No tree is built in front of a clock mux, whose two clock
+pins would otherwise sit on different branches.
+
+A scan hop from QN to the next SI has little more delay than the 8 ps hold
+uncertainty and the SI hold time together. After the tree, the flip-flops
+between each chain's first and last flip-flop are ordered again, within a
+leaf where possible and otherwise from a later leaf to an earlier one. Every
+chain keeps its ends, its clock domain and its length, and the chain summary
+is written again from the re-ordered netlist.
+
+Hold is repaired to 0 on placement and global-route estimates and on the
+router's own extraction, at the ends that miss only. The routed layout is
+then extracted with couplings as sign-off extracts it. On those parasitics the
+hold buffers whose worst slack covers twice their own delay and a 1 ps margin
+are taken out, one of each chain at a time, because the estimates padded many
+paths that the routes made faster, and hold is repaired last to 1 ps, in a
+timing session that takes a gate's inputs one by one as sign-off's timer
+does. There the flow reads sign-off's worst 100 hold
+ends of each mode within 1 ps. The kit's HB delay cells are free for hold
+repair alone, because they give a buffer's delay in less area. The flow reads
+the constraints again after every extraction and every change to the trees,
+so that the port budgets' reference register is the one nearest the mean as
+timed.
 The ``axi_clk`` tree is balanced to the ``clk`` tree within 20 ps at the
 registers that cross. Clock-path transition is limited to 80 ps, and the tree
 is built with the SS libraries to meet it, which leaves about 55 ps at the
