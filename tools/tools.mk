@@ -14,6 +14,10 @@ EQUIVALENCE = THREADS=$(THREADS) tools/eqcheck/prove.sh $(EQ_DIR) $(TOP) $(EQ_RE
 EQ_POINTS = THREADS=$(THREADS) tools/eqcheck/points.sh
 EQ_POINTS_SOURCES := tools/eqcheck/points.sh tools/eqcheck/common.sh
 
+# one CNF file solved with a proof: $(SAT_SOLVE) CNF PROOF, exit 10 with a solution, 20 without
+SAT_SOLVE = tools/eqcheck/sat.sh
+SAT_SOLVE_SOURCES := tools/eqcheck/sat.sh
+
 # layout: $(call LAYOUT,script,log)
 # the layout scripts reach the router's own commands through these procs
 export FLOW_HOOKS := tools/layout_hooks.tcl
