@@ -10,9 +10,6 @@ set start_db [database_from FLOW_ECO_START build/pnr_update/11_eco.odb]
 set edit_list $::env(SECTOR_EDITS)
 set start_chains $::env(SECTOR_START_CHAINS)
 need_update_kit sector-enable
-# Sign-off's parasitics read hold up to about 3 ps worse than the flow's extraction (the
-# capture mode's staging-to-SRAM write data at FF), so the ECO pads the ends that miss 5 ps.
-set eco_hold_margin 5
 
 open_routed $start_db
 set db [ord::get_db]
@@ -99,7 +96,15 @@ proc touch {net} {
   }
 }
 
+# A handle names one net or cell of the edit list, once.
+proc new_handle {handle} {
+  if {[dict exists $::handles $handle]} {
+    error "edit list: handle $handle given twice"
+  }
+}
+
 proc eco_net {handle} {
+  new_handle $handle
   set net [odb::dbNet_create $::block "sector_enable_net_$::eco_index"]
   incr ::eco_index
   dict set ::handles $handle $net
@@ -107,6 +112,7 @@ proc eco_net {handle} {
 
 # An input reaches the logic through its port buffer, where it has one.
 proc eco_port_net {handle port} {
+  new_handle $handle
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL"} {
     error "no port $port"
@@ -123,6 +129,7 @@ proc eco_port_net {handle port} {
 }
 
 proc eco_pin_net {handle inst_name pin synth_master} {
+  new_handle $handle
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "no instance $inst_name"
@@ -171,6 +178,7 @@ proc eco_rename {old_name name} {
 }
 
 proc eco_cell {handle master_name} {
+  new_handle $handle
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no cell $master_name"
@@ -284,14 +292,15 @@ puts "sector_enable: [llength $removed] dead cells removed"
 
 # new cells at the mean of the placed pins that they meet, a few rounds for cells that
 # meet only new cells
+# The cells of the start on a net that a new cell reads count only where the new cell meets
+# nothing else. Such a net is taken from the layout and its cells may lie anywhere, and
+# following them stretches the new cones' long paths from the AXI port.
 foreach inst $new_insts {
   set placed_at($inst) ""
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
-    set x_sum 0
-    set y_sum 0
-    set count 0
+    set sums {near {0 0 0} all {0 0 0}}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -307,16 +316,23 @@ for {set round 0} {$round < 8} {incr round} {
             continue
           }
           lassign $placed_at($neighbour) x y
+          set kinds {near all}
         } else {
           lassign [location_of $neighbour] x y
+          set kinds [expr {[$iterm isInputSignal] ? {all} : {near all}}]
         }
-        incr x_sum $x
-        incr y_sum $y
-        incr count
+        foreach kind $kinds {
+          lassign [dict get $sums $kind] x_sum y_sum count
+          dict set sums $kind [list [expr {$x_sum + $x}] [expr {$y_sum + $y}] [expr {$count + 1}]]
+        }
       }
     }
-    if {$count > 0} {
-      set placed_at($inst) [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    foreach kind {near all} {
+      lassign [dict get $sums $kind] x_sum y_sum count
+      if {$count > 0} {
+        set placed_at($inst) [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+        break
+      }
     }
   }
 }
@@ -607,7 +623,7 @@ repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
 repair_timing_in_place -setup -setup_margin $setup_margin
 report_stage_slack "after setup repair"
 unset_dont_use [get_lib_cells $hold_cells]
-repair_hold_in_place $eco_hold_margin
+repair_hold_in_place $routed_hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 report_stage_slack "after hold repair"
 

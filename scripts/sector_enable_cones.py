@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Fan-in cones of the registers and outputs that the patched RTL changes, taken from its
-synthesis and written as a Tcl edit list for the routed database."""
+synthesis and written as a Tcl edit list for the routed database. A net of a cone that is
+proved equal to a net of the start layout is taken from the layout, so that only the logic
+that differs is added."""
 
 import argparse
 import re
 import sys
 from collections import defaultdict
 
+from net_match import BUFFER, MatchError, Side, Vectors, liberty_functions, prove
 from netlist import NetlistError, lef_pin_directions, read_netlist, walk
 
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -82,10 +85,14 @@ class Design:
             return ("pin", instance.name, pin)
         return None
 
-    def cone(self, net, gates):
-        # gates between net and the leaves, in the order that drives them
+    def cone(self, net, gates, reused=None, found=None):
+        # gates between net and the leaves, in the order that drives them; a net of reused
+        # is a leaf too, and lands in found
         def step(net):
             if self.leaf(net) is not None:
+                return []
+            if reused is not None and net in reused:
+                found[net] = reused[net]
                 return []
             instance, _ = self.driver[net]
             if instance.name in gates:
@@ -135,14 +142,27 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, help="Tcl edit list")
     parser.add_argument("--report", required=True, help="changed registers and outputs")
+    parser.add_argument("--liberty", nargs="+", required=True, help="libraries with the cells' functions")
+    parser.add_argument("--solver", required=True, help="command that solves a CNF file: CNF PROOF, exit 10 or 20")
+    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--work", required=True, help="folder for the solver's files")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L", help="cell that turns a layout net to its complement")
     args = parser.parse_args()
 
     try:
         directions = lef_pin_directions(args.lef)
         design = Design(read_netlist(args.netlist, args.top), directions)
         start = read_netlist(args.start, args.top)
+        layout = Design(start, directions)
         points, resting = read_points(args.points)
-    except (OSError, NetlistError, ConeError) as error:
+        functions = liberty_functions(args.liberty)
+        constants = {}
+        for entry in args.constant:
+            port, _, value = entry.partition("=")
+            if value not in ("0", "1"):
+                raise ConeError(f"constant {entry} is not PORT=0 or PORT=1")
+            constants[port] = int(value)
+    except (OSError, NetlistError, ConeError, MatchError) as error:
         print(f"FAIL cones: {error}")
         return 1
 
@@ -200,7 +220,7 @@ def main():
             print(f"FAIL cones: {fault}")
         return 1
 
-    # cones, each gate copied once
+    # whole cones first: their nets are the ones that may be found in the layout
     gates = {}
     roots = {}
     try:
@@ -214,18 +234,107 @@ def main():
     except ConeError as error:
         print(f"FAIL cones: {error}")
         return 1
+    whole_cones = len(gates)
 
-    # nets of the copy: driven by a copied gate, or a leaf
+    # equal or complementary nets of the layout, proved
+    wanted = Side(design, functions, constants, "synthesis")
+    found_in = Side(layout, functions, constants, "layout")
+    vectors = Vectors("sector_enable")
+    cone_nets = sorted({net for instance in gates.values() for pin, nets in instance.pins.items()
+                        if directions[instance.master][pin] == "output" for net in nets} | set(roots.values()))
+    loads = defaultdict(int)
+    for instance in layout.module.instances.values():
+        for _, nets in layout.input_pins(instance):
+            for net in nets:
+                loads[net] += 1
+
+    # Of several equal nets the one nearest its source is taken: a buffer's input before its
+    # output, since the layout's hold buffers delay a net only for the ends behind them.
+    def preference(net):
+        driver = layout.driver[net][0]
+        buffered = driver != "port" and BUFFER.match(driver.master) is not None
+        return (buffered, loads[net], net)
+
+    def layout_index():
+        index = defaultdict(list)
+        for net in layout.driver:
+            value = found_in.signature(net, vectors)
+            if value not in (0, vectors.mask):
+                index[value].append(net)
+        return index
+
+    def log(line):
+        print(f"cones: {line}")
+
+    def candidates():
+        index = layout_index()
+        matches = {}
+        for net in cone_nets:
+            if design.leaf(net) is not None:
+                continue
+            value = wanted.signature(net, vectors)
+            if value in index:
+                matches[net] = (min(index[value], key=preference), False)
+            elif value ^ vectors.mask in index:
+                matches[net] = (min(index[value ^ vectors.mask], key=preference), True)
+        # only the matches that the walk from the roots reaches need a proof
+        used = {}
+        for net in roots.values():
+            design.cone(net, {}, matches, used)
+        return used
+
+    try:
+        reused = prove(candidates, wanted, found_in, vectors, args.solver.split(), args.work, log)
+    except (MatchError, ConeError) as error:
+        print(f"FAIL cones: {error}")
+        return 1
+
+    # the cones again, down to the leaves and the proved nets of the layout
+    gates = {}
+    taken = {}
+    for net in roots.values():
+        design.cone(net, gates, reused, taken)
+    if set(taken) != set(reused):
+        print(f"FAIL cones: {len(reused)} nets proved, {len(taken)} reached")
+        return 1
+
+    # nets of the copy: driven by a copied gate, a leaf or taken from the layout
     with open(args.out, "w") as out:
         out.write(f"# generated by scripts/sector_enable_cones.py from {args.netlist}\n")
         out.write(f"# and {args.points}; sourced by eco/sector_enable.tcl\n\n")
         net_names = {}
+        layout_names = {}
+        inverters = []
+
+        # a net of the layout, or its complement through a new inverter
+        def layout_net_of(net, inverted):
+            if (net, inverted) in layout_names:
+                return layout_names[(net, inverted)]
+            # the net itself first, so that its handle is written before the inverter's
+            source = layout_net_of(net, False) if inverted else None
+            handle = f"r{len(layout_names)}"
+            if inverted:
+                cell = f"i{len(inverters)}"
+                inverters.append(net)
+                out.write(f"eco_cell {cell} {args.inverter}\neco_net {handle}\neco_connect {cell} Y {handle}\n"
+                          f"eco_connect {cell} A {source}\n")
+            else:
+                instance, pin = layout.driver[net]
+                if instance == "port":
+                    out.write(f"eco_port_net {handle} {tcl_word(pin)}\n")
+                else:
+                    out.write(f"eco_pin_net {handle} {tcl_word(database_name(instance.name))} {tcl_word(pin)} "
+                              f"{instance.master}\n")
+            layout_names[(net, inverted)] = handle
+            return handle
 
         def net_of(net):
             if net in net_names:
                 return net_names[net]
             leaf = design.leaf(net)
-            if leaf is None:
+            if net in taken:
+                handle = layout_net_of(*taken[net])
+            elif leaf is None:
                 handle = f"n{len(net_names)}"
                 out.write(f"eco_net {handle}\n")
             elif leaf[0] == "port":
@@ -273,14 +382,19 @@ def main():
         report.write(f"outputs changed {len(changed_outputs)}\n")
         for name in sorted(changed_outputs):
             report.write(f"  {name}\n")
+        report.write(f"gates in the whole cones {whole_cones}\n")
+        report.write(f"layout nets taken {len(taken)}\n")
         report.write(f"gates copied {len(gates)}\n")
+        report.write(f"inverters on complementary nets {len(inverters)}\n")
         counts = defaultdict(int)
         for instance in gates.values():
             counts[instance.master] += 1
         for master, count in sorted(counts.items()):
             report.write(f"  {master} {count}\n")
     print(f"cones: {len(changed_registers)} registers ({len(added)} new, {len(renamed)} renamed), "
-          f"{len(changed_outputs)} outputs, {len(gates)} gates, comparison resting {resting}, "
+          f"{len(changed_outputs)} outputs, {len(gates)} gates of {whole_cones} copied, {len(inverters)} inverters, "
+          f"{len(taken)} layout nets taken, "
+          f"comparison resting {resting}, "
           f"read from new registers {len(resting_points)} + {len(new_reading)}")
     return 0
 
