@@ -4,9 +4,26 @@ moved, no banned cell, and under 5% of the start's standard cells moved. Cells m
 added, removed and resized; each kind is counted."""
 
 import sys
+from collections import defaultdict
 
 from eco_def import FILL, added_cells, banned_cells, components, eco_arguments, moved_fault, moved_share, \
     outline, pins, read_layouts, verdict
+
+
+# added cells by kind, from the names that the ECO and the router's repairs give them
+KINDS = ("flip-flops", "logic", "inverters", "scan_enable buffers", "hold buffers", "repair buffers")
+
+
+def kind_of(name, master):
+    if master.startswith(("SDF", "DFF")):
+        return "flip-flops"
+    if name.startswith("scan_enable_"):
+        return "scan_enable buffers"
+    if master.startswith("HB"):
+        return "hold buffers"
+    if name.startswith("sector_enable_cell_"):
+        return "inverters" if master.startswith("INV") else "logic"
+    return "repair buffers"
 
 
 def read_def(text, path):
@@ -62,11 +79,15 @@ def main():
     if moved_macros:
         faults.append(f"macros moved or removed: {', '.join(moved_macros[:5])}")
     added = added_cells(start, eco)
+    kinds = defaultdict(int)
+    for name in added:
+        kinds[kind_of(name, eco[name][0])] += 1
     share = moved_share(moved, standard)
     print(f"sector enable: {len(added)} cells added, {len(removed)} removed, {len(resized)} resized, "
           f"{len(moved)} of {standard} standard cells moved ({100 * share:.2f}%), "
           f"{len(moved_macros)} of {macros} macros moved, {len(changed_pins)} of {len(start_pins)} pins changed, "
           f"{len(banned)} banned cells")
+    print("sector enable: added " + ", ".join(f"{kinds[kind]} {kind}" for kind in KINDS))
     faults += moved_fault(share, args.moved_limit)
 
     return verdict("sector enable", faults)
