@@ -213,6 +213,27 @@ proc eco_data {inst_name net_handle} {
   touch $net
 }
 
+# an input of a gate of the start moved to a net of the edit list
+proc eco_rewire {inst_name pin net_handle} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    error "$inst_name has no input $pin"
+  }
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    lappend ::swept_nets $old_net
+    touch $old_net
+  }
+  set net [dict get $::handles $net_handle]
+  $iterm connect $net
+  touch $net
+}
+
 proc eco_output {port net_handle} {
   set net [[$::block findBTerm $port] getNet]
   set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]

@@ -5,11 +5,13 @@ proved equal to a net of the start layout is taken from the layout, so that only
 that differs is added."""
 
 import argparse
+import itertools
+import os
 import re
 import sys
 from collections import defaultdict
 
-from net_match import BUFFER, MatchError, Side, Vectors, liberty_functions, prove
+from net_match import BUFFER, Cnf, MatchError, Side, Vectors, evaluate, liberty_functions, prove, solve
 from netlist import NetlistError, lef_pin_directions, read_netlist, walk
 
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -116,6 +118,199 @@ class Design:
         return memo[net]
 
 
+def reads_new_registers(design, new):
+    # whether each net of the synthesis reads a new register
+    memo = {}
+
+    def reads(net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in memo:
+                pending.pop()
+                continue
+            leaf = design.leaf(current)
+            if leaf is not None:
+                memo[current] = leaf[0] == "pin" and leaf[1] in new
+                pending.pop()
+                continue
+            instance, _ = design.driver[current]
+            inputs = [each for _, nets in design.input_pins(instance) for each in nets]
+            missing = [each for each in inputs if each not in memo]
+            if missing:
+                pending += missing
+                continue
+            memo[current] = any(memo[each] for each in inputs)
+            pending.pop()
+        return memo[net]
+
+    return reads
+
+
+def output_net(design, instance):
+    nets = [net for pin, nets in instance.pins.items() if design.directions[instance.master][pin] == "output"
+            for net in nets]
+    return nets[0] if len(nets) == 1 else None
+
+
+def keep_old_logic(design, layout, functions, constants, vectors, roots, reused, new, changed, cone_nets,
+                   wanted, found_in, preference, args, log):
+    """Changed nets of the synthesis made by kept gates of the layout: {net: (gate name,
+    gate output, {pin: ("synthesis", net) or ("layout", net)})}, each proved."""
+    reads_new = reads_new_registers(design, new)
+    loads = defaultdict(list)
+    for instance in layout.module.instances.values():
+        for pin, nets in layout.input_pins(instance):
+            for net in nets:
+                loads[net].append((instance, pin))
+
+    def is_logic(instance):
+        return not (FLOP.match(instance.master) or MACRO.match(instance.master) or CLOCK_GATE.match(instance.master)
+                    or TIE.match(instance.master))
+
+    # nets of the layout whose fanout ends only at the data pins of changed registers
+    exclusive_memo = {}
+
+    def exclusive(net):
+        if net not in exclusive_memo:
+            verdict = net not in layout.outputs and bool(loads[net])
+            for instance, pin in loads[net]:
+                if not verdict:
+                    break
+                if FLOP.match(instance.master):
+                    verdict = pin == "D" and instance.name in changed
+                elif not is_logic(instance):
+                    verdict = False
+                else:
+                    following = output_net(layout, instance)
+                    verdict = following is not None and exclusive(following)
+            exclusive_memo[net] = verdict
+        return exclusive_memo[net]
+
+    # the exclusive nets in the fanin of a net, where a kept gate would change its value
+    def exclusive_fanin(net):
+        found = set()
+
+        def step(current):
+            driver = layout.driver.get(current)
+            if driver is None or driver[0] == "port" or not exclusive(current) or not is_logic(driver[0]):
+                return []
+            found.add(current)
+            return [each for _, nets in layout.input_pins(driver[0]) for each in nets]
+
+        walk(net, step)
+        return found
+
+    new_keys = {("pin", name, pin) for name in new for pin, nets in design.module.instances[name].pins.items()
+                if design.directions[design.module.instances[name].master][pin] == "output"}
+    changed_nets = [net for net in cone_nets if design.leaf(net) is None and net not in reused and reads_new(net)]
+
+    candidates = defaultdict(list)
+    for net in layout.driver:
+        driver = layout.driver[net][0]
+        if driver != "port" and is_logic(driver) and exclusive(net):
+            candidates[found_in.signature(net, vectors)].append(net)
+    # from the roots down, so that a kept gate near a register saves the most
+    order = []
+    seen = set()
+    pending = list(roots.values())
+    while pending:
+        net = pending.pop(0)
+        if net in seen or design.leaf(net) is not None or net in reused:
+            continue
+        seen.add(net)
+        order.append(net)
+        instance, _ = design.driver[net]
+        pending += [each for _, nets in design.input_pins(instance) for each in nets]
+
+    cost_memo = {}
+
+    def cost(net):
+        if net not in cost_memo:
+            cone = {}
+            design.cone(net, cone, reused, {})
+            cost_memo[net] = len(cone) + 1
+        return cost_memo[net]
+
+    # one pass with the new registers' outputs held at 0, then one at 1 for what is left
+    best = {}
+    outputs = {}
+    protected = set()
+    for other, _ in reused.values():
+        protected |= exclusive_fanin(other)
+    for value in (0, 1):
+        held = Side(design, functions, constants, "held", {key: value for key in new_keys})
+        partners = defaultdict(list)
+        for net in changed_nets:
+            partners[held.signature(net, vectors)].append(net)
+        for net in order:
+            if net not in changed_nets or net in best:
+                continue
+            target = wanted.signature(net, vectors)
+            # a moved input reads only nets before this one, or the kept gates would make a loop
+            cone = {}
+            design.cone(net, cone)
+            before = {each for instance in cone.values() for _, nets in instance.pins.items() for each in nets}
+            for output in sorted(candidates.get(held.signature(net, vectors), []), key=preference):
+                if output in protected or output in outputs:
+                    continue
+                gate = layout.driver[output][0]
+                function = functions[gate.master][layout.driver[output][1]]
+                # each input kept, or moved to its cheapest partner; the cheapest choice that
+                # makes the changed net wins
+                choices = []
+                for pin, nets in layout.input_pins(gate):
+                    source = nets[0]
+                    options = [(0, "layout", source, found_in.signature(source, vectors))]
+                    moved = [each for each in partners.get(found_in.signature(source, vectors), [])
+                             if each != net and each in before]
+                    if moved:
+                        partner = min(moved, key=lambda each: (cost(each), each))
+                        options.append((cost(partner), "synthesis", partner, wanted.signature(partner, vectors)))
+                    choices.append((pin, options))
+                chosen = None
+                for combination in itertools.product(*(options for _, options in choices)):
+                    values = {pin: option[3] for (pin, _), option in zip(choices, combination)}
+                    total = sum(option[0] for option in combination)
+                    if (chosen is None or total < chosen[0]) and evaluate(function, values, vectors.mask) == target:
+                        chosen = (total, combination)
+                if chosen is None:
+                    continue
+                pins = {pin: (option[1], option[2]) for (pin, _), option in zip(choices, chosen[1])}
+                fanin = set()
+                for kind, source in pins.values():
+                    if kind == "layout":
+                        fanin |= exclusive_fanin(source) | {source}
+                if fanin & set(outputs):
+                    continue
+                best[net] = (gate.name, output, pins)
+                outputs[output] = net
+                protected |= fanin
+                break
+    log(f"{len(best)} gates of the layout found to keep")
+
+    # each kept gate proved: the gate, reading its moved and kept inputs, equals the changed net
+    proved = {}
+    for net, (gate_name, output, pins) in sorted(best.items()):
+        gate = layout.module.instances[gate_name]
+        function = functions[gate.master][layout.driver[output][1]]
+        cnf = Cnf()
+        literals = {}
+        for pin, (kind, source) in pins.items():
+            literals[pin] = cnf.net(wanted if kind == "synthesis" else found_in, source)
+        left = cnf.net(wanted, net)
+        right = cnf.tree(function, literals)
+        cnf_path = os.path.join(args.work, "kept.cnf")
+        proof_path = os.path.join(args.work, "kept.proof")
+        if os.path.exists(proof_path):
+            os.remove(proof_path)
+        cnf.write(cnf_path, [[left, right], [-left, -right]])
+        if solve(args.solver.split(), cnf_path, proof_path) == "unsat":
+            proved[net] = best[net]
+    log(f"{len(proved)} of {len(best)} kept gates proved")
+    return proved
+
+
 def read_points(path):
     points = {"differs": [], "new": [], "gone": []}
     resting = None
@@ -134,6 +329,8 @@ def read_points(path):
 
 
 def main():
+    # the walks over the layout's fanout recurse once for each level of logic
+    sys.setrecursionlimit(20000)
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--start", required=True, help="netlist of the start layout")
@@ -289,13 +486,39 @@ def main():
         print(f"FAIL cones: {error}")
         return 1
 
-    # the cones again, down to the leaves and the proved nets of the layout
+    # The layout's own logic for the changed registers is swept once they read the new cones.
+    # Where a gate of it, with some inputs moved to nets of the new cones, makes a changed net
+    # of the synthesis, the gate is kept and its inputs moved instead of a copy being added.
+    # A candidate is a gate that makes the changed net with the new registers held at one
+    # value; its inputs whose layout nets equal, under the same hold, changed nets of the
+    # synthesis are moved to those. Each kept gate is proved on its own: the nets it reads
+    # from the layout are held out of reach of every kept gate, so each proof stands.
+    try:
+        claims = keep_old_logic(design, layout, functions, constants, vectors, roots, reused, new,
+                                changed_registers - new, cone_nets, wanted, found_in, preference, args, log)
+    except (MatchError, ConeError) as error:
+        print(f"FAIL cones: {error}")
+        return 1
+
+    # the cones again, down to the leaves, the proved nets of the layout and the kept gates
     gates = {}
     taken = {}
-    for net in roots.values():
-        design.cone(net, gates, reused, taken)
-    if set(taken) != set(reused):
-        print(f"FAIL cones: {len(reused)} nets proved, {len(taken)} reached")
+    reached = dict(reused)
+    reached.update({net: (claim[1], False) for net, claim in claims.items()})
+    pending = list(roots.values())
+    kept = {}
+    while pending:
+        net = pending.pop()
+        found = {}
+        design.cone(net, gates, reached, found)
+        for each, value in found.items():
+            if each in claims and each not in kept:
+                kept[each] = claims[each]
+                pending += [source for kind, source in kept[each][2].values() if kind == "synthesis"]
+        taken.update(found)
+    taken = {net: value for net, value in taken.items() if net not in claims}
+    if not set(taken) <= set(reused):
+        print(f"FAIL cones: {len(taken)} layout nets reached, {len(reused)} proved")
         return 1
 
     # nets of the copy: driven by a copied gate, a leaf or taken from the layout
@@ -334,6 +557,8 @@ def main():
             leaf = design.leaf(net)
             if net in taken:
                 handle = layout_net_of(*taken[net])
+            elif net in kept:
+                handle = layout_net_of(kept[net][1], False)
             elif leaf is None:
                 handle = f"n{len(net_names)}"
                 out.write(f"eco_net {handle}\n")
@@ -367,6 +592,10 @@ def main():
                     print(f"FAIL cones: {name}/{pin} has {len(nets)} nets")
                     return 1
                 out.write(f"eco_connect g{index} {pin} {net_of(nets[0])}\n")
+        for net, (gate, _, pins) in sorted(kept.items()):
+            for pin, (kind, source) in sorted(pins.items()):
+                if kind == "synthesis":
+                    out.write(f"eco_rewire {tcl_word(database_name(gate))} {pin} {net_of(source)}\n")
         for (kind, name), net in sorted(roots.items()):
             if kind == "register":
                 owner = renamed.get(name, name)
@@ -384,6 +613,7 @@ def main():
             report.write(f"  {name}\n")
         report.write(f"gates in the whole cones {whole_cones}\n")
         report.write(f"layout nets taken {len(taken)}\n")
+        report.write(f"gates of the layout kept with moved inputs {len(kept)}\n")
         report.write(f"gates copied {len(gates)}\n")
         report.write(f"inverters on complementary nets {len(inverters)}\n")
         counts = defaultdict(int)
@@ -393,7 +623,7 @@ def main():
             report.write(f"  {master} {count}\n")
     print(f"cones: {len(changed_registers)} registers ({len(added)} new, {len(renamed)} renamed), "
           f"{len(changed_outputs)} outputs, {len(gates)} gates of {whole_cones} copied, {len(inverters)} inverters, "
-          f"{len(taken)} layout nets taken, "
+          f"{len(taken)} layout nets taken, {len(kept)} layout gates kept, "
           f"comparison resting {resting}, "
           f"read from new registers {len(resting_points)} + {len(new_reading)}")
     return 0
