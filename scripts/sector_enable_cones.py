@@ -18,6 +18,10 @@ FLOP = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fakeram")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
+# gates that join an old net with another: (operation, output inverted)
+JOINS = (("and", False), ("or", False), ("and", True), ("or", True))
+JOIN_CELLS = {("and", False): "AND2x2_ASAP7_75t_L", ("or", False): "OR2x2_ASAP7_75t_L",
+              ("and", True): "NAND2x1_ASAP7_75t_L", ("or", True): "NOR2x1_ASAP7_75t_L"}
 # the register kind that synthesis appends to a register's name
 KIND = re.compile(r"\$_[A-Z0-9_]+_$")
 
@@ -154,7 +158,7 @@ def output_net(design, instance):
 
 
 def keep_old_logic(design, layout, functions, constants, vectors, roots, reused, new, changed, cone_nets,
-                   wanted, found_in, preference, args, log):
+                   wanted, found_in, preference, args, log, untouchable):
     """Changed nets of the synthesis made by kept gates of the layout: {net: (gate name,
     gate output, {pin: ("synthesis", net) or ("layout", net)})}, each proved."""
     reads_new = reads_new_registers(design, new)
@@ -205,11 +209,6 @@ def keep_old_logic(design, layout, functions, constants, vectors, roots, reused,
                 if design.directions[design.module.instances[name].master][pin] == "output"}
     changed_nets = [net for net in cone_nets if design.leaf(net) is None and net not in reused and reads_new(net)]
 
-    candidates = defaultdict(list)
-    for net in layout.driver:
-        driver = layout.driver[net][0]
-        if driver != "port" and is_logic(driver) and exclusive(net):
-            candidates[found_in.signature(net, vectors)].append(net)
     # from the roots down, so that a kept gate near a register saves the most
     order = []
     seen = set()
@@ -232,82 +231,156 @@ def keep_old_logic(design, layout, functions, constants, vectors, roots, reused,
             cost_memo[net] = len(cone) + 1
         return cost_memo[net]
 
-    # one pass with the new registers' outputs held at 0, then one at 1 for what is left
-    best = {}
-    outputs = {}
-    protected = set()
-    for other, _ in reused.values():
-        protected |= exclusive_fanin(other)
-    for value in (0, 1):
-        held = Side(design, functions, constants, "held", {key: value for key in new_keys})
-        partners = defaultdict(list)
-        for net in changed_nets:
-            partners[held.signature(net, vectors)].append(net)
-        for net in order:
-            if net not in changed_nets or net in best:
+    # Signatures rarely reach a decode of one address, so each failed proof adds its
+    # counterexample to the vectors and the search runs again.
+    for round_index in range(args.keep_rounds):
+        candidates = defaultdict(list)
+        layout_equal = defaultdict(list)
+        for net in layout.driver:
+            if net in untouchable:
                 continue
-            target = wanted.signature(net, vectors)
-            # a moved input reads only nets before this one, or the kept gates would make a loop
-            cone = {}
-            design.cone(net, cone)
-            before = {each for instance in cone.values() for _, nets in instance.pins.items() for each in nets}
-            for output in sorted(candidates.get(held.signature(net, vectors), []), key=preference):
-                if output in protected or output in outputs:
-                    continue
-                gate = layout.driver[output][0]
-                function = functions[gate.master][layout.driver[output][1]]
-                # each input kept, or moved to its cheapest partner; the cheapest choice that
-                # makes the changed net wins
-                choices = []
-                for pin, nets in layout.input_pins(gate):
-                    source = nets[0]
-                    options = [(0, "layout", source, found_in.signature(source, vectors))]
-                    moved = [each for each in partners.get(found_in.signature(source, vectors), [])
-                             if each != net and each in before]
-                    if moved:
-                        partner = min(moved, key=lambda each: (cost(each), each))
-                        options.append((cost(partner), "synthesis", partner, wanted.signature(partner, vectors)))
-                    choices.append((pin, options))
-                chosen = None
-                for combination in itertools.product(*(options for _, options in choices)):
-                    values = {pin: option[3] for (pin, _), option in zip(choices, combination)}
-                    total = sum(option[0] for option in combination)
-                    if (chosen is None or total < chosen[0]) and evaluate(function, values, vectors.mask) == target:
-                        chosen = (total, combination)
-                if chosen is None:
-                    continue
-                pins = {pin: (option[1], option[2]) for (pin, _), option in zip(choices, chosen[1])}
-                fanin = set()
-                for kind, source in pins.values():
-                    if kind == "layout":
-                        fanin |= exclusive_fanin(source) | {source}
-                if fanin & set(outputs):
-                    continue
-                best[net] = (gate.name, output, pins)
-                outputs[output] = net
-                protected |= fanin
-                break
-    log(f"{len(best)} gates of the layout found to keep")
+            driver = layout.driver[net][0]
+            value = found_in.signature(net, vectors)
+            if value not in (0, vectors.mask):
+                layout_equal[value].append(net)
+            if driver != "port" and is_logic(driver) and exclusive(net):
+                candidates[value].append(net)
 
-    # each kept gate proved: the gate, reading its moved and kept inputs, equals the changed net
-    proved = {}
-    for net, (gate_name, output, pins) in sorted(best.items()):
-        gate = layout.module.instances[gate_name]
-        function = functions[gate.master][layout.driver[output][1]]
-        cnf = Cnf()
-        literals = {}
-        for pin, (kind, source) in pins.items():
-            literals[pin] = cnf.net(wanted if kind == "synthesis" else found_in, source)
-        left = cnf.net(wanted, net)
-        right = cnf.tree(function, literals)
-        cnf_path = os.path.join(args.work, "kept.cnf")
-        proof_path = os.path.join(args.work, "kept.proof")
-        if os.path.exists(proof_path):
-            os.remove(proof_path)
-        cnf.write(cnf_path, [[left, right], [-left, -right]])
-        if solve(args.solver.split(), cnf_path, proof_path) == "unsat":
-            proved[net] = best[net]
-    log(f"{len(proved)} of {len(best)} kept gates proved")
+        # one pass with the new registers' outputs held at 0, then one at 1 for what is left
+        best = {}
+        outputs = {}
+        protected = set()
+        for other, _ in reused.values():
+            protected |= exclusive_fanin(other)
+        for value in (0, 1):
+            held = Side(design, functions, constants, "held", {key: value for key in new_keys})
+            partners = defaultdict(list)
+            for net in changed_nets:
+                partners[held.signature(net, vectors)].append(net)
+            for net in order:
+                if net not in changed_nets or net in best:
+                    continue
+                target = wanted.signature(net, vectors)
+                # a moved input reads only nets before this one, or the kept gates would make a loop
+                cone = {}
+                design.cone(net, cone)
+                before = {each for instance in cone.values() for _, nets in instance.pins.items() for each in nets}
+                for output in sorted(candidates.get(held.signature(net, vectors), []), key=preference):
+                    if output in protected or output in outputs:
+                        continue
+                    gate = layout.driver[output][0]
+                    function = functions[gate.master][layout.driver[output][1]]
+                    # each input kept, or moved to its cheapest partner; the cheapest choice that
+                    # makes the changed net wins
+                    choices = []
+                    for pin, nets in layout.input_pins(gate):
+                        source = nets[0]
+                        options = [(0, "layout", source, found_in.signature(source, vectors))]
+                        moved = [each for each in partners.get(found_in.signature(source, vectors), [])
+                                 if each != net and each in before]
+                        if moved:
+                            partner = min(moved, key=lambda each: (cost(each), each))
+                            options.append((cost(partner), "synthesis", partner, wanted.signature(partner, vectors)))
+                        choices.append((pin, options))
+                    chosen = None
+                    for combination in itertools.product(*(options for _, options in choices)):
+                        values = {pin: option[3] for (pin, _), option in zip(choices, combination)}
+                        total = sum(option[0] for option in combination)
+                        if (chosen is None or total < chosen[0]) and evaluate(function, values, vectors.mask) == target:
+                            chosen = (total, combination)
+                    if chosen is None:
+                        continue
+                    pins = {pin: (option[1], option[2]) for (pin, _), option in zip(choices, chosen[1])}
+                    fanin = set()
+                    for kind, source in pins.values():
+                        if kind == "layout":
+                            fanin |= exclusive_fanin(source) | {source}
+                    if fanin & set(outputs):
+                        continue
+                    best[net] = ("keep", gate.name, output, pins)
+                    outputs[output] = net
+                    protected |= fanin
+                    break
+
+            # Where no gate can be kept, a changed net that is its old net of the layout joined by
+            # one gate with a cheap net of its cone is made so: t = (a op b), either one inverted.
+            for net in order:
+                if net not in changed_nets or net in best:
+                    continue
+                target = wanted.signature(net, vectors)
+                held_value = held.signature(net, vectors)
+                olds = [(each, False) for each in layout_equal.get(held_value, [])] + \
+                    [(each, True) for each in layout_equal.get(held_value ^ vectors.mask, [])]
+                olds = [(old, inverted) for old, inverted in olds
+                        if old not in outputs and not (exclusive_fanin(old) & set(outputs))]
+                if not olds:
+                    continue
+                old, old_inverted = min(olds, key=lambda entry: preference(entry[0]))
+                old_value = found_in.signature(old, vectors) ^ (vectors.mask if old_inverted else 0)
+                cone = {}
+                design.cone(net, cone)
+                before = {each for instance in cone.values() for _, nets in instance.pins.items() for each in nets
+                          if "'" not in each}
+                found = None
+                for other in sorted(before - {net}, key=lambda each: (cost(each) if design.leaf(each) is None else 0, each)):
+                    price = (cost(other) if design.leaf(other) is None else 0) + 1 + old_inverted
+                    if price >= cost(net) or (found is not None and price >= found[0]):
+                        continue
+                    value = wanted.signature(other, vectors)
+                    for other_inverted in (False, True):
+                        seen = value ^ (vectors.mask if other_inverted else 0)
+                        for operation, output_inverted in JOINS:
+                            result = (old_value & seen) if operation == "and" else (old_value | seen)
+                            if output_inverted:
+                                result ^= vectors.mask
+                            if result == target and (found is None or price + other_inverted < found[0]):
+                                found = (price + other_inverted, ("join", operation, output_inverted,
+                                                                  (old, old_inverted), (other, other_inverted)))
+                if found is not None:
+                    best[net] = found[1]
+                    protected |= exclusive_fanin(old) | {old}
+        log(f"{sum(entry[0] == 'keep' for entry in best.values())} gates of the layout found to keep, "
+            f"{sum(entry[0] == 'join' for entry in best.values())} changed nets found as an old net joined with another")
+
+        # each proved on its own: the kept or joining gate, reading its inputs, equals the changed net
+        proved = {}
+        counterexamples = []
+        for net, entry in sorted(best.items()):
+            cnf = Cnf()
+            if entry[0] == "keep":
+                _, gate_name, output, pins = entry
+                gate = layout.module.instances[gate_name]
+                function = functions[gate.master][layout.driver[output][1]]
+                literals = {pin: cnf.net(wanted if kind == "synthesis" else found_in, source)
+                            for pin, (kind, source) in pins.items()}
+                right = cnf.tree(function, literals)
+            else:
+                _, operation, output_inverted, (old, old_inverted), (other, other_inverted) = entry
+                literals = {"A": cnf.net(found_in, old) * (-1 if old_inverted else 1),
+                            "B": cnf.net(wanted, other) * (-1 if other_inverted else 1)}
+                right = cnf.tree((operation, [("var", "A"), ("var", "B")]), literals)
+                if output_inverted:
+                    right = -right
+            left = cnf.net(wanted, net)
+            cnf_path = os.path.join(args.work, "kept.cnf")
+            proof_path = os.path.join(args.work, "kept.proof")
+            if os.path.exists(proof_path):
+                os.remove(proof_path)
+            cnf.write(cnf_path, [[left, right], [-left, -right]])
+            answer = solve(args.solver.split(), cnf_path, proof_path)
+            if answer == "unsat":
+                proved[net] = entry
+            else:
+                counterexamples.append({key: int(answer.get(variable, False)) for key, variable in cnf.variables.items()
+                                        if key[0] in ("port", "pin")})
+        log(f"round {round_index}: {len(proved)} of {len(best)} proved")
+        if not counterexamples:
+            break
+        for bits in counterexamples:
+            vectors.add(bits)
+        wanted.values.clear()
+        found_in.values.clear()
+        cost_memo.clear()
     return proved
 
 
@@ -343,6 +416,8 @@ def main():
     parser.add_argument("--solver", required=True, help="command that solves a CNF file: CNF PROOF, exit 10 or 20")
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--work", required=True, help="folder for the solver's files")
+    parser.add_argument("--clock", action="append", default=[], help="clock port, whose network is left alone")
+    parser.add_argument("--keep-rounds", type=int, default=6, help="searches for kept and joining gates")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L", help="cell that turns a layout net to its complement")
     args = parser.parse_args()
 
@@ -452,16 +527,42 @@ def main():
         buffered = driver != "port" and BUFFER.match(driver.master) is not None
         return (buffered, loads[net], net)
 
+    def log(line):
+        print(f"cones: {line}")
+
+    # Nets of the clock network, and the nets that steer its muxes and gates, are never taken:
+    # a new load there slows a clock.
+    fanout = defaultdict(list)
+    for instance in layout.module.instances.values():
+        for _, nets in layout.input_pins(instance):
+            for net in nets:
+                fanout[net].append(instance)
+    clock_nets = set()
+
+    def clock_step(net):
+        clock_nets.add(net)
+        return [output_net(layout, instance) for instance in fanout[net]
+                if not FLOP.match(instance.master) and not MACRO.match(instance.master)
+                and output_net(layout, instance) is not None]
+
+    for port in args.clock:
+        walk(port, clock_step)
+    untouchable = set(clock_nets)
+    for net in clock_nets:
+        for instance in fanout[net]:
+            if not FLOP.match(instance.master) and not MACRO.match(instance.master):
+                untouchable.update(each for _, nets in layout.input_pins(instance) for each in nets)
+    log(f"{len(untouchable)} nets of the clock network and its controls left alone")
+
     def layout_index():
         index = defaultdict(list)
         for net in layout.driver:
+            if net in untouchable:
+                continue
             value = found_in.signature(net, vectors)
             if value not in (0, vectors.mask):
                 index[value].append(net)
         return index
-
-    def log(line):
-        print(f"cones: {line}")
 
     def candidates():
         index = layout_index()
@@ -495,7 +596,8 @@ def main():
     # from the layout are held out of reach of every kept gate, so each proof stands.
     try:
         claims = keep_old_logic(design, layout, functions, constants, vectors, roots, reused, new,
-                                changed_registers - new, cone_nets, wanted, found_in, preference, args, log)
+                                changed_registers - new, cone_nets, wanted, found_in, preference, args, log,
+                                untouchable)
     except (MatchError, ConeError) as error:
         print(f"FAIL cones: {error}")
         return 1
@@ -504,17 +606,23 @@ def main():
     gates = {}
     taken = {}
     reached = dict(reused)
-    reached.update({net: (claim[1], False) for net, claim in claims.items()})
+    reached.update(claims)
     pending = list(roots.values())
     kept = {}
+    joined = {}
     while pending:
         net = pending.pop()
         found = {}
         design.cone(net, gates, reached, found)
-        for each, value in found.items():
-            if each in claims and each not in kept:
-                kept[each] = claims[each]
-                pending += [source for kind, source in kept[each][2].values() if kind == "synthesis"]
+        for each, entry in found.items():
+            if each not in claims or each in kept or each in joined:
+                continue
+            if entry[0] == "keep":
+                kept[each] = entry[1:]
+                pending += [source for kind, source in entry[3].values() if kind == "synthesis"]
+            else:
+                joined[each] = entry[1:]
+                pending.append(entry[4][0])
         taken.update(found)
     taken = {net: value for net, value in taken.items() if net not in claims}
     if not set(taken) <= set(reused):
@@ -528,6 +636,17 @@ def main():
         net_names = {}
         layout_names = {}
         inverters = []
+        joins = []
+        inverted_names = {}
+
+        def inverted_of(handle):
+            if handle not in inverted_names:
+                cell = f"i{len(inverters)}"
+                inverters.append(handle)
+                inverted_names[handle] = f"v{len(inverted_names)}"
+                out.write(f"eco_cell {cell} {args.inverter}\neco_net {inverted_names[handle]}\n"
+                          f"eco_connect {cell} Y {inverted_names[handle]}\neco_connect {cell} A {handle}\n")
+            return inverted_names[handle]
 
         # a net of the layout, or its complement through a new inverter
         def layout_net_of(net, inverted):
@@ -559,6 +678,18 @@ def main():
                 handle = layout_net_of(*taken[net])
             elif net in kept:
                 handle = layout_net_of(kept[net][1], False)
+            elif net in joined:
+                operation, output_inverted, old, (other, other_inverted) = joined[net]
+                old_handle = layout_net_of(*old)
+                other_handle = net_of(other)
+                if other_inverted:
+                    other_handle = inverted_of(other_handle)
+                cell = f"j{len(joins)}"
+                joins.append(net)
+                handle = f"n{len(net_names)}"
+                out.write(f"eco_cell {cell} {JOIN_CELLS[(operation, output_inverted)]}\neco_net {handle}\n"
+                          f"eco_connect {cell} Y {handle}\neco_connect {cell} A {old_handle}\n"
+                          f"eco_connect {cell} B {other_handle}\n")
             elif leaf is None:
                 handle = f"n{len(net_names)}"
                 out.write(f"eco_net {handle}\n")
@@ -615,7 +746,8 @@ def main():
         report.write(f"layout nets taken {len(taken)}\n")
         report.write(f"gates of the layout kept with moved inputs {len(kept)}\n")
         report.write(f"gates copied {len(gates)}\n")
-        report.write(f"inverters on complementary nets {len(inverters)}\n")
+        report.write(f"inverters {len(inverters)}\n")
+        report.write(f"gates joining an old net with another {len(joins)}\n")
         counts = defaultdict(int)
         for instance in gates.values():
             counts[instance.master] += 1
@@ -623,6 +755,7 @@ def main():
             report.write(f"  {master} {count}\n")
     print(f"cones: {len(changed_registers)} registers ({len(added)} new, {len(renamed)} renamed), "
           f"{len(changed_outputs)} outputs, {len(gates)} gates of {whole_cones} copied, {len(inverters)} inverters, "
+          f"{len(joins)} joining gates, "
           f"{len(taken)} layout nets taken, {len(kept)} layout gates kept, "
           f"comparison resting {resting}, "
           f"read from new registers {len(resting_points)} + {len(new_reading)}")

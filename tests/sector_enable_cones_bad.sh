@@ -15,7 +15,7 @@ cones() {
   shift 2
   python3 scripts/sector_enable_cones.py --netlist $NETLIST --start $START --points $POINTS --lef $LEF \
     --top station_correlator --out $work/$name.tcl --report $work/$name.txt --liberty "$@" \
-    --solver "$solver" --constant scan_enable=0 --work $work/$name
+    --solver "$solver" --constant scan_enable=0 --work $work/$name --clock clk --clock axi_clk --clock scan_clk
 }
 
 # the inputs as built pass, so that each failure below is the fault's own
