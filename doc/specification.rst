@@ -524,13 +524,23 @@ ECO's routed database, under the updated kit, so the frozen RTL and both
 earlier layouts stay as they are. The RTL, bench and model changes are
 patches that make applies to copies. The registers whose next state the
 patched RTL changes are found by comparing its synthesis with the start
-layout's netlist register by register, and their fan-in cones are copied
-from that synthesis into the database, with the gates left dead removed. The
-24 new flip-flops are scan flip-flops in chains of their own clock domain
+layout's netlist register by register. Their fan-in cones in that synthesis
+are then matched against the start layout, and only the logic that differs is
+added. A net of a cone that is equal, or complementary, to a net of the
+layout is taken from the layout. A gate of the layout's own logic for the
+changed registers is kept, with some inputs moved to nets of the new cones,
+where it makes a changed net, and a changed net that is its old net joined
+with one other net gets a single gate. Candidates are found on simulation
+signatures over the registers, macro outputs and ports, and each one is used
+only once a SAT proof on its cones shows it (with ``scan_enable`` held at 0).
+The rest of the cones is copied from the synthesis, and the gates left dead
+are removed. The 24 new flip-flops are scan flip-flops in chains of their own clock domain
 (the 12 ``axi_clk`` ones in the ``axi_clk`` chain, the 12 ``clk`` ones in the
 shortest ``clk`` chain) on the nearest leaf of their own tree. New cells are
-placed beside the pins they meet and legalized with every other cell held,
-and only changed nets are routed again. Ports, pins, the outline and the
+placed at the mean of the pins they meet, where a layout cell that only
+drives a new cell counts for it only if it meets nothing else, and legalized
+with every other cell held. Only changed nets are routed again. Hold is
+repaired only at the ends that miss the routed hold margin of the flow. Ports, pins, the outline and the
 clock tree (but for the new leaves) are kept, no macro moves, and fewer than
 5% of the standard cells may move. The new paths from SECTOR_ENABLE into the
 aligner cross from ``axi_clk`` to ``clk`` and gain wire and clock skew that
