@@ -346,17 +346,18 @@ def solve(solver, cnf_path, proof_path):
     return model
 
 
-def prove(pairs, wanted, layout, vectors, solver, work, log, rounds=20):
-    """Proved pairs {wanted net: (layout net, inverted)}. pairs() gives the candidates under
-    the current vectors; each pair gets a solver call of its own on the two cones, and each
-    counterexample becomes one more vector."""
+def prove(pairs, wanted, layout, vectors, solver, work, log, rounds=40):
+    """Proved pairs {wanted net: (layout net, inverted)}. pairs(refused) gives the candidates
+    under the current vectors, none of them refused; each pair gets a solver call of its own on
+    the two cones, and each counterexample becomes one more vector."""
     os.makedirs(work, exist_ok=True)
     cnf_path = os.path.join(work, "pair.cnf")
     proof_path = os.path.join(work, "pair.proof")
     proved = set()
+    refused = set()
     calls = 0
     for round_index in range(rounds):
-        candidates = pairs()
+        candidates = pairs(refused)
         open_pairs = [(net, other) for net, other in sorted(candidates.items()) if (net, other) not in proved]
         if not open_pairs:
             log(f"{len(candidates)} pairs proved equal in {calls} solver calls, {vectors.width} vectors")
@@ -376,6 +377,7 @@ def prove(pairs, wanted, layout, vectors, solver, work, log, rounds=20):
             if answer == "unsat":
                 proved.add((net, other))
             else:
+                refused.add((net, other))
                 counterexamples.append({key: int(answer.get(variable, False)) for key, variable in cnf.variables.items()
                                         if key[0] in ("port", "pin")})
         for bits in counterexamples:

@@ -564,17 +564,18 @@ def main():
                 index[value].append(net)
         return index
 
-    def candidates():
+    def candidates(refused):
         index = layout_index()
         matches = {}
         for net in cone_nets:
             if design.leaf(net) is not None:
                 continue
             value = wanted.signature(net, vectors)
-            if value in index:
-                matches[net] = (min(index[value], key=preference), False)
-            elif value ^ vectors.mask in index:
-                matches[net] = (min(index[value ^ vectors.mask], key=preference), True)
+            options = [(other, False) for other in index.get(value, [])] + \
+                [(other, True) for other in index.get(value ^ vectors.mask, [])]
+            options = [option for option in options if (net, option) not in refused]
+            if options:
+                matches[net] = min(options, key=lambda option: (option[1], preference(option[0])))
         # only the matches that the walk from the roots reaches need a proof
         used = {}
         for net in roots.values():
