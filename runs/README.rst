@@ -385,3 +385,26 @@ sign-off's record check compares later runs with it.
      -
      -
      - this table
+   * - SE2
+     - ac15c36
+     - sector-enable ECO on the layout of E3 with only the logic that differs
+       from it, GDS
+     - +1.9 (layout tool, without the claim-loop margin)
+     - 0.0
+     - +2.9 (layout tool)
+     - 0
+     - 0 (router)
+     - 399 cells added (322 logic gates, 33 hold buffers), 186 removed, 34
+       resized, 6 moved; 32,834 um2 (layout tool)
+     - ``se2_sector_enable_reuse.rst``
+   * - S18
+     - ac15c36 (layout of SE2)
+     - sign-off of the sector-enable ECO, ``--only
+       slack,electrical,frozen,equiv``: all four pass
+     - +9.3 (without the claim-loop margin)
+     - 0.0
+     - +0.025 (``capture``), +1.5 (``func``, ``shift``)
+     - 0
+     - not run
+     - not recorded
+     - ``se2_sector_enable_reuse.rst``

@@ -114,17 +114,24 @@ its figure and cause:
   than sign-off on the same parasitics. Loading the slow corner beside the
   fast one does not change the flow's figure. Pricing the wires in the
   flow's last repairs as sign-off does is left for the next rebuild, since
-  it changes every layout. The sector-enable ECO pads its ends to 5 ps for
-  the same reason, which added 545 hold buffers to ends that already met.
+  it changes every layout. The sector-enable ECO as released pads its ends
+  to 5 ps for the same reason, which added 545 hold buffers to ends that
+  already met. Repaired only at the ends under the 3 ps margin, it adds 33
+  (SE2, [runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)),
+  and sign-off then reads one capture write-data end at +0.025 ps (S18).
 - Hold in the capture cycle costs 1,272 more buffers on the SRAM pins (R6).
   Holding the SRAM write enables low in `test_mode` would remove them, but
   it changes the frozen RTL and what a capture cycle does, so it was not
   done.
-- The sector-enable ECO copies whole cones back to registers and ports, so it
-  adds 784 gates where the RTL change needs a few dozen, and its synthesis
+- The sector-enable ECO as released copies whole cones back to registers and
+  ports, so it adds 784 gates where the RTL change needs a few dozen. Taking
+  every net that a proof shows equal to a layout net, and keeping proved
+  gates of the layout's own logic, brings that to 322 (SE2), still over the
+  200 aimed at: the aligner's new load priority and the read data of the 12
+  new bits have no counterpart in the layout's structure. Its synthesis
   raises the setup uncertainty of every `axi_clk` to `clk` path by 250 ps to
   see the layout's extra delay on the new paths. Its setup margin is +7.8 ps
-  at SS.
+  at SS (+9.3 ps in SE2).
 - The aligner's link words sit behind clock gates whose branches arrive about
   21 ps after the mean at FF, and the link ports' minimum input delay is 0 at
   the mean, so their port bits carry 2,966 hold buffers (R6).
