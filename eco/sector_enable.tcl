@@ -643,10 +643,6 @@ report_check_types -max_slew -max_capacitance -violators
 repair_timing_in_place -setup -sequence size -setup_margin $setup_margin
 repair_timing_in_place -setup -setup_margin $setup_margin
 report_stage_slack "after setup repair"
-unset_dont_use [get_lib_cells $hold_cells]
-repair_hold_in_place $routed_hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-report_stage_slack "after hold repair"
 
 set repaired {}
 foreach inst [$block getInsts] {
@@ -713,5 +709,6 @@ if {[llength $banned] > 0} {
   error "banned cells: [lrange $banned 0 9]"
 }
 
-write_final sector_enable.odb
-report_routed
+# hold is repaired last, at the ends that the edit left under the margin on sign-off's
+# parasitics, in a session of its own (flow/hold.tcl)
+write_db $results_dir/sector_enable_edit.odb

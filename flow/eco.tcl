@@ -231,7 +231,7 @@ if {[llength $strays] > 0} {
 route_again $touched_nets 11_eco_drc.rpt
 puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
 
-# spare hold buffers of the frozen flow out, then the last hold repair on sign-off's parasitics
+# spare hold buffers of the frozen flow out
 if {![info exists ::env(FLOW_ECO_INPUT)]} {
   read_signoff_parasitics 11_eco_spare
   file delete $results_dir/11_eco_spare.def $results_dir/11_eco_spare.spef
@@ -240,13 +240,11 @@ if {![info exists ::env(FLOW_ECO_INPUT)]} {
   route_again $touched_nets 11_eco_spare_drc.rpt
   puts "eco: [refill_and_check 11_eco_spare_drc_check.rpt] routing violations after the spare hold buffers"
 }
-set hold_added [repair_hold_on_signoff_parasitics 11_eco $signoff_hold_margin 3]
-puts "eco: [llength $hold_added] hold buffers added on sign-off's parasitics"
-report_scene_slacks
-write_final 11_eco.odb
 
-# slews after the edit, on sign-off's parasitics of the final layout and against the limits
-# themselves, since the targets only kept a margin for the routes to come
+# slews after the edit, on sign-off's parasitics and against the limits themselves, since
+# the targets only kept a margin for the routes to come
+read_signoff_parasitics 11_eco_slew
+file delete $results_dir/11_eco_slew.def $results_dir/11_eco_slew.spef
 foreach name $slow_nets {
   puts [format "eco: %s now %.1f ps" $name [net_slew [get_nets $name]]]
 }
@@ -255,3 +253,7 @@ puts "eco: [llength $left] nets over $liberty_slew_limit ps, or over $clock_slew
 if {[llength $left] > 0} {
   error "nets still over the slew limit: [lrange $left 0 9]"
 }
+report_scene_slacks
+
+# the last hold repair follows in a session of its own (flow/hold.tcl)
+write_db $results_dir/11_eco_slew.odb
