@@ -268,18 +268,24 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Only flip-flops count, as in the clock-tree check: with the SRAMs among the clk registers,
+# the staging register counted as crossing, and its own delay hid axi_clk's lead.
 set fast_registers {}
 foreach cell [all_registers -clock [get_clocks clk] -cells] {
-  dict set fast_registers [get_full_name $cell] $cell
+  if {[scan_flop $cell]} {
+    dict set fast_registers [get_full_name $cell] $cell
+  }
 }
 set fast_crossing {}
 set slow_crossing {}
 foreach cell [all_registers -clock [get_clocks axi_clk] -cells] {
-  set neighbours {}
+  if {![scan_flop $cell]} {
+    continue
+  }
+  set neighbours [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     lappend neighbours {*}[get_fanout -from $pin -endpoints_only -only_cells]
   }
-  lappend neighbours {*}[get_fanin -to [get_pins [get_full_name $cell]/D] -startpoints_only -only_cells]
   set crosses 0
   foreach other $neighbours {
     set name [get_full_name $other]
