@@ -231,8 +231,9 @@ if {[llength $strays] > 0} {
 route_again $touched_nets 11_eco_drc.rpt
 puts "eco: [refill_and_check 11_eco_drc_check.rpt] routing violations"
 
-# spare hold buffers of the frozen flow out
+# crossing balance on the routes, then the spare hold buffers out, in the frozen flow alone
 if {![info exists ::env(FLOW_ECO_INPUT)]} {
+  balance_crossing_on_routes 11_eco_balance $crossing_balance_step 3
   read_signoff_parasitics 11_eco_spare
   file delete $results_dir/11_eco_spare.def $results_dir/11_eco_spare.spef
   start_edit

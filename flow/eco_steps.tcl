@@ -319,3 +319,108 @@ proc remove_spare_hold_buffers {margin rounds} {
   }
   return $nets
 }
+
+# axi_clk's late arrival against clk's, means over the flip-flops that cross between them
+proc crossing_balance {} {
+  set clk_cells {}
+  foreach cell [all_registers -clock [get_clocks clk] -cells] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      dict set clk_cells [get_full_name $cell] $cell
+    }
+  }
+  set clk_crossing {}
+  set axi_crossing {}
+  foreach cell [all_registers -clock [get_clocks axi_clk] -cells] {
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set neighbours [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      lappend neighbours {*}[get_fanout -from $pin -endpoints_only -only_cells]
+    }
+    set crosses 0
+    foreach other $neighbours {
+      set name [get_full_name $other]
+      if {[dict exists $clk_cells $name]} {
+        dict set clk_crossing $name [dict get $clk_cells $name]
+        set crosses 1
+      }
+    }
+    if {$crosses} {
+      lappend axi_crossing $cell
+    }
+  }
+  set means {}
+  foreach cells [list [dict values $clk_crossing] $axi_crossing] {
+    set sum 0.0
+    set count 0
+    foreach cell $cells {
+      foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    lappend means [expr {$sum / $count}]
+  }
+  return [expr {[lindex $means 1] - [lindex $means 0]}]
+}
+
+# The tree stage balances axi_clk on placement estimates, and the routes moved it by up to
+# 16 ps. On sign-off's parasitics a delay buffer behind the axi_clk mux is taken out or
+# added while that brings the balance nearer to zero.
+proc balance_crossing_on_routes {name limit rounds} {
+  set block [ord::get_db_block]
+  set root [[[clock_mux axi_clk] findITerm Y] getNet]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    read_signoff_parasitics ${name}_$round
+    file delete $::results_dir/${name}_$round.def $::results_dir/${name}_$round.spef
+    set balance [crossing_balance]
+    puts [format "%s: axi_clk %+.1f ps against clk at the crossing flip-flops, round %d" $::eco_stage $balance $round]
+    if {abs($balance) <= $limit} {
+      return
+    }
+    start_edit
+    set touched {}
+    if {$balance > 0} {
+      set delays {}
+      foreach inst [$block getInsts] {
+        if {[string match axi_clk_delay* [$inst getName]]} {
+          lappend delays $inst
+        }
+      }
+      if {[llength $delays] == 0} {
+        error "axi_clk is late and has no delay buffer to take out"
+      }
+      set inst [lindex $delays end]
+      set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      remove_buffers [$inst getName]
+      dict set touched [[$driver getNet] getName] [$driver getNet]
+      puts "$::eco_stage: [$inst getName] taken out"
+    } else {
+      set net_name [$root getName]
+      insert_buffer -buffer_cell $::port_buffer -net $net_name -buffer_name axi_clk_delay_routed_$round -net_name axi_clk_delay_routed_$round
+      set held {}
+      foreach inst [$block getInsts] {
+        if {![string match axi_clk_delay_routed_$round* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
+      }
+      legalize_around $held
+      foreach inst [$block getInsts] {
+        if {[string match axi_clk_delay_routed_$round* [$inst getName]]} {
+          foreach net [signal_nets $inst] {
+            dict set touched [$net getName] $net
+          }
+          puts "$::eco_stage: [$inst getName] added"
+        }
+      }
+    }
+    route_again $touched ${name}_${round}_drc.rpt
+    set violations [refill_and_check ${name}_${round}_drc_check.rpt]
+    if {$violations > 0} {
+      error "$violations routing violations after the crossing balance"
+    }
+  }
+  error "axi_clk still over $limit ps from clk after $rounds rounds"
+}

@@ -269,6 +269,8 @@ set scan_leaf_price 20
 set scan_uphill_price 30
 set scan_hop_guard 2
 set crossing_skew_limit 20
+# half the step of one delay buffer behind the axi_clk mux at SS, about 25 ps
+set crossing_balance_step 13
 set setup_margin 5
 set hold_buffer_percent 40
 
