@@ -69,7 +69,10 @@ proc repair_hold_in_place {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 
-# a gate's inputs that carry one signal are timed one by one, as sign-off's timer does
+# a gate's inputs that carry one signal are timed one by one, as sign-off's timer does;
+# OpenROAD, which runs the floorplan check on these settings, times them so already
 proc time_inputs_apart {} {
-  set_joint_inputs 0
+  if {[info commands set_joint_inputs] ne ""} {
+    set_joint_inputs 0
+  }
 }
