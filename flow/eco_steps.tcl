@@ -393,9 +393,10 @@ proc balance_crossing_on_routes {name limit rounds} {
       }
       set inst [lindex $delays end]
       set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-      remove_buffers [$inst getName]
+      set inst_name [$inst getName]
+      remove_buffers $inst_name
       dict set touched [[$driver getNet] getName] [$driver getNet]
-      puts "$::eco_stage: [$inst getName] taken out"
+      puts "$::eco_stage: $inst_name taken out"
     } else {
       set net_name [$root getName]
       insert_buffer -buffer_cell $::port_buffer -net $net_name -buffer_name axi_clk_delay_routed_$round -net_name axi_clk_delay_routed_$round
