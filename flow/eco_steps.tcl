@@ -191,6 +191,23 @@ proc repair_hold_on_signoff_parasitics {name margin rounds} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_hold_in_place $margin
     set_dont_use [get_lib_cells $::hold_cells]
+    # A cell that the repair sized to a delay cell goes back, held as it is, and the next
+    # round pads its end with a buffer: at an SRAM address pin one read 361 ps at SS, over
+    # the slow libraries' 320 ps, which a session at FF alone does not see.
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {![dict exists $before $inst_name]} {
+        continue
+      }
+      set old_master [lindex [dict get $before $inst_name] 0]
+      set new_master [[$inst getMaster] getName]
+      if {[string match HB* $new_master] && ![string match HB* $old_master]} {
+        set name [string map {\\[ [ \\] ]} $inst_name]
+        replace_cell $name $old_master
+        set_dont_touch [get_cells $name]
+        puts "$::eco_stage: $inst_name kept as $old_master, not $new_master"
+      }
+    }
     set repaired {}
     set held {}
     foreach inst [$block getInsts] {
