@@ -408,3 +408,36 @@ sign-off's record check compares later runs with it.
      - not run
      - not recorded
      - ``se2_sector_enable_reuse.rst``
+   * - H2, R7 to R12
+     - 47a8206 to 0c41a35
+     - hold recovery: trials T1 to T6 of the tree, scan order and hold repair,
+       then rebuilds of the frozen layout to GDS; R12 is release 1.2's
+     - +30.1 (S22)
+     - 0.0
+     - +0.8 (``shift``, ``capture``, S22)
+     - 0
+     - 0 (router)
+     - 3,114 hold buffers (254.6 um2) against 10,052 in R6
+     - ``h2_hold_recovery.rst``
+   * - S19
+     - 5457d6d (layout of R11)
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       FAIL, electrical only (one pin 361 ps at SS against 320 ps)
+     - +30.1
+     -
+     - +1.2
+     - 0
+     - 0 (deck)
+     - replaced by S22 in the record
+     - ``release_1_2.rst``
+   * - E8, SE6
+     - 0c41a35
+     - kit-update ECO on R12, and the sector-enable ECO on E8 with only the
+       logic that differs
+     - see S23, S24
+     -
+     - +1.2 in the flow's last session (both)
+     - 0
+     - 0 (router)
+     - E8: 3,115 hold buffers; SE6: 318 gates, 3 hold buffers added
+     - ``release_1_2.rst``

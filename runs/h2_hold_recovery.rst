@@ -1,10 +1,10 @@
-H2, R7 and R8: hold recovery on the frozen layout
+H2, R7 to R12: hold recovery on the frozen layout
 =================================================
 
 Release 1.1's frozen layout (R6) carries 10,052 hold buffers, 825.7 um2 of
-its 7,015.9 um2 of cells. R8 rebuilds it from the same RTL, floorplan and
+its 7,015.9 um2 of cells. R12 rebuilds it from the same RTL, floorplan and
 constraints with a changed clock tree, scan order and hold repair, and ends
-with 3,435 hold buffers (283.0 um2). Every count below is from
+with 3,114 hold buffers (254.6 um2). Every count below is from
 ``scripts/hold_classes.tcl`` (``make hold_report``) at FF, and every timing
 figure rests on the typical-only SRAM views, so it is an estimate.
 
@@ -74,7 +74,7 @@ Causes and fixes
   short of the 16 ps that the pin and port buffer give. The tree now builds
   the receive registers of each clock a lead before its mean and the output
   registers at the mean (``flow/cts.tcl``, ``receive_lead`` 30 ps at SS).
-  Measured on R7's tree, which R8 keeps: receive registers 16.6 ps before
+  Measured on R7's tree, whose leads R8 to R12 keep: receive registers 16.6 ps before
   the ``clk`` mean at FF and 26.7 ps at SS (p5 to p95 of 20.0 to 33.3 ps at
   SS, inside sign-off's 44.6 ps window), output registers 1.6 ps after it at
   FF, the rest 19.2 ps after it.
@@ -95,8 +95,12 @@ Causes and fixes
   together, about 2 ps on each mux in ``capture``. The ECO stage now
   extracts the written DEF with OpenROAD as sign-off does (the SPEF equals
   sign-off's but for its date line), times a gate's inputs one by one, and
-  repairs hold last to 1 ps there. The routed repair on the router's
-  extraction aims at 0.
+  repairs hold last to 1 ps there, in a session of its own at FF alone
+  (``flow/hold.tcl``). With SS loaded beside FF, the port budgets' reference
+  register is the one nearest the mean over both corners: on the kit-update
+  layout built after R8 the flow read +1.1 ps where sign-off found -0.27 ps
+  on a link input, and R9's last repair, at FF alone, began at -17.7 ps. The
+  routed repair on the router's extraction aims at 0.
 - Spare buffers. Repairs on estimates padded many paths that the routes then
   made faster: on R7 the SRAM class kept 44.5 ps of hold on average at FF and
   the other class 67.2 ps, with chains of up to 12 buffers before the
@@ -108,7 +112,8 @@ Trials and runs
 ---------------
 
 Each was judged by its class counts before the next. T1 to T6 ran in a scratch
-folder from the placement named; R7 and R8 are rebuilds from the floorplan.
+folder from the placement named; R7 to R12 are rebuilds from the floorplan
+(R12 from R11's ECO stage on).
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +158,38 @@ folder from the placement named; R7 and R8 are rebuilds from the floorplan.
    * - R8
      - R7's flow with the spare buffers removed in the ECO stage
      - 3,435
-     - 1,665 removed, 57 put back by the last repair
+     - 1,665 removed, 57 put back by the last repair; sign-off slack and
+       electrical checks passed
+   * - R9
+     - R8 with the last hold repair at FF alone
+     - 3,437
+     - 1,665 removed, 59 put back; the last repair began at -17.7 ps; the
+       clock-tree check failed: axi_clk 26.9 ps ahead of clk at SS, limit
+       20 ps, because the tree's crossing balance had counted the SRAMs as
+       clk registers and so the staging register as crossing
+   * - R10
+     - R9 with the crossing balance over flip-flops alone
+     - not counted
+     - the tree stage ended at axi_clk 10.2 ps late on placement estimates,
+       and the routed check read it 26.2 ps late at SS
+   * - R11
+     - R10 with the balance made again on sign-off's parasitics of the
+       routes, one delay buffer out
+     - 3,102
+     - balance -0.2 ps in the flow, +2.1 / -4.5 / -9.6 ps at SS / TT / FF in
+       the clock-tree check; 1,831 spare buffers removed, 46 put back;
+       sign-off (S19) failed one pin's slew at SS, 361 ps against 320 ps,
+       a buffer that the last repair had sized to a delay cell
+   * - R12
+     - R11 with such sizes kept as they were, the end padded instead
+     - 3,114
+     - 14 cells kept; hold +1.3 ps at FF in ``func`` and +0.8 ps in
+       ``shift`` and ``capture``, setup +30.1 ps at SS (S22)
 
 After
 -----
 
-R8 at commit ``06a61bc``, on the SPEF of its last hold repair:
+R12 at commit ``0c41a35``, on the SPEF of its last hold repair:
 
 .. list-table::
    :header-rows: 1
@@ -170,43 +201,46 @@ R8 at commit ``06a61bc``, on the SPEF of its last hold repair:
      - Per end
      - Worst hold, ``func`` / ``shift`` / ``capture`` (ps)
    * - port_gated
-     - 840
-     - 62.4
-     - 1,474
-     - 0.57
-     - 3.5 / 1.4 / 1.4
+     - 916
+     - 69.5
+     - 1,565
+     - 0.59
+     - 3.7 / 1.2 / 1.2
    * - port_free
-     - 933
-     - 74.5
-     - 785
-     - 1.19
-     - 2.7 / 0.7 / 0.7
+     - 893
+     - 72.4
+     - 773
+     - 1.16
+     - 3.5 / 1.0 / 1.0
    * - scan_hop
-     - 105
-     - 8.2
-     - 90
-     - 1.17
-     - 10.3 / 10.3 / 10.3
+     - 114
+     - 8.9
+     - 95
+     - 1.20
+     - 9.4 / 9.4 / 9.4
    * - sram_pin
-     - 871
-     - 77.1
-     - 568
-     - 1.53
-     - 3.3 / 3.3 / 3.3
+     - 660
+     - 55.8
+     - 489
+     - 1.35
+     - 3.2 / 3.2 / 3.2
    * - other
-     - 686
-     - 60.8
-     - 404
-     - 1.70
-     - 2.0 / 2.0 / 2.0
+     - 531
+     - 48.0
+     - 360
+     - 1.48
+     - 2.8 / 2.8 / 2.8
    * - total
-     - 3,435
-     - 283.0
+     - 3,114
+     - 254.6
      -
      -
      -
 
-Of the SRAM class, 738 buffers remain on the bank SRAMs' write-data pins,
+The kit-update layout E8 built on it has 3,115 hold buffers (254.6 um2) and
+the sector-enable layout SE6 3,117 (254.7 um2).
+
+Of the SRAM class, 514 buffers remain on the bank SRAMs' write-data pins,
 against 1,268 in R6. The staging register's lead on those pins is not
 cured: with the launch and capture clocks on different trees, the derates of
 both still stand against the 55 ps of the SRAM's hold. The lead costs 207
@@ -220,7 +254,9 @@ The flow's figure against sign-off's
 ``make flow_slacks`` compares the flow's hold slack at FF with sign-off's on
 each mode's worst 100 hold ends. On R7 and its sign-off slack check, on the
 flow's own SPEF: largest difference +0.84 ps in ``func`` and +0.34 ps in
-``shift`` and ``capture``, all 300 ends within 1 ps. On R6 and S15's tables,
+``shift`` and ``capture``, all 300 ends within 1 ps. On R12 and S22's
+tables: +0.73 ps in ``func`` and -0.29 ps in ``shift`` and ``capture``. On R6
+and S15's tables,
 with the router's extraction (``make flow_slacks_faults``), 39 and 43 of 100
 ends in ``shift`` and ``capture`` were over 1 ps apart, up to +8.35 ps, and
 the check fails as it should.
@@ -228,5 +264,5 @@ the check fails as it should.
 Not done here
 -------------
 
-The sign-off figures of R8 and of the ECOs rebuilt on it are in the release
+The sign-off figures of R12 and of the ECOs rebuilt on it are in the release
 1.2 record. The staging register's delay was tried at one value only.

@@ -36,6 +36,16 @@ commit `63f80b9` ([runs/release_1_0.rst](runs/release_1_0.rst)); the
 repository keeps no tags, so a release is named by its commit (an earlier
 README named a tag `v1.0` that was never kept).
 
+Release 1.2, hold recovery, is being built and is not yet released. It
+rebuilds the layouts from the frozen RTL with a changed clock tree, scan
+order and hold repair ([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)),
+and redoes the kit-update ECO and the sector-enable ECO on them, the latter
+adding only the logic that differs from the layout
+([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). Its
+record is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs,
+the commit and what is still to run. Until its release run, the table below
+gives release 1.1's figures.
+
 Timing the capture cycle showed a hold miss on the released layout, so the
 flow changed and the frozen and kit-update layouts no longer rebuild bit for
 bit as in release 1.0: R6 and E3 are the rebuilt ones, with 2,497 more hold
@@ -98,49 +108,55 @@ scan shift; the whole sign-off of all three configurations in all three
 modes at every corner, recorded (S11, S12, S14) and under the release bars
 from a clean checkout (S15, S16, S17); the rebuild of both netlists and all
 three layouts from a clean checkout, bit for bit (B1, and again in the
-release run); the design review's release 1.1 findings R16 to R19, each with
-its test or run.
+release run); the design review's release 1.1 findings R16 to R19 and
+release 1.2 findings R20 to R24, each with its test or run; the table reload
+bench after scan test; the sector-enable bench's cases around slot 0 and the
+model's link-word cycle; the comparison of the flow's hold figure with
+sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its fault
+case; the clock-tree check's planted balance fault; for release 1.2, the
+rebuilt frozen layout R11 with 3,102 hold buffers against 10,052, its
+kit-update ECO E7 and its sector-enable ECO SE5, with the own checks that
+`make signoff` runs on them.
 
-Open: nothing is listed in `signoff/pending`. Known weaknesses, each with
-its figure and cause:
+Open: release 1.2 has no release run yet, and the kit-update and
+sector-enable configurations of its layouts are checked by sign-off's slack,
+electrical, frozen and equivalence checks only, not yet by a whole recorded
+run ([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists
+one item:
 
-- Hold at FF is met by +0.5 ps in the frozen design (S15). The capture
-  cycle's SRAM ends are the tightest. The flow reads them at +3.0 ps, about
-  2.5 ps better than sign-off, which the routed hold margin of 3 ps only
-  just covers. H1 ([runs/h1_hold_correlation.rst](runs/h1_hold_correlation.rst))
-  puts most of the spread in the flow's extraction, which has no coupling
-  capacitors (8.1 ps better than sign-off's parasitics on one end), partly
-  offset by the flow's session, which reads the capture cycle 4.3 ps worse
-  than sign-off on the same parasitics. Loading the slow corner beside the
-  fast one does not change the flow's figure. Pricing the wires in the
-  flow's last repairs as sign-off does is left for the next rebuild, since
-  it changes every layout. The sector-enable ECO as released pads its ends
-  to 5 ps for the same reason, which added 545 hold buffers to ends that
-  already met. Repaired only at the ends under the 3 ps margin, it adds 33
-  (SE2, [runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)),
-  and sign-off then reads one capture write-data end at +0.025 ps (S18).
-- Hold in the capture cycle costs 1,272 more buffers on the SRAM pins (R6).
-  Holding the SRAM write enables low in `test_mode` would remove them, but
-  it changes the frozen RTL and what a capture cycle does, so it was not
-  done.
-- The sector-enable ECO as released copies whole cones back to registers and
-  ports, so it adds 784 gates where the RTL change needs a few dozen. Taking
-  every net that a proof shows equal to a layout net, and keeping proved
-  gates of the layout's own logic, brings that to 322 (SE2), still over the
-  200 aimed at: the aligner's new load priority and the read data of the 12
-  new bits have no counterpart in the layout's structure. Its synthesis
-  raises the setup uncertainty of every `axi_clk` to `clk` path by 250 ps to
-  see the layout's extra delay on the new paths. Its setup margin is +7.8 ps
-  at SS (+9.3 ps in SE2).
-- The aligner's link words sit behind clock gates whose branches arrive about
-  21 ps after the mean at FF, and the link ports' minimum input delay is 0 at
-  the mean, so their port bits carry 2,966 hold buffers (R6).
+- `sector_enable_gates`: the sector-enable ECO adds 318 gates besides its 24
+  flip-flops and repair buffers (SE5), against at most 200. The aligner's
+  reference load now reads the theta events and SECTOR_ENABLE together, so
+  the reference number and every per-sector compare behind it are new
+  functions, and the patched synthesis builds the AXI read multiplexer anew.
+  Reusing nets that a proof shows equal to layout nets (438 gates), keeping
+  proved gates of the layout's own logic (363) and single-gate joins with
+  layout nets (322 on E3, 318 on E7) were the three attempts.
+
+Known weaknesses, each with its figure and cause:
+
+- The bank SRAMs' write-data pins still carry 514 hold buffers in the
+  rebuilt frozen layout (R11), against 1,268 in R6. The staging register's
+  clock is built 16 ps (SS) after the rest of `axi_clk`, but the launch and
+  capture clocks stay on different trees, and the derates of both stand
+  against the SRAM's 55 ps of hold in the capture cycle. Holding the SRAM
+  write enables low in `test_mode` would remove them, but it changes the
+  frozen RTL and leaves the macros' outputs fixed through scan test (design
+  review R21), so it was not done.
+- The link ports' bits still carry 1,802 hold buffers (R11, against 4,957
+  in R6). The receive registers are built about 17 ps before the mean at
+  FF, which leaves them inside sign-off's port-register window at SS; the
+  rest of the shortfall, about 5 ps a bit, is one small delay cell.
+- The crossing balance of `axi_clk` against `clk` is made twice: on
+  placement estimates in the tree stage and again on sign-off's parasitics
+  in the ECO stage, a delay buffer of about 25 ps at a time, since the
+  routes moved it by up to 16 ps.
+- The last hold repair runs at FF alone, as sign-off times hold. Where it
+  sized a buffer to a delay cell that drives over 230 ps at FF, the cell is
+  kept as it was, since the FF session cannot see the slow corner's slew
+  limit directly.
 - The shift and capture timing models come out equal apart from their names,
   because the scan flip-flop has no arcs that depend on `scan_enable`.
-- The fault case `tight_balance` of the clock-tree check no longer fails on
-  the rebuilt layout (its balance at TT is -0.1 ps against the case's 2 ps),
-  so `make check_clock_tree_faults` reports it as a miss; the other cases,
-  and a new one with a limit of 0, fail as they should.
 - The sector-enable bench checks a SECTOR_ENABLE write landing in every
   slot against its one outcome, writes landing from one cycle before to three
   cycles after the theta words that load the reference, both ways, and CONTROL
@@ -186,7 +202,7 @@ A stage is redone when the content of one of its sources changes.
     make sector_enable            # its own check, equivalence, scan shift, views and picture
     make area        # cell and macro area of the placed and routed layout
     make hold_report # hold buffers by endpoint class, with each class's timing
-    make flow_slacks # the flow's own timing against sign-off's parasitics
+    make flow_slacks # the flow's hold slack against sign-off's on each mode's worst 100 ends
     make picture picture_routed   # layout pictures
     make signoff     # rebuilds everything, then the three sign-offs and the own checks
 
@@ -203,7 +219,8 @@ nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the table reload after scan test on the
 placed netlist, `signoff run --early` on the placed design, and the floorplan
 and scan check with the fault cases of these checks. It ends with a line that
-counts the steps that passed and failed, and takes about 8 minutes.
+counts the steps that passed and failed, and takes about 11 minutes (13.5 on
+a loaded machine, commit `0c41a35`).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
