@@ -441,3 +441,25 @@ sign-off's record check compares later runs with it.
      - 0 (router)
      - E8: 3,115 hold buffers; SE6: 318 gates, 3 hold buffers added
      - ``release_1_2.rst``
+   * - S23
+     - 0c41a35 (layout of E8)
+     - kit-update configuration, ``--only slack,electrical,frozen,equiv``:
+       all four pass
+     - +24.0 (without the claim-loop margin)
+     -
+     - +1.2
+     - 0
+     - not run
+     - not recorded
+     - ``release_1_2.rst``
+   * - S24
+     - 0c41a35 (layout of SE6)
+     - sector-enable configuration, ``--only slack,electrical,frozen,equiv``:
+       all four pass
+     - +14.6 (without the claim-loop margin)
+     -
+     - +1.2
+     - 0
+     - not run
+     - not recorded
+     - ``release_1_2.rst``

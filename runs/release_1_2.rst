@@ -69,10 +69,16 @@ by their make rules.
    * - S22
      - the same on R12
      - see the table below
-   * - S23, S24
-     - ``--only slack,electrical,frozen,equiv`` of the kit-update and
-       sector-enable configurations on E8 and SE6
-     - see the table below
+   * - S23
+     - ``--only slack,electrical,frozen,equiv`` of the kit-update
+       configuration on E8
+     - all four pass: setup +24.0 ps at SS in ``func``, hold +1.2 ps at FF
+       in every mode
+   * - S24
+     - the same of the sector-enable configuration on SE6
+     - all four pass: setup +14.6 ps at SS in ``func``, hold +1.2 ps at FF
+       in every mode; the frozen table's exceptions are the 24 new
+       flip-flops
 
 Targets
 -------
@@ -94,7 +100,8 @@ power figure rests on the typical-only SRAM views, so it is an estimate.
    * - hold at FF, ``func`` / ``shift`` / ``capture``
      - met
      - +0.5 / +0.5 / +0.5 (S15); +1.5 (S16); +2.5 (S17)
-     - +1.3 / +0.8 / +0.8 (S22); E8 and SE6 below
+     - +1.3 / +0.8 / +0.8 (S22); +1.2 in every mode (S23, E8); +1.2 in every mode
+       (S24, SE6)
    * - flow's hold against sign-off's, worst 100 ends of each mode
      - within 1 ps
      - 2.5 ps apart (H1)
@@ -102,7 +109,8 @@ power figure rests on the typical-only SRAM views, so it is an estimate.
    * - setup at SS, ``func``
      - positive, claim-loop margin kept in the frozen one
      - +19.9 (S15), +12.3 (S16), +7.8 (S17)
-     - +30.1 (S22, with the margin); E8 and SE6 below
+     - +30.1 (S22, with the margin); +24.0 (S23, E8, without it); +14.6 (S24,
+       SE6, without it)
    * - sector-enable ECO gates besides its flip-flops and repair buffers
      - at most 200
      - 784

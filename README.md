@@ -28,7 +28,7 @@ configurations gave SIGNOFF PASS under the release bars, with `func`,
 `shift` and `capture` timed at every corner: the frozen layout (S15), the
 kit-update ECO (S16) and the sector-enable ECO (S17), each compared with the
 record that S11, S12 and S14 wrote. Every own check of `make signoff`
-passed in the same checkout. `signoff/pending` is empty. The commits after
+passed in the same checkout, and `signoff/pending` was empty. The commits after
 it, from `768086c` to `e11c361`, only gather steps that the ECO scripts,
 the ECO checks and the fault cases repeated into shared files; rebuilt with
 them, the three layouts come out bit for bit (run C1). Release 1.0 is
