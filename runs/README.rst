@@ -463,3 +463,14 @@ sign-off's record check compares later runs with it.
      - not run
      - not recorded
      - ``release_1_2.rst``
+   * - S22
+     - 0c41a35 (layout of R12)
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF PASS,
+       28 checks
+     - +30.1
+     - 0.0
+     - +0.8 (``shift``, ``capture``), +1.3 (``func``)
+     - 0
+     - 0 (deck)
+     - 6,439.8 um2 of cells; 131.4 mW at TT
+     - ``release_1_2.rst``

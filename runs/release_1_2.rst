@@ -6,7 +6,8 @@ floorplan, constraints and locked limits, to remove hold buffers at their
 causes and to bring the flow's hold figure to sign-off's. This record is
 written while the release is being built: the release run from a clean
 checkout (``make signoff SIGNOFF_ARGS=--release``) has not been made, and
-only the frozen configuration has a recorded whole sign-off.
+only the frozen configuration has a recorded whole sign-off (S22, SIGNOFF
+PASS).
 
 Contents
 --------
@@ -68,7 +69,9 @@ by their make rules.
        at SS); its figures went to the record and are replaced by S22's
    * - S22
      - the same on R12
-     - see the table below
+     - SIGNOFF PASS, 28 checks, clocks included (receive registers inside
+       the port-register window at every corner); figures written to the
+       record: cell area 6,439.8 um2, power 131.4 mW at TT
    * - S23
      - ``--only slack,electrical,frozen,equiv`` of the kit-update
        configuration on E8
@@ -118,7 +121,8 @@ power figure rests on the typical-only SRAM views, so it is an estimate.
    * - cell area and power at TT
      - lower than release 1.1
      - 7,015.9 um2, 130.5 mW (S15)
-     - see S22 below
+     - 6,439.8 um2, lower; 131.4 mW, 0.9 mW higher and so missed, cause not
+       yet traced (S22, frozen); the ECO configurations' power not run
 
 Not run yet
 -----------

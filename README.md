@@ -135,6 +135,10 @@ one item:
 
 Known weaknesses, each with its figure and cause:
 
+- Power at TT on the simulated workload is 131.4 mW in the rebuilt frozen
+  layout (S22), 0.9 mW over release 1.1's 130.5 mW, although its cell area
+  fell from 7,015.9 to 6,439.8 um2. The cause is not yet traced; the ECO
+  configurations' power was not run.
 - The bank SRAMs' write-data pins still carry 514 hold buffers in the
   rebuilt frozen layout (R11), against 1,268 in R6. The staging register's
   clock is built 16 ps (SS) after the rest of `axi_clk`, but the launch and
