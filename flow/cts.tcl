@@ -52,8 +52,9 @@ proc port_behind {net} {
 # port registers
 # The receive registers of each clock are built a lead before the rest of their clock and
 # its output registers at the mean of all its registers, so that the receive registers sit
-# receive_lead before that mean (specification, Clocking). The receive registers are about
-# half of the clk domain, so the lead over the rest is about twice receive_lead.
+# receive_lead before that mean (specification, Clock tree, power and test). The receive
+# registers are about half of the clk domain, so the lead over the rest is about twice
+# receive_lead.
 proc data_ports {direction} {
   set ports {}
   foreach port [get_ports -filter "direction == $direction" *] {

@@ -257,7 +257,7 @@ set clock_max_slew 65
 set clock_max_skew 30
 set sram_clock_pin clk
 # receive registers ahead of their clock's mean at SS, and the staging register's delay
-# after the rest of axi_clk (specification, Clocking)
+# after the rest of axi_clk (specification, Clock tree, power and test)
 set receive_lead 30
 set staging_pattern {*u_staging.*word_data*}
 set staging_delay 16
