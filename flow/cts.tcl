@@ -50,11 +50,13 @@ proc port_behind {net} {
   }
 }
 # port registers
-# The receive registers of each clock are built a lead before the rest of their clock and
-# its output registers at the mean of all its registers, so that the receive registers sit
+# The receive registers of each clock get a lead over the rest of their clock, and its
+# output registers sit at the mean of all its registers, so that the receive registers sit
 # receive_lead before that mean (specification, Clock tree, power and test). The receive
 # registers are about half of the clk domain, so the lead over the rest is about twice
-# receive_lead.
+# receive_lead. The tree is built balanced, and the lead comes from delay cells in front of
+# the subtrees that hold no receive register: latency targets on the registers' clock pins
+# made the tree builder split the free-running leaves by target and cost 0.9 mW at TT.
 proc data_ports {direction} {
   set ports {}
   foreach port [get_ports -filter "direction == $direction" *] {
@@ -83,6 +85,7 @@ foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
   }
 }
 set register_group {}
+set lead_targets {}
 foreach clock {clk axi_clk} {
   set receive {}
   set output {}
@@ -108,21 +111,15 @@ foreach clock {clk axi_clk} {
   puts [format "cts: %s receive %d, output %d, rest %d; receive %.1f ps and output %.1f ps before the rest" \
     $clock [llength $receive] [llength $output] [llength $rest] $rest_lead $output_lead]
   foreach name $receive {
-    set_clock_latency 0 [get_pins $name/CLK]
     dict set register_group $name receive
   }
   foreach name $output {
-    set_clock_latency [expr {$rest_lead - $output_lead}] [get_pins $name/CLK]
     dict set register_group $name output
   }
   foreach name $rest {
-    set latency $rest_lead
-    if {[string match $staging_pattern $name]} {
-      set latency [expr {$rest_lead + $staging_delay}]
-    }
-    set_clock_latency $latency [get_pins $name/CLK]
     dict set register_group $name rest
   }
+  dict set lead_targets $clock [list $rest_lead [expr {$rest_lead - $output_lead}]]
 }
 
 # tree at SS, clock wires priced as M5
@@ -137,7 +134,233 @@ foreach port {clk axi_clk} {
   }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters -latency_as_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+
+# the lead
+proc register_kind {inst} {
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  if {![dict exists $::register_group $name]} {
+    return x
+  }
+  return [dict get {receive r output o rest s} [dict get $::register_group $name]]
+}
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# A leaf that drives registers of more than one group keeps its receive registers, and each
+# other group moves to a copy of the leaf buffer fed from the same net.
+proc split_leaves {} {
+  set block [ord::get_db_block]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {![string match SDFH* [[$sink getMaster] getName]]} {
+        set groups {}
+        break
+      }
+      dict lappend groups [register_kind $sink] $iterm
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set keep [expr {[dict exists $groups r] ? "r" : [lindex [dict keys $groups] 0]}]
+    dict for {group iterms} $groups {
+      if {$group eq $keep} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$group"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_$group"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+      incr made
+    }
+  }
+  puts "cts: $made leaves split by register group"
+}
+# register groups below a net, through buffers, delay cells and clock gates; x marks a sink
+# that is not a flip-flop of this clock's groups
+proc groups_below {net} {
+  global groups_of children_of visited
+  set groups {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set groups [register_kind $inst] 1
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    } elseif {[string match fakeram* $master] || [string match DLL* $master]} {
+      dict set groups x 1
+    } elseif {![dict exists $visited [$inst getName]]} {
+      # buffers, delay cells, clock gates and the clock muxes pass the clock on
+      dict set visited [$inst getName] 1
+      set output [driver_iterm_of_inst $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend children [[$output getNet] getName]
+        foreach group [groups_below [$output getNet]] {
+          dict set groups $group 1
+        }
+      }
+    }
+  }
+  dict set groups_of [$net getName] [lsort [dict keys $groups]]
+  dict set children_of [$net getName] $children
+  return [dict keys $groups]
+}
+proc driver_iterm_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# the highest nets below which every register is of the group
+proc group_roots {net_name group} {
+  global groups_of children_of
+  set groups [dict get $groups_of $net_name]
+  if {$groups eq $group || $groups eq [lsort [list $group x]]} {
+    return [list $net_name]
+  }
+  if {[lsearch $groups $group] < 0} {
+    return {}
+  }
+  set roots {}
+  foreach child [dict get $children_of $net_name] {
+    lappend roots {*}[group_roots $child $group]
+  }
+  return $roots
+}
+proc register_clock_pins_below {net_name} {
+  set pins {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins [get_pins "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
+      } elseif {[string match BUF* $master] || [string match HB* $master] ||
+                ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [driver_iterm_of_inst $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival_of {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# Delay cells go in front of each such subtree's root cell until its registers' mean arrival
+# is the target after the receive registers' mean.
+proc build_lead {clock} {
+  global groups_of children_of
+  set block [ord::get_db_block]
+  lassign [dict get $::lead_targets $clock] rest_target output_target
+  set groups_of {}
+  set children_of {}
+  set ::visited {}
+  set root [[[$block findBTerm $clock] getNet] getName]
+  groups_below [$block findNet $root]
+  set receive_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[dict exists $::receive_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend receive_pins $pin
+    }
+  }
+  set cells 0
+  set subtrees 0
+  set worst_miss 0.0
+  foreach {group target} [list s $rest_target o $output_target] {
+    foreach net_name [group_roots $root $group] {
+      set pins [register_clock_pins_below $net_name]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set driver [driver_iterm [$block findNet $net_name]]
+      set driver_inst [$driver getInst]
+      set input_pin [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+      set first [get_pins "[string map {\\[ [ \\] ]} [$driver_inst getName]]/$input_pin"]
+      set base [string map {. _ [ _ ] _ \\ {}} $net_name]
+      incr subtrees
+      for {set step 0} {$step < $::lead_steps} {incr step} {
+        estimate_parasitics -placement
+        set need [expr {$target - ([mean_arrival_of $pins] - [mean_arrival_of $receive_pins])}]
+        if {$need < $::lead_tolerance} {
+          break
+        }
+        set cell [expr {$need > $::lead_fine_above ? [lindex $::lead_cells 0] : [lindex $::lead_cells 1]}]
+        set delay [insert_buffer -buffer_cell $cell -load_pins [list $first] \
+          -buffer_name lead_${base}_$step -net_name lead_${base}_$step]
+        set first [get_pins "[get_full_name $delay]/A"]
+        incr cells
+      }
+      estimate_parasitics -placement
+      set miss [expr {$target - ([mean_arrival_of $pins] - [mean_arrival_of $receive_pins])}]
+      if {abs($miss) > abs($worst_miss)} {
+        set worst_miss $miss
+      }
+    }
+  }
+  puts [format "cts: %s lead of %.1f ps (rest) and %.1f ps (output) after the receive registers: %d delay cells on %d subtrees, largest miss %.1f ps" \
+    $clock $rest_target $output_target $cells $subtrees $worst_miss]
+}
+set_estimate_rc
+set_wire_rc -clock -layer $clock_wire_layer
+split_leaves
+detailed_placement
+unset_dont_use [get_lib_cells $lead_cells]
+foreach clock {clk axi_clk} {
+  build_lead $clock
+}
+set_dont_use [get_lib_cells $lead_cells]
+detailed_placement
 
 # each sram clock pin joins the nearest leaf net that the same clock net feeds through buffers alone
 proc buffered_root {net} {
@@ -148,7 +371,8 @@ proc buffered_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || !([string match BUF* [[$driver getMaster] getName]] ||
+                           [string match HB* [[$driver getMaster] getName]])} {
       return [$net getName]
     }
     set net [[$driver findITerm A] getNet]
@@ -234,7 +458,16 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clock_buffer]
   set clock_net [odb::dbNet_create $block ${name}_clock]
   $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  # above the lead's delay cells, if any: the SRAMs stay with the receive registers
+  set above [[$leaf_driver findITerm A] getNet]
+  while {1} {
+    set driver [driver_iterm $above]
+    if {$driver eq "" || ![string match HB* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $above
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]

@@ -256,11 +256,15 @@ set clock_wire_layer M5
 set clock_max_slew 65
 set clock_max_skew 30
 set sram_clock_pin clk
-# receive registers ahead of their clock's mean at SS, and the staging register's delay
-# after the rest of axi_clk (specification, Clock tree, power and test)
-set receive_lead 30
+# receive registers ahead of their clock's mean at SS (specification, Clock tree, power and
+# test), built by delay cells in front of the other subtrees: coarse steps while more than
+# lead_fine_above ps are missing, fine ones after, and done within lead_tolerance ps
+set receive_lead 33
+set lead_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set lead_fine_above 30
+set lead_tolerance 5
+set lead_steps 8
 set staging_pattern {*u_staging.*word_data*}
-set staging_delay 16
 set scan_mux_step 10
 
 # scan re-order: a hop into another leaf costs as much as this many um of wire, and each ps
