@@ -202,9 +202,9 @@ proc repair_hold_on_signoff_parasitics {name margin rounds} {
       set old_master [lindex [dict get $before $inst_name] 0]
       set new_master [[$inst getMaster] getName]
       if {[string match HB* $new_master] && ![string match HB* $old_master]} {
-        set name [string map {\\[ [ \\] ]} $inst_name]
-        replace_cell $name $old_master
-        set_dont_touch [get_cells $name]
+        set cell_name [string map {\\[ [ \\] ]} $inst_name]
+        replace_cell $cell_name $old_master
+        set_dont_touch [get_cells $cell_name]
         puts "$::eco_stage: $inst_name kept as $old_master, not $new_master"
       }
     }
