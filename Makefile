@@ -502,6 +502,17 @@ hold_report:
 	  done; \
 	done
 
+# the hold report refuses parasitics that are not of the layout: here the final SPEF with one
+# cell-driven net's parasitics left out, as a SPEF of an earlier state leaves out new nets
+hold_report_faults:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/11_eco.spef)
+	mkdir -p $(OWN_CHECKS_DIR)/hold_bad
+	python3 scripts/spef_drop_net.py $(LAYOUT_DIR)/11_eco.spef $(OWN_CHECKS_DIR)/hold_bad/dropped.spef
+	! HOLD_DB=$(LAYOUT_DIR)/11_eco.odb HOLD_SPEF=$(OWN_CHECKS_DIR)/hold_bad/dropped.spef HOLD_CORNER=FF HOLD_MODE=func \
+	  $(LAYOUT_RUN) scripts/hold_classes.tcl > $(OWN_CHECKS_DIR)/hold_bad/func.log 2>&1
+	grep -h 'is not of this layout' $(OWN_CHECKS_DIR)/hold_bad/func.log
+	@echo "PASS: the hold report refuses a SPEF with one net's parasitics left out"
+
 # the flow's hold slack against sign-off's on each mode's worst 100 hold ends at FF, on the
 # parasitics of the flow's last hold repair (the last whole sign-off's tables)
 SIGNOFF_TIMING := build/signoff/$(TOP)/timing
@@ -528,7 +539,7 @@ flow_slacks_faults:
 	grep -q '^FAIL flow_slacks [a-z]* FF: [1-9]' $(OWN_CHECKS_DIR)/flow_slacks_bad.log
 	@echo "PASS: the flow's hold figure on the router's own extraction fails the comparison with sign-off"
 
-.PHONY: hold_report flow_slacks flow_slacks_faults
+.PHONY: hold_report hold_report_faults flow_slacks flow_slacks_faults
 
 # kit-update ECO on the frozen routed database, timed without the claim-loop margin that
 # the frozen design keeps for it
@@ -581,7 +592,7 @@ signoff_eco:
 .PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report check_views \
+SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report hold_report_faults check_views \
 	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views

@@ -2,6 +2,7 @@
 # hold ends of that mode (SLACK_SIGNOFF, its table of slacks), on the parasitics that the
 # flow's last hold repair read (SLACK_SPEF), or on the router's own extraction (router)
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/spef_match.tcl
 
 foreach name {SLACK_MODE SLACK_SIGNOFF} {
   if {![info exists ::env($name)]} {
@@ -36,6 +37,7 @@ if {$spef eq "router"} {
     error "no SPEF $spef"
   }
   read_spef $spef
+  check_spef_matches $spef
 }
 read_sdc [mode_sdc_file $mode]
 if {$mode ne "func"} {

@@ -2,6 +2,7 @@
 # hold timing of each class at one corner (HOLD_CORNER, default FF) in one mode (HOLD_MODE),
 # on the parasitics of HOLD_SPEF where it is set
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/spef_match.tcl
 
 foreach name {HOLD_DB} {
   if {![info exists ::env($name)]} {
@@ -34,6 +35,7 @@ if {[info exists ::env(HOLD_ESTIMATE)]} {
     error "no SPEF $::env(HOLD_SPEF)"
   }
   read_spef $::env(HOLD_SPEF)
+  check_spef_matches $::env(HOLD_SPEF)
 } else {
   extract_wires $kit(rcx_rules)
 }
