@@ -367,19 +367,104 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# clock pins on the nearest leaf of their own tree, the leaves being the nets at the clock
-# pins of the registers that share the new register's clock in the synthesis
+# clock pins on the nearest leaf of their own tree that drives registers of the new
+# register's group alone. The tree stage groups a clock's registers as receive registers
+# (behind a data input port), output registers (before a data output port) and the rest,
+# and builds each group at its own place against the clock's mean (specification, Clock
+# tree, power and test); a new receive register on a leaf of the rest lands outside
+# sign-off's window for registers on port paths.
+proc data_ports {direction} {
+  set ports {}
+  foreach port [get_ports -filter "direction == $direction" *] {
+    set name [get_name $port]
+    if {$name in {clk axi_clk scan_clk test_mode scan_enable} || $name in $::reset_ports ||
+        [string match scan_* $name]} {
+      continue
+    }
+    lappend ports $port
+  }
+  return $ports
+}
+proc sta_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+set receive_cells {}
+foreach cell [get_fanout -from [data_ports input] -endpoints_only -only_cells] {
+  dict set receive_cells [get_full_name $cell] 1
+}
+set output_cells {}
+foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
+  dict set output_cells [get_full_name $cell] 1
+}
+proc register_group {name} {
+  if {[dict exists $::receive_cells $name]} {
+    return receive
+  }
+  if {[dict exists $::output_cells $name]} {
+    return output
+  }
+  return rest
+}
+# the net above a leaf through buffers and delay cells: the clock gate's or the clock mux's
+# output, which a new register must share with its peers
+proc gate_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([string match BUF* [[$driver getMaster] getName]] ||
+                           [string match HB* [[$driver getMaster] getName]])} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+# every leaf of a flip-flop, with the group and clock of its flip-flops, or "mixed"
+set leaf_group {}
+foreach leaf_inst [$block getInsts] {
+  if {![string match SDF* [[$leaf_inst getMaster] getName]] || [lsearch -exact $new_flops $leaf_inst] >= 0} {
+    continue
+  }
+  set net [[$leaf_inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [sta_name $leaf_inst]
+  set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]
+  set kind [list [register_group $name] $clocks]
+  if {![dict exists $leaf_group [$net getName]]} {
+    dict set leaf_group [$net getName] $kind
+  } elseif {[dict get $leaf_group [$net getName]] ne $kind} {
+    dict set leaf_group [$net getName] mixed
+  }
+}
 foreach inst $new_flops {
-  set leaves {}
+  set peer_clocks {}
+  set roots {}
   foreach peer $clock_peers($inst) {
     set peer_inst [$block findInst $peer]
     if {$peer_inst eq "NULL"} {
       error "clock peer $peer of [$inst getName] is not in the database"
     }
+    set peer_clocks [lmap clock [get_property [get_pins [sta_name $peer_inst]/CLK] clocks] {get_name $clock}]
     set net [[$peer_inst findITerm CLK] getNet]
     if {$net ne "NULL"} {
-      dict set leaves [$net getName] $net
+      dict set roots [gate_root $net] 1
     }
+  }
+  set group [register_group [sta_name $inst]]
+  set leaves {}
+  dict for {net_name kind} $leaf_group {
+    set net [$block findNet $net_name]
+    if {$kind eq [list $group $peer_clocks] && [dict exists $roots [gate_root $net]]} {
+      dict set leaves $net_name $net
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    error "no clock leaf of $peer_clocks drives $group registers alone, for [$inst getName]"
   }
   set best ""
   dict for {name net} $leaves {
@@ -409,7 +494,7 @@ foreach inst $new_flops {
   if {$domain($inst) eq ""} {
     error "no chain holds a clock peer of [$inst getName]"
   }
-  puts "sector_enable: [$inst getName] on $domain($inst), leaf [$best getName]"
+  puts "sector_enable: [$inst getName] on $domain($inst), $group register, leaf [$best getName]"
 }
 
 proc domain_flops {clock} {
