@@ -351,6 +351,94 @@ proc build_lead {clock} {
   puts [format "cts: %s lead of %.1f ps (rest) and %.1f ps (output) after the receive registers: %d delay cells on %d subtrees, largest miss %.1f ps" \
     $clock $rest_target $output_target $cells $subtrees $worst_miss]
 }
+# The balanced tree leaves its leaves some 30 ps apart, which puts early receive registers
+# outside sign-off's port-register window. Each leaf whose registers arrive more than
+# lead_tolerance early against their group's place gets delay cells in front of its driver,
+# all leaves a round, until none is early.
+proc even_leaves {clock} {
+  set block [ord::get_db_block]
+  lassign [dict get $::lead_targets $clock] rest_target output_target
+  set targets [dict create r 0.0 o $output_target s $rest_target]
+  set receive_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[dict exists $::receive_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend receive_pins $pin
+    }
+  }
+  # each leaf of a single group: the net, the group, its registers' clock pins
+  set leaves {}
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set groups {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        set groups {}
+        break
+      }
+      set pin_name "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"
+      if {![dict exists $clock_pins $pin_name]} {
+        set groups {}
+        break
+      }
+      dict set groups [register_kind $inst] 1
+      lappend pins [get_pins $pin_name]
+    }
+    if {[dict size $groups] != 1 || [dict exists $groups x]} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set input_pin [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+    lappend leaves [list [$net getName] [dict keys $groups] $pins \
+      [get_pins "[string map {\\[ [ \\] ]} [$driver_inst getName]]/$input_pin"]]
+  }
+  set cells 0
+  set firsts {}
+  for {set round 0} {$round < $::lead_steps} {incr round} {
+    estimate_parasitics -placement
+    set receive_mean [mean_arrival_of $receive_pins]
+    set added 0
+    set worst 0.0
+    foreach leaf $leaves {
+      lassign $leaf net_name group pins driver_pin
+      set need [expr {[dict get $targets $group] - ([mean_arrival_of $pins] - $receive_mean)}]
+      if {$need > $worst} {
+        set worst $need
+      }
+      if {$need < $::lead_tolerance} {
+        continue
+      }
+      set first [expr {[dict exists $firsts $net_name] ? [dict get $firsts $net_name] : $driver_pin}]
+      set cell [expr {$need > $::lead_fine_above ? [lindex $::lead_cells 0] : [lindex $::lead_cells 1]}]
+      set base [string map {. _ [ _ ] _ \\ {}} $net_name]
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $first] \
+        -buffer_name even_${base}_$round -net_name even_${base}_$round]
+      dict set firsts $net_name [get_pins "[get_full_name $delay]/A"]
+      incr added
+    }
+    puts [format "cts: %s leaves evened, round %d: %d delay cells, the earliest leaf %.1f ps early" \
+      $clock $round $added $worst]
+    incr cells $added
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "cts: $clock [llength $leaves] leaves evened with $cells delay cells"
+}
 set_estimate_rc
 set_wire_rc -clock -layer $clock_wire_layer
 split_leaves
@@ -358,6 +446,7 @@ detailed_placement
 unset_dont_use [get_lib_cells $lead_cells]
 foreach clock {clk axi_clk} {
   build_lead $clock
+  even_leaves $clock
 }
 set_dont_use [get_lib_cells $lead_cells]
 detailed_placement
