@@ -408,9 +408,12 @@ proc even_leaves {clock} {
   }
   set cells 0
   set firsts {}
+  # the receive registers' mean as the lead left it, so that evening their own early leaves
+  # does not move the others' aim
+  estimate_parasitics -placement
+  set receive_mean [mean_arrival_of $receive_pins]
   for {set round 0} {$round < $::lead_steps} {incr round} {
     estimate_parasitics -placement
-    set receive_mean [mean_arrival_of $receive_pins]
     set added 0
     set worst 0.0
     foreach leaf $leaves {

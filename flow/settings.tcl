@@ -259,7 +259,7 @@ set sram_clock_pin clk
 # receive registers ahead of their clock's mean at SS (specification, Clock tree, power and
 # test), built by delay cells in front of the other subtrees: coarse steps while more than
 # lead_fine_above ps are missing, fine ones after, and done within lead_tolerance ps
-set receive_lead 33
+set receive_lead 24
 set lead_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 set lead_fine_above 30
 set lead_tolerance 5
