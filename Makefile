@@ -244,7 +244,8 @@ $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.v &
 # last violations mended on the routed database
 $(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/10_final.odb $(call content,flow/eco.tcl flow/hold.tcl flow/eco_steps.tcl flow/extract.tcl)
 	$(call LAYOUT,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
-	$(call LAYOUT,flow/hold.tcl,$(LAYOUT_DIR)/11_hold.log)
+	FLOW_HOLD_CORNER=SS FLOW_HOLD_NAME=11_eco_hold_ss $(call LAYOUT,flow/hold.tcl,$(LAYOUT_DIR)/11_hold_ss.log)
+	FLOW_HOLD_INPUT=$(LAYOUT_DIR)/11_eco_hold_ss.odb $(call LAYOUT,flow/hold.tcl,$(LAYOUT_DIR)/11_hold.log)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call content,scripts/merge_gds.py)
 	python3 scripts/merge_gds.py --kit $(KIT_DIR) --def $(LAYOUT_DIR)/final.def --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
@@ -557,7 +558,8 @@ $(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl 
 
 $(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl flow/hold.tcl flow/eco_steps.tcl flow/extract.tcl)
 	$(UPDATE_ENV) FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
-	$(UPDATE_ENV) $(call LAYOUT,flow/hold.tcl,$(UPDATE_DIR)/11_hold.log)
+	$(UPDATE_ENV) FLOW_HOLD_CORNER=SS FLOW_HOLD_NAME=11_eco_hold_ss $(call LAYOUT,flow/hold.tcl,$(UPDATE_DIR)/11_hold_ss.log)
+	$(UPDATE_ENV) FLOW_HOLD_INPUT=$(UPDATE_DIR)/11_eco_hold_ss.odb $(call LAYOUT,flow/hold.tcl,$(UPDATE_DIR)/11_hold.log)
 
 $(UPDATE_DIR)/final.gds: $(UPDATE_DIR)/final.def $(call content,scripts/merge_gds.py)
 	python3 scripts/merge_gds.py --kit $(UPDATE_KIT) --def $(UPDATE_DIR)/final.def --out $@ 2>&1 | tee $(UPDATE_DIR)/final_gds.log
