@@ -341,7 +341,9 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
      - medium
      - The SRAM wrappers stay as released. The capture cycle's hold on the
        write-data pins is fixed at its cause, in the clock tree: the staging
-       register's clock is built to arrive with the bank SRAMs' clocks, and
+       register's clock arrives with the bank SRAMs' clocks or after them
+       (about 40 ps after at FF in ``capture``, since the SRAMs' clock
+       buffers hang above the delay cells that build R22's lead), and
        ``scan_clk``'s branches into the two clock muxes are matched to the
        functional clocks' difference.
      - ``make hold_report`` by class in ``capture`` before and after; sign-off
@@ -358,9 +360,9 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
        port-register window at every corner (specification, Clock tree,
        power and test). The hold that the lead costs on the aligner's
        outgoing paths and the setup on the input paths are budgeted.
-     - trial tree with the count by class (run H2); sign-off clocks check at
-       every corner; hold on the paths into the road-select SRAM in the
-       routed run
+     - trial tree with the count by class (runs H2 and H3); sign-off clocks
+       check at every corner; hold on the paths into the road-select SRAM in
+       the routed run
    * - R23
      - The frozen setup slack at SS moved between +7.1 and +22.3 ps over
        rebuilds of the same RTL and floorplan, so a floor at release 1.1's

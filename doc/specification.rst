@@ -602,23 +602,36 @@ input end sees the early reference clock against its own late clock. At FF,
 with clock arrivals near 230 ps, the derates of the two clock paths take about
 25 ps, the hold uncertainty 8 ps and the hold time about 5 ps, against about
 16 ps from the input pin and port buffer. A receive register at the mean is
-therefore about 22 ps short. The tree builds the input receive registers a
-lead before their clock's mean instead, and the output registers at the mean.
-The receive registers are about half of the ``clk`` domain (4,371 of 8,186),
-so moving them moves the mean by half as much, and the lead over the rest of
-the domain is about 2.2 times the lead over the mean. The lead is asked as
-30 ps at SS, which leaves the receive registers inside sign-off's window for
-registers on port paths (5% of the period, 44.6 ps) at every corner, and it
-comes to about 17 ps at FF. The rest of the shortfall, about 5 ps, is one
-small delay cell on the port bit, shared by the bit's two receive registers.
-The lead costs hold on the aligner's outgoing paths, whose registers launch
-early into a later domain, and setup on the input paths. The road-select
-SRAM's address pins keep over 30 ps of hold at FF, and the input paths over
-55 ps of setup at SS.
+therefore about 22 ps short. The input receive registers are built a lead
+before their clock's mean instead, and the output registers at the mean. The
+receive registers are about half of the ``clk`` domain (4,371 of 8,186), so
+moving them moves the mean by half as much, and the lead over the rest of the
+domain is about 2.2 times the lead over the mean. The tree is built balanced;
+then each subtree that holds no receive register gets delay cells in front of
+its root until its registers' mean arrival at SS is that lead after the
+receive registers' (the output registers' subtrees to the output registers'
+place), a leaf that drives registers of more than one group being split
+first. Asked of the tree builder as latency targets on the registers, the
+same lead split the free-running leaves by target and cost 0.9 mW at TT. The
+balanced tree leaves whole leaves some 30 ps apart, so every leaf that is
+more than 5 ps early against its group's place then gets delay cells too.
+The routes spread the leaves by up to about 17 ps more, and sign-off's window
+for registers on port paths is 5% of the period (44.6 ps) around the mean of
+all the clock's registers, so the lead is asked as 24 ps at SS: the receive
+registers sit about 21 ps before the mean at SS, the earliest about 38 ps,
+and about 11 ps before it at FF, since the delay cells lose more of their
+delay from SS to FF than the tree's buffers. The rest of the shortfall,
+about 11 ps, is taken by hold buffers on the port bits. The lead costs hold
+on the aligner's outgoing paths, whose registers launch early into a later
+domain, and setup on the input paths.
 
-The staging register's clock is asked 16 ps at SS after the rest of the
-``axi_clk`` domain, so that it arrives with the bank SRAMs' clocks, whose own
-buffers hang one level above a register leaf. In the capture cycle
+The SRAMs' clock buffers hang above those delay cells, one level above a
+register leaf, so the SRAMs arrive with the receive registers, before the
+rest of their domain: the registers beside them launch later into their
+address and enable pins, which gains hold there. The staging register is part
+of the rest of the ``axi_clk`` domain and arrives about 40 ps after the bank
+SRAMs' clocks at FF in the capture cycle, on the side of hold at the write
+data pins; it never changes at a functional write edge. In the capture cycle
 ``scan_clk`` drives both trees through the clock muxes, so its branch into
 the earlier tree's mux is delayed by the difference that the functional
 clocks have at the muxes, and the trees then line up as they do in the
@@ -639,7 +652,8 @@ hold buffers whose worst slack covers twice their own delay and a 1 ps margin
 are taken out, one of each chain at a time, because the estimates padded many
 paths that the routes made faster, and hold is repaired last to 1 ps, in a
 timing session that takes a gate's inputs one by one as sign-off's timer
-does. There the flow reads sign-off's worst 100 hold
+does, one corner a session: SS first, where the port paths keep the least
+hold with the lead as built, then FF. There the flow reads sign-off's worst 100 hold
 ends of each mode within 1 ps. The kit's HB delay cells are free for hold
 repair alone, because they give a buffer's delay in less area. The flow reads
 the constraints again after every extraction and every change to the trees,

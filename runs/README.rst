@@ -474,3 +474,113 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,439.8 um2 of cells; 131.4 mW at TT
      - ``release_1_2.rst``
+   * - S25
+     - 0c41a35 (layout of E8)
+     - ``signoff run signoff/station_correlator_eco.toml --record``: SIGNOFF
+       PASS, 29 checks
+     - +24.0 (without the claim-loop margin)
+     - 0.0
+     - +1.2
+     - 0
+     - 0 (deck)
+     - 6,441.1 um2 of cells; 131.5 mW at TT
+     - ``release_1_2.rst``
+   * - S26
+     - 0c41a35 (layout of SE6)
+     - ``signoff run signoff/station_correlator_sector_enable.toml
+       --record``: SIGNOFF FAIL on clocks alone: 12 of 4,448 port registers
+       outside the window at SS in ``func``, the new receive registers
+       ``crossing_sectors`` 48.0 ps after the mean against 44.55 ps
+     - +14.6 (without the claim-loop margin)
+     - 0.0
+     - +1.2
+     - 0
+     - 0 (deck)
+     - 6,464.2 um2 of cells; 131.6 mW at TT; figures replaced in the record
+     - ``release_1_2.rst``
+   * - H3, Q0 to Q6
+     - 29af0b5 to 34c86fa
+     - power at TT: sign-off's power check on R6 (Q0), then trials of the
+       tree stage from R12's placement, judged by the clock network's power
+       on placement estimates and the hold buffers of the stage
+     -
+     -
+     -
+     -
+     -
+     - Q6: clock network 3.00 mW against 3.64 (R12) and 3.09 (R6); 2,060
+       hold buffers at the stage against 2,373
+     - ``h3_power.rst``
+   * - R13, E9, SE7, SE8
+     - 3605fc1 (SE8: e3f2bb7)
+     - frozen layout with the lead from delay cells, its kit-update ECO and
+       two sector-enable ECOs on E9: SE7 put the new receive registers on a
+       delayed leaf (65 ps after the mean at SS), SE8 on a leaf of receive
+       registers
+     - +32.4 (R13, S27)
+     - 0.0
+     - +1.0 (R13, S27)
+     - 0
+     - 0 (router)
+     - R13: 2,806 hold buffers (232.7 um2); SE7 and SE8: 323 gates
+     - ``release_1_2.rst``
+   * - S27
+     - 3605fc1 (layout of R13)
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       FAIL on clocks alone, 158 of 4,436 port registers outside the window
+       at SS; figures not kept in the record
+     - +32.4
+     - 0.0
+     - +1.0
+     - 0
+     - 0 (deck)
+     - 6,397.8 um2 of cells; 130.3 mW at TT
+     - ``h3_power.rst``
+   * - R14, R15, R16
+     - c6ed864, a547d3f (R15 with the lead at 27 ps)
+     - the leaves evened, then smaller leads; probe at SS: the earliest
+       receive register 46.0, 45.0 and 38.1 ps before the mean (window
+       44.55 ps)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - R16: 2,478 hold buffers (209.1 um2)
+     - ``h3_power.rst``
+   * - S30
+     - a547d3f (layout of R16)
+     - ``signoff run signoff/station_correlator.toml --record``: slack fails
+       hold at SS in ``shift`` and ``capture`` by 0.002 ps on one input end
+     -
+     -
+     - -0.002 at SS
+     -
+     -
+     - see ``release_1_2.rst``
+     - ``release_1_2.rst``
+   * - R17
+     - 672d478 (R16's ECO stage, last hold sessions at SS then FF, run by
+       hand with the committed scripts)
+     - one hold buffer added at SS; S31, sign-off's slack check alone on
+       it: 54 of 54 pass
+     - +10.0 (S31)
+     - 0.0
+     - +1.15 at FF, +3.0 at SS (S31)
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - O2
+     - 3605fc1 (layouts of R13 and E9; not repeated on R16)
+     - the 15 own checks of ``make signoff`` besides its sign-offs (with
+       ``make hold_report_faults``), and the clock-tree check's fault
+       cases: 16 of 16 pass
+     -
+     -
+     -
+     -
+     -
+     - SLVT 2.96%; utilization 57.1% placed, 58.2% routed; clock slew 68.7
+       ps at SS; ``axi_clk`` -8.0 ps against ``clk`` at SS
+     - ``release_1_2.rst``

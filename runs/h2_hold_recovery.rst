@@ -240,6 +240,15 @@ R12 at commit ``0c41a35``, on the SPEF of its last hold repair:
 The kit-update layout E8 built on it has 3,115 hold buffers (254.6 um2) and
 the sector-enable layout SE6 3,117 (254.7 um2).
 
+Found later (H3): the last hold session wrote its final SPEF under a hold
+buffer's name, because a loop in it reused the stage's name, so
+``11_eco.spef``, which this table and ``make flow_slacks`` read, was an
+earlier extraction and not R12's final one. The counts above are of R12's
+database and stand; the worst-hold column and the flow-against-sign-off
+figures below are therefore not of R12's final parasitics. Both reports now
+refuse a SPEF that is not of the layout, and the release record gives R13's
+on its own final SPEF.
+
 Of the SRAM class, 514 buffers remain on the bank SRAMs' write-data pins,
 against 1,268 in R6. The staging register's lead on those pins is not
 cured: with the launch and capture clocks on different trees, the derates of

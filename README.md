@@ -18,7 +18,9 @@ functional ECO on that layout that adds the SECTOR_ENABLE register.
 The placed design, with its macros, pins and placement density, is in
 [runs/layout.png](runs/layout.png), and the cells that the sector-enable ECO
 added, drawn alone over the macros, in
-[runs/layout_sector_enable.png](runs/layout_sector_enable.png).
+[runs/layout_sector_enable.png](runs/layout_sector_enable.png). The routed
+picture is of R16 and the sector-enable one of SE8, both of release 1.2's
+build (`make picture_routed`, `make sector_enable_picture`).
 
 **Status.** Release 1.1 is commit `423bffa`
 ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff
@@ -39,12 +41,18 @@ README named a tag `v1.0` that was never kept).
 Release 1.2, hold recovery, is being built and is not yet released. It
 rebuilds the layouts from the frozen RTL with a changed clock tree, scan
 order and hold repair ([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)),
-and redoes the kit-update ECO and the sector-enable ECO on them, the latter
-adding only the logic that differs from the layout
+builds the input receive registers' lead from delay cells instead of the tree
+builder's latency targets, which cost 0.9 mW at TT
+([runs/h3_power.rst](runs/h3_power.rst)), and redoes the kit-update ECO and
+the sector-enable ECO on them, the latter adding only the logic that differs
+from the layout
 ([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). Its
-record is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs,
-the commit and what is still to run. Until its release run, the table below
-gives release 1.1's figures.
+frozen layout as built by make is R16 (commit `a547d3f`), and R17 is R16's
+ECO stage with the last hold repair at SS as well as FF (commit `672d478`,
+run by hand with the committed scripts); the ECOs are not yet built on
+them. Its record is [runs/release_1_2.rst](runs/release_1_2.rst), which
+names the runs, the figures against each target and what is still to run.
+Until its release run, the table below gives release 1.1's figures.
 
 Timing the capture cycle showed a hold miss on the released layout, so the
 flow changed and the frozen and kit-update layouts no longer rebuild bit for
@@ -113,20 +121,25 @@ release 1.2 findings R20 to R24, each with its test or run; the table reload
 bench after scan test; the sector-enable bench's cases around slot 0 and the
 model's link-word cycle; the comparison of the flow's hold figure with
 sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its fault
-case; the clock-tree check's planted balance fault; for release 1.2, the
-rebuilt frozen layout R11 with 3,102 hold buffers against 10,052, its
-kit-update ECO E7 and its sector-enable ECO SE5, with the own checks that
-`make signoff` runs on them.
+case; the clock-tree check's planted balance fault; the hold report's and
+that comparison's refusal of a SPEF that is not of the layout, with its
+fault case; for release 1.2, the rebuilt frozen layout R13 with 2,806 hold
+buffers against 10,052 and its kit-update ECO E9, with the own checks that
+`make signoff` runs on them (run O2), and its sector-enable ECO SE8 with
+its own check, equivalence and scan shift; R13 failed sign-off's
+port-register window (S27) and R16 replaces it.
 
-Open: release 1.2 has no release run yet, and the kit-update and
-sector-enable configurations of its layouts are checked by sign-off's slack,
-electrical, frozen and equivalence checks only, not yet by a whole recorded
-run ([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists
-one item:
+Open: release 1.2 is not signed off. R16, its frozen layout as built by
+make, misses hold at SS by 0.002 ps on one input end (S30); the fix, a last
+hold session at SS, is committed and was run by hand on R16 (R17), and the
+ECO layouts, their recorded sign-offs and the release run are still to come
+([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists one
+item:
 
-- `sector_enable_gates`: the sector-enable ECO adds 318 gates besides its 24
-  flip-flops and repair buffers (SE5), against at most 200. The aligner's
-  reference load now reads the theta events and SECTOR_ENABLE together, so
+- `sector_enable_gates`: the sector-enable ECO adds 323 gates besides its 24
+  flip-flops and repair buffers (SE8; 318 in SE5 and SE6), against at most
+  200. The aligner's reference load now reads the theta events and
+  SECTOR_ENABLE together, so
   the reference number and every per-sector compare behind it are new
   functions, and the patched synthesis builds the AXI read multiplexer anew.
   Reusing nets that a proof shows equal to layout nets (438 gates), keeping
@@ -135,22 +148,25 @@ one item:
 
 Known weaknesses, each with its figure and cause:
 
-- Power at TT on the simulated workload is 131.4 mW in the rebuilt frozen
-  layout (S22), 0.9 mW over release 1.1's 130.5 mW, although its cell area
-  fell from 7,015.9 to 6,439.8 um2. The cause is not yet traced; the ECO
-  configurations' power was not run.
-- The bank SRAMs' write-data pins still carry 514 hold buffers in the
-  rebuilt frozen layout (R11), against 1,268 in R6. The staging register's
-  clock is built 16 ps (SS) after the rest of `axi_clk`, but the launch and
-  capture clocks stay on different trees, and the derates of both stand
-  against the SRAM's 55 ps of hold in the capture cycle. Holding the SRAM
-  write enables low in `test_mode` would remove them, but it changes the
-  frozen RTL and leaves the macros' outputs fixed through scan test (design
-  review R21), so it was not done.
-- The link ports' bits still carry 1,802 hold buffers (R11, against 4,957
-  in R6). The receive registers are built about 17 ps before the mean at
-  FF, which leaves them inside sign-off's port-register window at SS; the
-  rest of the shortfall, about 5 ps a bit, is one small delay cell.
+- The bank SRAMs' clock buffers hang above the delay cells that build the
+  receive registers' lead, so the SRAMs arrive with the receive registers,
+  before the rest of their domain, and the staging register about 40 ps
+  after the bank SRAMs at FF in the capture cycle (R13). That is on the side of
+  hold at their write-data pins (103 hold buffers on SRAM pins in R16, against
+  1,360 in R6) and costs setup on the paths from the rest of the domain into
+  the SRAMs, which the tree stage's repair meets.
+- The link ports' bits still carry 2,099 hold buffers (R16, against 4,957
+  in R6). The receive registers sit about 11 ps before the mean at FF: the
+  window for registers on port paths (44.55 ps around the mean at SS) and
+  the spread of the leaves after routing (the earliest receive register 38
+  ps before the mean at SS) leave no room for more lead.
+- Setup at SS in `func` is +10.0 ps on R17 (S31, claim-loop margin kept),
+  against +19.9 ps in release 1.1 and +32.4 ps on R13 with the larger lead
+  (S27); the paths that set it were not read yet.
+- The lead's delay cells and the evening of the leaves work on placement
+  estimates at SS; the routes move leaves by up to about 17 ps against them.
+  Evening on the routed parasitics, as the crossing balance already does,
+  would allow more lead.
 - The crossing balance of `axi_clk` against `clk` is made twice: on
   placement estimates in the tree stage and again on sign-off's parasitics
   in the ECO stage, a delay buffer of about 25 ps at a time, since the
