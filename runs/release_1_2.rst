@@ -163,7 +163,10 @@ estimate. Only the frozen configuration has a layout of the final flow yet.
    * - flow's hold against sign-off's, worst 100 ends of each mode
      - within 1 ps
      - 2.5 ps apart (H1)
-     - not run on R16 or R17 (R12's figure was read on a stale SPEF, H2)
+     - R16 against S30: largest +0.55 / +0.10 / +0.10 ps at FF, on R16's
+       final SPEF (``make flow_slacks``); R12's figure was read on a stale
+       SPEF (H2). At SS, where the check does not look, the flow read one
+       input end at +0.46 ps that sign-off found at -0.002 ps
    * - setup at SS, ``func``
      - positive, claim-loop margin kept in the frozen one
      - +19.9 (S15), +12.3 (S16), +7.8 (S17)
