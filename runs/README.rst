@@ -550,8 +550,10 @@ sign-off's record check compares later runs with it.
      - ``h3_power.rst``
    * - S30
      - a547d3f (layout of R16)
-     - ``signoff run signoff/station_correlator.toml --record``: slack fails
-       hold at SS in ``shift`` and ``capture`` by 0.002 ps on one input end
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       FAIL: hold at SS in ``shift`` and ``capture`` by 0.002 ps on one
+       input end, and clocks: one port register 55.9 ps after the mean at SS
+       (window 44.55 ps); 130.3 mW at TT; figures not kept in the record
      -
      -
      - -0.002 at SS

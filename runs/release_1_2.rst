@@ -80,8 +80,13 @@ Floorplan and placement are the same DEFs from R12 on.
      - commit ``a547d3f``: the lead at 24 ps (final DEF ``a942d996``)
      - 2,478 hold buffers (209.1 um2); probe: receive registers 21.1 ps
        before the mean at SS, the earliest 38.1 ps, 10.6 ps at FF; S30
-       (``--record``): slack fails hold at SS in ``shift`` and ``capture``
-       by 0.002 ps on one input end (``theta_data[94]``), FF met
+       (``--record``): SIGNOFF FAIL on slack and clocks: hold at SS in
+       ``shift`` and ``capture`` missed by 0.002 ps on one input end
+       (``theta_data[94]``), FF met; one of 4,436 port registers
+       (``g_tile[0].u_tile.winner_clear[36]``, a register of the rest
+       group) 55.9 ps after the mean at SS against 44.55 ps; power 130.3 mW
+       at TT, cell area 6,367.7 um2, setup +10.0 ps; its figures are not
+       kept in the record
    * - R17
      - commit ``672d478``'s last hold sessions (SS, then FF) on R16's ECO
        stage, run by hand with the committed scripts in a scratch folder
@@ -186,6 +191,8 @@ estimate. Only the frozen configuration has a layout of the final flow yet.
 Not run yet
 -----------
 
-The make rebuild of R17 with the kit-update and sector-enable ECOs on it,
+A fix for the late port register of the rest group (S30), which the
+evening does not touch since it only delays early leaves; the make rebuild
+of R17 with the kit-update and sector-enable ECOs on it,
 their whole recorded sign-offs, ``make flow_slacks`` against them, and the
 release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``).

@@ -130,8 +130,11 @@ its own check, equivalence and scan shift; R13 failed sign-off's
 port-register window (S27) and R16 replaces it.
 
 Open: release 1.2 is not signed off. R16, its frozen layout as built by
-make, misses hold at SS by 0.002 ps on one input end (S30); the fix, a last
-hold session at SS, is committed and was run by hand on R16 (R17), and the
+make, misses hold at SS by 0.002 ps on one input end, and one register of
+the rest group on a port path sits 55.9 ps after the mean at SS against
+sign-off's 44.55 ps window (S30, power 130.3 mW); the hold fix, a last
+hold session at SS, is committed and was run by hand on R16 (R17), the
+late register has no fix yet, and the
 ECO layouts, their recorded sign-offs and the release run are still to come
 ([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists one
 item:
