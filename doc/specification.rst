@@ -603,7 +603,10 @@ with clock arrivals near 230 ps, the derates of the two clock paths take about
 25 ps, the hold uncertainty 8 ps and the hold time about 5 ps, against about
 16 ps from the input pin and port buffer. A receive register at the mean is
 therefore about 22 ps short. The input receive registers are built a lead
-before their clock's mean instead, and the output registers at the mean. The
+before their clock's mean instead, and the output registers at the mean. A
+scan chain's first and last flip-flops are on the scan ports' paths, which
+sign-off's window for registers on port paths counts too, so those that are
+not receive registers are built with the output registers. The
 receive registers are about half of the ``clk`` domain (4,371 of 8,186), so
 moving them moves the mean by half as much, and the lead over the rest of the
 domain is about 2.2 times the lead over the mean. The tree is built balanced;

@@ -396,6 +396,15 @@ set output_cells {}
 foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
   dict set output_cells [get_full_name $cell] 1
 }
+# the chains' first and last flip-flops, on the scan ports' paths, as the tree stage groups them
+foreach chain $chain_lines {
+  foreach end [lrange $chain 3 4] {
+    set name [string map {\\[ [ \\] ]} $end]
+    if {![dict exists $receive_cells $name]} {
+      dict set output_cells $name 1
+    }
+  }
+}
 proc register_group {name} {
   if {[dict exists $::receive_cells $name]} {
     return receive

@@ -84,6 +84,30 @@ foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
     dict set output_cells [get_full_name $cell] 1
   }
 }
+# A scan chain's first and last flip-flops are on port paths too (scan_in to SI, QN to
+# scan_out), and sign-off holds them to its port-register window: the tree builds those that
+# are not receive registers at the output registers' place, the mean.
+set channel [open $results_dir/5_scan_chains.txt]
+set chain_ends 0
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![regexp {^chain \d+ clock \S+ length \d+ first (\S+) last (\S+)$} $line -> first last]} {
+    error "unparsed line in $results_dir/5_scan_chains.txt: $line"
+  }
+  foreach end [list $first $last] {
+    set name [string map {\\[ [ \\] ]} $end]
+    if {![dict exists $receive_cells $name]} {
+      dict set output_cells $name 1
+    }
+    incr chain_ends
+  }
+}
+close $channel
+if {$chain_ends == 0} {
+  error "$results_dir/5_scan_chains.txt names no chain"
+}
 set register_group {}
 set lead_targets {}
 foreach clock {clk axi_clk} {
