@@ -356,7 +356,8 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
        it.
      - medium
      - The input receive registers are built a lead before their clock's
-       mean and the output registers at the mean, within sign-off's
+       mean and the output registers at the mean, with the scan chains'
+       first and last flip-flops, which are on the scan ports' paths, within sign-off's
        port-register window at every corner (specification, Clock tree,
        power and test). The hold that the lead costs on the aligner's
        outgoing paths and the setup on the input paths are budgeted.
