@@ -14,15 +14,16 @@ The block exists as three layouts. The frozen layout (``build/pnr``) is
 built from the RTL with the frozen kit. The layout after the kit-update ECO
 (``build/pnr_update``) is the frozen one changed in place for the updated kit,
 which bars the full-adder, half-adder and majority cells and raises the wire
-capacitance of M1 to M7 by 10%. The ECO replaced the 27 majority cells,
-resized 11 cells, added none and moved 21 (run E3), and is timed without the
+capacitance of M1 to M7 by 10%. The ECO replaced the 29 majority cells and
+added 3 hold buffers, and 22 of the 48,101 standard cells moved or were
+removed (run E10, own check in run O3). It is timed without the
 40 ps claim-loop margin that the frozen design kept for the update. The
-sector-enable layout (``build/pnr_sector_enable``, from release 1.1) is the
+sector-enable layout (``build/pnr_sector_enable``, since release 1.1) is the
 kit-update layout with the SECTOR_ENABLE register added by a functional ECO
-(run SE1): 1,358 cells added, 443 removed, 9 resized and 3 moved, 24 of the
+(run SE9): 366 cells added, 182 removed, 15 resized and none moved, 24 of the
 added cells flip-flops in the scan chains. Ports, pin positions and layers and
 the outline are the same in all three, as sign-off's frozen checks show (runs
-S12 and S13), so the top's floorplan and connections do not depend on the
+S33 and S34), so the top's floorplan and connections do not depend on the
 choice. The clock tree of the sector-enable layout differs from the others
 only by the 24 new flip-flops on existing leaves.
 
@@ -104,7 +105,7 @@ scan pairs are on M5 along the south edge. The north edge has no pins.
 
 .. generated pins: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R6): the block measures 337.122 x
+From the pin map of the frozen layout (run R18): the block measures 337.122 x
 170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
 
 .. list-table::
@@ -991,9 +992,9 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (3.2 ps at SS in run R6, 0.6 ps after the kit-update
-ECO in run E3 and 2.0 ps after the sector-enable ECO in run SE1, from the own
-clock-tree check). The insertion delay of the trees is part of the timing
+registers that cross (7.4 ps at SS in run R18, 3.1 ps after the kit-update
+ECO in run E10 and 7.9 ps after the sector-enable ECO in run SE9, from the own
+clock-tree check, run O3). The insertion delay of the trees is part of the timing
 models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
@@ -1040,7 +1041,7 @@ follows:
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist of each layout (runs R6, E3 and SE1), changes the inputs and
+   netlist of each layout (runs R18, E10 and SE9), changes the inputs and
    reads the outputs at the falling edge.
 3. For each capture cycle, set ``scan_enable`` to 0 with ``scan_clk`` low,
    give one rising edge of ``scan_clk``, and set ``scan_enable`` to 1 again
@@ -1082,7 +1083,7 @@ leaves the ``axi_clk`` chain shorter than the others.
 
 .. generated chains: scripts/integration_doc.py, make integration_doc
 
-From the scan chain view of the frozen layout (run R6): 16 chains, 8,558
+From the scan chain view of the frozen layout (run R18): 16 chains, 8,558
 flip-flops.
 
 .. list-table::
@@ -1203,7 +1204,7 @@ on M1 and M2.
 
 .. generated supplies: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R6).
+From the pin map of the frozen layout (run R18).
 
 .. list-table::
    :header-rows: 1
@@ -1245,34 +1246,34 @@ estimates, because they rest on the typical-only SRAM views.
      - Power at TT on the workload (mW)
      - Supply current at 0.70 V (mA)
    * - frozen
-     - run S11
-     - 130.5
+     - run S32
+     - 130.3
      - 186
    * - kit-update
-     - run S12
-     - 130.7
-     - 187
+     - run S33
+     - 130.5
+     - 186
    * - sector-enable
-     - run S14
-     - 130.7
-     - 187
+     - run S34
+     - 130.5
+     - 186
 
 .. end of generated power
 
-The figures above are averages over the simulated workload. In run S11,
-122.8 mW of the 130.5 mW were in the SRAMs as their views state it. The
+The figures above are averages over the simulated workload. In run S32,
+122.8 mW of the 130.3 mW were in the SRAMs as their views state it. The
 records hold no peak current and no figure at SS or FF. From its M9 pins to
 the cells the block's grid adds a static drop of 1.68% of the supply on
-``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S11,
-estimate), and 1.68% and 1.43% after the kit-update ECO and after the
-sector-enable ECO (runs S12 and S14), against
+``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S32,
+estimate), and 1.68% and 1.41% after the kit-update ECO and after the
+sector-enable ECO (runs S33 and S34), against
 the specification's 3% per rail. The top's own drop to the M9 pins comes on
 top of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S11, S12 and S13), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S32, S33 and S34), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets

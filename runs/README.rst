@@ -586,3 +586,63 @@ sign-off's record check compares later runs with it.
      - SLVT 2.96%; utilization 57.1% placed, 58.2% routed; clock slew 68.7
        ps at SS; ``axi_clk`` -8.0 ps against ``clk`` at SS
      - ``release_1_2.rst``
+   * - R18, E10, SE9
+     - a1703bc (``make gds kit_update sector_enable THREADS=8``; the scan
+       chains' ends built at the mean)
+     - final GDS of all three; probe on R18: port registers from 38.5 ps
+       before to 19.1 ps after the mean at SS
+     -
+     -
+     - +1.17 at FF in the flow (R18)
+     - 0
+     - 0 (router)
+     - hold buffers 2,588 (222.0 um2), 2,591 and 2,593; SE9 adds 323 gates
+     - ``release_1_2.rst``
+   * - S32
+     - 2d7526c records it (layout R18)
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       PASS, 28 checks
+     - +37.2
+     - 0.0
+     - +1.16 at FF, +8.1 at SS
+     - 0
+     - 0 (deck)
+     - 6,406.6 um2 of cells; 130.34 mW at TT
+     - ``release_1_2.rst``
+   * - S33
+     - 513aa22 records it (layout E10)
+     - ``signoff run signoff/station_correlator_eco.toml --record``:
+       SIGNOFF PASS, 29 checks
+     - +33.9
+     - 0.0
+     - +1.23 at FF
+     - 0
+     - 0 (deck)
+     - 6,408.1 um2 of cells; 130.47 mW at TT
+     - ``release_1_2.rst``
+   * - S34
+     - 7b6fd3d records it (layout SE9)
+     - ``signoff run signoff/station_correlator_sector_enable.toml
+       --record``: SIGNOFF PASS, 29 checks
+     - +28.3
+     - 0.0
+     - +1.23 at FF, +10.0 at SS
+     - 0
+     - 0 (deck)
+     - 6,431.7 um2 of cells; 130.52 mW at TT
+     - ``release_1_2.rst``
+   * - O3
+     - a1703bc (layouts R18, E10, SE9)
+     - the own checks of ``make signoff`` besides its sign-offs, with
+       ``make hold_report_faults`` and ``make eco_hold_report``: 22 of 22
+       pass; ``make flow_slacks``: within 0.12 ps on R18 (S32) and 0.09 ps
+       on E10 (S33)
+     -
+     -
+     -
+     -
+     -
+     - SLVT 3.72% / 3.72% / 3.73%; utilization 58.2% routed; clock slew
+       68.2 ps at SS (69.9 in the ECOs); ``axi_clk`` +7.4 / +3.1 / +7.9 ps
+       against ``clk`` at SS
+     - ``release_1_2.rst``

@@ -17,7 +17,10 @@ Contents
   than 5 ps early against its group's place gets delay cells too (run H3: as
   latency targets for the tree builder the lead cost 0.9 mW at TT). The
   SRAMs' clock buffers hang above those cells, so the SRAMs arrive with the
-  receive registers and the staging register after the bank SRAMs.
+  receive registers and the staging register after the bank SRAMs. The
+  scan chains' first and last flip-flops, which sign-off counts as
+  registers on port paths, are built with the output registers at the mean
+  (commit ``a1703bc``).
   ``scan_clk``'s branch into the earlier clock mux is matched to the
   functional clocks' difference; no tree in front of the clock muxes; the
   crossing balance counted over flip-flops alone. The scan flops between each
@@ -32,7 +35,8 @@ Contents
   kit-update ECO and the sector-enable ECO end with the same last sessions.
 - The sector-enable ECO adds only the logic that differs from the layout,
   with every reused net or kept gate proved (run SE2), and puts each new
-  flip-flop on a leaf of its own register group.
+  flip-flop on a leaf of its own register group, grouped as the tree stage
+  groups them.
 - Bench: the table reload after scan test (R20), the SECTOR_ENABLE cases
   around slot 0 and the model's link-word cycle.
 - Checks: ``make flow_slacks`` compares the flow's hold slack with
@@ -94,6 +98,42 @@ Floorplan and placement are the same DEFs from R12 on.
        (``--only slack``, ``-D layout`` on the scratch folder): all 54 items
        pass, setup +10.0 ps at SS in ``func`` (claim-loop margin kept), hold
        +1.15 ps at FF in every mode, +7.1 / +3.0 / +3.0 ps at SS
+   * - R18, E10, SE9
+     - commit ``a1703bc`` (``make gds kit_update sector_enable``,
+       ``THREADS=8``): the chain ends built at the mean
+     - R18 (final DEF ``23ba5b8d``): 2,588 hold buffers (222.0 um2); the
+       last hold session at SS added none (+6.5 ps in the flow), the one at
+       FF 35 (+1.17 ps). Probe on R18: the 4,436 port registers from 38.5
+       ps before to 19.1 ps after the mean at SS, 22.7 before to 15.0 after
+       at FF. E10: 22 of 48,101 cells moved or removed, 2,591 hold buffers.
+       SE9: 24 flip-flops, 226 logic gates and 97 inverters added (323
+       gates), 2 hold buffers, 2,593 hold buffers in all
+   * - S32
+     - ``2d7526c`` records it; layout R18
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       PASS, 28 checks; setup +37.2 ps at SS ``func`` with the claim-loop
+       margin, hold +1.16 ps at FF and +8.1 ps at SS; port registers within
+       38.5 ps of the mean at SS; power 130.34 mW at TT, cell area 6,406.6
+       um2
+   * - S33
+     - ``513aa22`` records it; layout E10
+     - ``signoff run signoff/station_correlator_eco.toml --record``: SIGNOFF
+       PASS, 29 checks; setup +33.9 ps at SS ``func``, hold +1.23 ps at FF;
+       power 130.47 mW at TT, cell area 6,408.1 um2
+   * - S34
+     - ``7b6fd3d`` records it; layout SE9
+     - ``signoff run signoff/station_correlator_sector_enable.toml
+       --record``: SIGNOFF PASS, 29 checks; setup +28.3 ps at SS ``func``,
+       hold +1.23 ps at FF; port registers within 39.1 ps of the mean at SS;
+       power 130.52 mW at TT, cell area 6,431.7 um2
+   * - O3
+     - ``a1703bc`` (layouts R18, E10, SE9)
+     - the 21 own checks of ``make signoff`` besides its sign-offs, with
+       ``make hold_report_faults`` and ``make eco_hold_report``: 22 of 22
+       pass; ``make flow_slacks`` on R18 against S32, on E10 against S33 and
+       on SE9 against S34, all within 0.12 ps (the ECO layouts with their
+       configurations' make variables given by hand); ``make
+       sector_enable_hold_report`` by hand as well
 
 Hold buffers by class
 ---------------------
@@ -101,7 +141,8 @@ Hold buffers by class
 ``make hold_report`` at FF, each layout on its own final SPEF (sign-off's
 extraction), timed by the flow; the worst hold is given for ``func`` /
 ``shift`` / ``capture``. R6 is release 1.1's frozen layout (H2, on the
-router's extraction), R16 the last one built by make.
+router's extraction), R18 release 1.2's frozen layout as built by make
+(run O3).
 
 .. list-table::
    :header-rows: 1
@@ -109,90 +150,116 @@ router's extraction), R16 the last one built by make.
    * - Class
      - R6: buffers, um2, ends, per end
      - R6: worst hold (ps)
-     - R16: buffers, um2, ends, per end
-     - R16: worst hold (ps)
+     - R18: buffers, um2, ends, per end
+     - R18: worst hold (ps)
    * - port_gated (link words behind clock gates)
      - 2,966, 251.6, 2,117, 1.40
      - 10.9 / 3.8 / 3.8
-     - 1,319, 108.9, 2,648, 0.50
-     - 4.4 / 5.7 / 5.7
+     - 1,251, 104.4, 2,575, 0.49
+     - 6.0 / 2.4 / 2.4
    * - port_free (other input ports)
      - 1,991, 171.8, 1,003, 1.99
      - 11.3 / 4.2 / 4.2
-     - 780, 69.6, 673, 1.16
-     - 2.6 / 3.8 / 3.8
+     - 892, 79.8, 754, 1.18
+     - 6.1 / 2.5 / 2.5
    * - scan_hop
      - 2,134, 149.2, 2,068, 1.03
      - 7.1 / 7.1 / 7.1
-     - 114, 8.2, 112, 1.02
-     - 9.2 / 9.2 / 9.2
+     - 146, 11.6, 130, 1.12
+     - 10.1 / 10.1 / 10.1
    * - sram_pin
      - 1,360, 115.6, 645, 2.11
      - 4.5 / 4.5 / 4.5
-     - 103, 8.4, 104, 0.99
-     - 8.9 / 8.9 / 8.9
+     - 113, 9.4, 102, 1.11
+     - 8.4 / 8.4 / 8.4
    * - other
      - 1,601, 137.5, 539, 2.97
      - 7.0 / 10.4 / 3.2
-     - 162, 14.0, 125, 1.30
-     - 9.1 / 9.1 / 9.1
+     - 186, 16.6, 136, 1.37
+     - 9.2 / 6.1 / 6.1
    * - total
      - 10,052, 825.7
      -
-     - 2,478, 209.1
+     - 2,588, 222.0
      -
+
+The ECO layouts keep the frozen layout's buffers and add few (``make
+eco_hold_report`` and ``make sector_enable_hold_report``, run O3): E10 has
+2,591 (222.2 um2; scan hops 147, other 188), against release 1.1's E3 with
+10,052 (825.8 um2), and SE9 2,593 (222.3 um2; scan hops 149, other 188),
+against SE1 with 10,594 (857.3 um2, H2). Worst hold by class at FF in
+``func`` lies between 7.9 and 9.8 ps in E10 and between 8.2 and 9.8 ps in
+SE9.
 
 Targets
 -------
 
 Figures at SS for setup and FF for hold, from sign-off unless marked; every
 timing and power figure rests on the typical-only SRAM views, so it is an
-estimate. Only the frozen configuration has a layout of the final flow yet.
+estimate. Release 1.2's figures are of R18, E10 and SE9 (commit
+``a1703bc``), from the recorded sign-offs S32, S33 and S34.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Release 1.1
-     - Release 1.2 so far
-   * - hold buffers, frozen layout
+     - Release 1.1 (frozen / kit update / sector enable)
+     - Release 1.2 (frozen / kit update / sector enable)
+     - Met
+   * - hold buffers, frozen layout (``make hold_report``)
      - at most 5,000
      - 10,052 (825.7 um2)
-     - 2,478 (209.1 um2), R16
+     - 2,588 (222.0 um2), R18; 2,591 in E10, 2,593 in SE9
+     - yes
    * - hold at FF, ``func`` / ``shift`` / ``capture``
      - met
      - +0.5 / +0.5 / +0.5 (S15); +1.5 (S16); +2.5 (S17)
-     - R16: FF met, SS missed by 0.002 ps (S30); R17: +1.15 / +1.15 /
-       +1.15 at FF, +7.1 / +3.0 / +3.0 at SS (S31, slack check alone)
+     - +1.16 ps in every mode (S32); +1.23 (S33); +1.23 (S34); at SS
+       +8.1 / +9.3 / +9.3 (S32)
+     - yes
    * - flow's hold against sign-off's, worst 100 ends of each mode
      - within 1 ps
      - 2.5 ps apart (H1)
-     - R16 against S30: largest +0.55 / +0.10 / +0.10 ps at FF, on R16's
-       final SPEF (``make flow_slacks``); R12's figure was read on a stale
-       SPEF (H2). At SS, where the check does not look, the flow read one
-       input end at +0.46 ps that sign-off found at -0.002 ps
-   * - setup at SS, ``func``
-     - positive, claim-loop margin kept in the frozen one
+     - largest +0.08 / +0.12 / +0.12 ps on R18 against S32, +0.09 in every
+       mode on E10 against S33 and on SE9 against S34 (``make flow_slacks``)
+     - yes
+   * - setup at SS, ``func`` (other modes over +844 ps)
+     - positive, claim-loop margin kept in the frozen one; reported against
+       release 1.1 (R23)
      - +19.9 (S15), +12.3 (S16), +7.8 (S17)
-     - R13 +32.4 (S27); R17 +10.0 (S31), so above zero but under release
-       1.1's +19.9 (R23 asks it reported, not kept)
+     - +37.2 with the margin (S32), +33.9 (S33), +28.3 (S34)
+     - yes
+   * - cell area (sign-off)
+     - lower than release 1.1
+     - 7,015.9 / 7,017.3 / 7,080.8 um2
+     - 6,406.6 / 6,408.1 / 6,431.7 um2
+     - yes
+   * - power at TT (sign-off)
+     - lower than release 1.1
+     - 130.52 / 130.65 / 130.71 mW
+     - 130.34 / 130.47 / 130.52 mW
+     - yes, by 0.18, 0.18 and 0.19 mW (estimate)
+   * - utilization, routed (cells and macros over the core)
+     - reported
+     - 59.3% / 59.3% / 59.4%
+     - 58.2% / 58.2% / 58.2% (area report, O3)
+     -
    * - sector-enable ECO gates besides its flip-flops and repair buffers
      - at most 200
      - 784
-     - 323 (SE7, SE8): missed, listed in ``signoff/pending``
-   * - cell area and power at TT
-     - lower than release 1.1
-     - 7,015.9 um2, 130.5 mW (S15)
-     - frozen: 6,397.8 um2 and 130.3 mW (R13, S27); R16 130.3 mW from
-       S30's per-instance table (0.23 mW under R6's); the ECO
-       configurations not yet built on the final tree
+     - 323 (226 logic, 97 inverters; SE9, as SE7 and SE8)
+     - no: listed in ``signoff/pending``
+   * - every locked limit and own check of release 1.1
+     - still met
+     - met
+     - S32, S33 and S34 SIGNOFF PASS; own checks 22 of 22 (O3)
+     - yes
 
 Not run yet
 -----------
 
-A fix for the late port register of the rest group (S30), which the
-evening does not touch since it only delays early leaves; the make rebuild
-of R17 with the kit-update and sector-enable ECOs on it,
-their whole recorded sign-offs, ``make flow_slacks`` against them, and the
-release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``).
+The release run from a clean checkout (``make signoff
+SIGNOFF_ARGS=--release``), which rebuilds both netlists and the three
+layouts and compares each sign-off with the record that S32, S33 and S34
+wrote.

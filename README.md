@@ -19,8 +19,8 @@ The placed design, with its macros, pins and placement density, is in
 [runs/layout.png](runs/layout.png), and the cells that the sector-enable ECO
 added, drawn alone over the macros, in
 [runs/layout_sector_enable.png](runs/layout_sector_enable.png). The routed
-picture is of R16 and the sector-enable one of SE8, both of release 1.2's
-build (`make picture_routed`, `make sector_enable_picture`).
+picture is of R18 and the sector-enable one of SE9, both of release 1.2's
+build at commit `a1703bc` (`make picture_routed`, `make sector_enable_picture`).
 
 **Status.** Release 1.1 is commit `423bffa`
 ([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff
@@ -38,21 +38,30 @@ commit `63f80b9` ([runs/release_1_0.rst](runs/release_1_0.rst)); the
 repository keeps no tags, so a release is named by its commit (an earlier
 README named a tag `v1.0` that was never kept).
 
-Release 1.2, hold recovery, is being built and is not yet released. It
+Release 1.2, hold recovery, is built and recorded but not yet released. It
 rebuilds the layouts from the frozen RTL with a changed clock tree, scan
 order and hold repair ([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)),
 builds the input receive registers' lead from delay cells instead of the tree
 builder's latency targets, which cost 0.9 mW at TT
-([runs/h3_power.rst](runs/h3_power.rst)), and redoes the kit-update ECO and
-the sector-enable ECO on them, the latter adding only the logic that differs
+([runs/h3_power.rst](runs/h3_power.rst)), builds the scan chains' ends with
+the output registers at the mean, and redoes the kit-update ECO and the
+sector-enable ECO on them, the latter adding only the logic that differs
 from the layout
 ([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). Its
-frozen layout as built by make is R16 (commit `a547d3f`), and R17 is R16's
-ECO stage with the last hold repair at SS as well as FF (commit `672d478`,
-run by hand with the committed scripts); the ECOs are not yet built on
-them. Its record is [runs/release_1_2.rst](runs/release_1_2.rst), which
-names the runs, the figures against each target and what is still to run.
-Until its release run, the table below gives release 1.1's figures.
+three layouts, built by make at commit `a1703bc`, are R18 (frozen), E10
+(kit update) and SE9 (sector enable). Each gave SIGNOFF PASS in a whole
+recorded sign-off with `func`, `shift` and `capture` timed at every corner:
+S32 (frozen: setup +37.2 ps at SS with the claim-loop margin, hold +1.16 ps
+at FF, 130.34 mW at TT, 6,406.6 um2 of cells), S33 (kit update: +33.9 ps,
++1.23 ps, 130.47 mW, 6,408.1 um2) and S34 (sector enable: +28.3 ps,
++1.23 ps, 130.52 mW, 6,431.7 um2). R18 carries 2,588 hold buffers (222.0 um2) against release 1.1's 10,052 (825.7 um2), and the
+flow's hold figure lies within 0.12 ps of sign-off's on each mode's worst
+100 ends (`make flow_slacks`). The own checks of `make signoff` pass on all
+three layouts (O3: 22 of 22). The release run from a clean checkout
+(`make signoff SIGNOFF_ARGS=--release`) has not been made yet. Its record
+is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs, the
+figures against each target and the before and after by hold class. Until
+its release run, the table below gives release 1.1's figures.
 
 Timing the capture cycle showed a hold miss on the released layout, so the
 flow changed and the frozen and kit-update layouts no longer rebuild bit for
@@ -123,25 +132,20 @@ model's link-word cycle; the comparison of the flow's hold figure with
 sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its fault
 case; the clock-tree check's planted balance fault; the hold report's and
 that comparison's refusal of a SPEF that is not of the layout, with its
-fault case; for release 1.2, the rebuilt frozen layout R13 with 2,806 hold
-buffers against 10,052 and its kit-update ECO E9, with the own checks that
-`make signoff` runs on them (run O2), and its sector-enable ECO SE8 with
-its own check, equivalence and scan shift; R13 failed sign-off's
-port-register window (S27) and R16 replaces it.
+fault case; for release 1.2 (commit `a1703bc`), the rebuilt frozen layout
+R18 with 2,588 hold buffers against 10,052, the kit-update ECO E10 and the
+sector-enable ECO SE9 on it, each with a whole recorded sign-off that
+passes (S32, S33, S34) and the own checks of `make signoff` (O3), and the
+flow's hold figure within 1 ps of sign-off's on R18, E10 and SE9.
 
-Open: release 1.2 is not signed off. R16, its frozen layout as built by
-make, misses hold at SS by 0.002 ps on one input end, and one register of
-the rest group on a port path sits 55.9 ps after the mean at SS against
-sign-off's 44.55 ps window (S30, power 130.3 mW); the hold fix, a last
-hold session at SS, is committed and was run by hand on R16 (R17), the
-late register has no fix yet, and the
-ECO layouts, their recorded sign-offs and the release run are still to come
+Open: release 1.2 is recorded but not released: the release run from a
+clean checkout (`make signoff SIGNOFF_ARGS=--release`) is still to come
 ([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists one
 item:
 
 - `sector_enable_gates`: the sector-enable ECO adds 323 gates besides its 24
-  flip-flops and repair buffers (SE8; 318 in SE5 and SE6), against at most
-  200. The aligner's reference load now reads the theta events and
+  flip-flops and repair buffers (SE9, as SE8; 318 in SE5 and SE6), against
+  at most 200. The aligner's reference load now reads the theta events and
   SECTOR_ENABLE together, so
   the reference number and every per-sector compare behind it are new
   functions, and the patched synthesis builds the AXI read multiplexer anew.
@@ -155,17 +159,17 @@ Known weaknesses, each with its figure and cause:
   receive registers' lead, so the SRAMs arrive with the receive registers,
   before the rest of their domain, and the staging register about 40 ps
   after the bank SRAMs at FF in the capture cycle (R13). That is on the side of
-  hold at their write-data pins (103 hold buffers on SRAM pins in R16, against
-  1,360 in R6) and costs setup on the paths from the rest of the domain into
-  the SRAMs, which the tree stage's repair meets.
-- The link ports' bits still carry 2,099 hold buffers (R16, against 4,957
+  hold at their write-data pins (113 hold buffers on SRAM pins in R18,
+  against 1,360 in R6) and costs setup on the paths from the rest of the
+  domain into the SRAMs, which the tree stage's repair meets.
+- The input ports' bits still carry 2,143 hold buffers (R18, against 4,957
   in R6). The receive registers sit about 11 ps before the mean at FF: the
   window for registers on port paths (44.55 ps around the mean at SS) and
-  the spread of the leaves after routing (the earliest receive register 38
-  ps before the mean at SS) leave no room for more lead.
-- Setup at SS in `func` is +10.0 ps on R17 (S31, claim-loop margin kept),
-  against +19.9 ps in release 1.1 and +32.4 ps on R13 with the larger lead
-  (S27); the paths that set it were not read yet.
+  the spread of the leaves after routing (the earliest receive register
+  38.5 ps before the mean at SS in S32) leave no room for more lead.
+- Setup at SS in `func` moves between rebuilds of the same RTL: +10.0 ps on
+  R17 (S31) and +37.2 ps on R18 (S32), both with the claim-loop margin; the
+  paths of R17 were not read.
 - The lead's delay cells and the evening of the leaves work on placement
   estimates at SS; the routes move leaves by up to about 17 ps against them.
   Evening on the routed parasitics, as the crossing balance already does,
@@ -174,10 +178,10 @@ Known weaknesses, each with its figure and cause:
   placement estimates in the tree stage and again on sign-off's parasitics
   in the ECO stage, a delay buffer of about 25 ps at a time, since the
   routes moved it by up to 16 ps.
-- The last hold repair runs at FF alone, as sign-off times hold. Where it
-  sized a buffer to a delay cell that drives over 230 ps at FF, the cell is
-  kept as it was, since the FF session cannot see the slow corner's slew
-  limit directly.
+- The last hold repair runs one corner a session, SS first and then FF.
+  Where the FF session sized a buffer to a delay cell that drives over 230
+  ps at FF, the cell is kept as it was, since that session cannot see the
+  slow corner's slew limit directly.
 - The shift and capture timing models come out equal apart from their names,
   because the scan flip-flop has no arcs that depend on `scan_enable`.
 - The sector-enable bench checks a SECTOR_ENABLE write landing in every
@@ -242,14 +246,14 @@ nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the table reload after scan test on the
 placed netlist, `signoff run --early` on the placed design, and the floorplan
 and scan check with the fault cases of these checks. It ends with a line that
-counts the steps that passed and failed, and takes about 11 minutes (12 on
+counts the steps that passed and failed, and takes about 11 minutes (15 on
 a loaded machine: `.ci/run` with an empty HOME in a clean clone of commit
-`672d478`, 20 of 20 steps passed).
+`513aa22`, 20 of 20 steps passed).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about 45 minutes each with `THREADS=8`, most of it in the constraint audit;
+about an hour each with 7 to 12 jobs (S32, S33), most of it in the constraint audit;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
