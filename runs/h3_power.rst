@@ -198,6 +198,14 @@ mean within 0.5 ps.
        slack check: hold at SS missed by 0.002 ps on one input end in
        ``shift`` and ``capture``, which the last hold session at SS mends
        (R17, release record)
+   * - R18
+     - ``a1703bc``: the scan chains' first and last flip-flops, which
+       sign-off counts as registers on port paths, built with the output
+       registers at the mean (S30 had found one chain head of the rest
+       group 55.9 ps after the mean at SS)
+     - probe at SS: the 4,436 port registers from 38.5 ps before to 19.1 ps
+       after the mean; S32: SIGNOFF PASS, power 130.34 mW at TT against
+       R6's 130.52 mW (release record)
 
 The routes spread each leaf's arrival by up to 13 ps against the estimates
 that the evening uses, most at the link-word clock gates of sector 6.
@@ -208,7 +216,9 @@ Outcome
 Q1 to Q4 missed the target. Q5 met it, and Q6, with the SRAMs kept beside the
 receive registers, met it with fewer hold buffers than R12; R13 met it at
 sign-off (130.3 mW against 130.5 mW) but failed sign-off's port-register
-window, which R14 to R16 address by evening the leaves and a smaller lead.
+window, which R14 to R16 address by evening the leaves and a smaller lead,
+and R18 by building the scan chains' ends at the mean: S32 signs it off at
+130.34 mW.
 
 The trials' delay-cell stages and the probes above were scratch scripts; Q6
 is the committed form.
