@@ -631,6 +631,18 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,431.7 um2 of cells; 130.52 mW at TT
      - ``release_1_2.rst``
+   * - C2
+     - 2281e00 in a clean clone (flow as a1703bc)
+     - ``make gds kit_update``, ``make sector_enable_gds`` (``THREADS=8``):
+       netlist and the final DEFs of R18, E10 and SE9 bit for bit; no
+       sign-off
+     -
+     -
+     -
+     -
+     -
+     - as R18, E10, SE9
+     - ``release_1_2.rst``
    * - O3
      - a1703bc (layouts R18, E10, SE9)
      - the own checks of ``make signoff`` besides its sign-offs, with

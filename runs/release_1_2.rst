@@ -126,6 +126,12 @@ Floorplan and placement are the same DEFs from R12 on.
        --record``: SIGNOFF PASS, 29 checks; setup +28.3 ps at SS ``func``,
        hold +1.23 ps at FF; port registers within 39.1 ps of the mean at SS;
        power 130.52 mW at TT, cell area 6,431.7 um2
+   * - C2
+     - ``2281e00`` in a clean clone (the flow as ``a1703bc``): ``make gds
+       kit_update THREADS=8``, then ``make sector_enable_gds THREADS=8``
+     - synthesis netlist ``690b4323`` and the final DEFs of R18
+       (``23ba5b8d``), E10 (``69f6cefb``) and SE9 (``9e5d4971``) bit for
+       bit, in 23 and 5 minutes; no sign-off was run on the clone
    * - O3
      - ``a1703bc`` (layouts R18, E10, SE9)
      - the 21 own checks of ``make signoff`` besides its sign-offs, with
@@ -262,4 +268,6 @@ Not run yet
 The release run from a clean checkout (``make signoff
 SIGNOFF_ARGS=--release``), which rebuilds both netlists and the three
 layouts and compares each sign-off with the record that S32, S33 and S34
-wrote.
+wrote. C2 rebuilt the frozen netlist and the three layouts bit for bit from
+a clean clone, but ran no sign-off and not the patched synthesis' own
+comparison.
