@@ -269,5 +269,4 @@ The release run from a clean checkout (``make signoff
 SIGNOFF_ARGS=--release``), which rebuilds both netlists and the three
 layouts and compares each sign-off with the record that S32, S33 and S34
 wrote. C2 rebuilt the frozen netlist and the three layouts bit for bit from
-a clean clone, but ran no sign-off and not the patched synthesis' own
-comparison.
+a clean clone, but ran no sign-off.

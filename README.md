@@ -57,8 +57,10 @@ at FF, 130.34 mW at TT, 6,406.6 um2 of cells), S33 (kit update: +33.9 ps,
 +1.23 ps, 130.52 mW, 6,431.7 um2). R18 carries 2,588 hold buffers (222.0 um2) against release 1.1's 10,052 (825.7 um2), and the
 flow's hold figure lies within 0.12 ps of sign-off's on each mode's worst
 100 ends (`make flow_slacks`). The own checks of `make signoff` pass on all
-three layouts (O3: 22 of 22). The release run from a clean checkout
-(`make signoff SIGNOFF_ARGS=--release`) has not been made yet. Its record
+three layouts (O3: 22 of 22). A clean clone rebuilds the frozen netlist and
+the three layouts bit for bit (C2, no sign-off run there). The release run
+from a clean checkout (`make signoff SIGNOFF_ARGS=--release`) has not been
+made yet. Its record
 is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs, the
 figures against each target and the before and after by hold class. Until
 its release run, the table below gives release 1.1's figures.
