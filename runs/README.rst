@@ -643,6 +643,17 @@ sign-off's record check compares later runs with it.
      -
      - as R18, E10, SE9
      - ``release_1_2.rst``
+   * - S35
+     - 0c5bbfc (layout R18)
+     - ``signoff run signoff/station_correlator.toml --release`` as a probe
+       of the release bars: SIGNOFF PASS, record 18 of 18 against S32
+     - +37.2
+     - 0.0
+     - +1.16 at FF
+     - 0
+     - 0 (deck)
+     - as S32
+     - ``release_1_2.rst``
    * - O3
      - a1703bc (layouts R18, E10, SE9)
      - the own checks of ``make signoff`` besides its sign-offs, with

@@ -132,6 +132,12 @@ Floorplan and placement are the same DEFs from R12 on.
      - synthesis netlist ``690b4323`` and the final DEFs of R18
        (``23ba5b8d``), E10 (``69f6cefb``) and SE9 (``9e5d4971``) bit for
        bit, in 23 and 5 minutes; no sign-off was run on the clone
+   * - S35
+     - ``0c5bbfc``; layout R18 in the working build
+     - ``signoff run signoff/station_correlator.toml --release`` (own
+       ``--out``, 14 jobs, 61 minutes): SIGNOFF PASS, 29 checks, the record
+       check 18 of 18 against S32. It is a probe of the release bars, not
+       the release run: the two ECO configurations were not run under them
    * - O3
      - ``a1703bc`` (layouts R18, E10, SE9)
      - the 21 own checks of ``make signoff`` besides its sign-offs, with

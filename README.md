@@ -58,7 +58,9 @@ at FF, 130.34 mW at TT, 6,406.6 um2 of cells), S33 (kit update: +33.9 ps,
 flow's hold figure lies within 0.12 ps of sign-off's on each mode's worst
 100 ends (`make flow_slacks`). The own checks of `make signoff` pass on all
 three layouts (O3: 22 of 22). A clean clone rebuilds the frozen netlist and
-the three layouts bit for bit (C2, no sign-off run there). The release run
+the three layouts bit for bit (C2, no sign-off run there), and the frozen
+configuration passes under the release bars on R18 (S35, a probe of the
+frozen configuration alone). The release run
 from a clean checkout (`make signoff SIGNOFF_ARGS=--release`) has not been
 made yet. Its record
 is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs, the
