@@ -257,7 +257,7 @@ a loaded machine: `.ci/run` with an empty HOME in a clean clone of commit
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 12 jobs (S32, S33), most of it in the constraint audit;
+about an hour each with 7 to 14 jobs (S32, S33, S35), most of it in the constraint audit;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
