@@ -669,3 +669,48 @@ sign-off's record check compares later runs with it.
        68.2 ps at SS (69.9 in the ECOs); ``axi_clk`` +7.4 / +3.1 / +7.9 ps
        against ``clk`` at SS
      - ``release_1_2.rst``
+   * - S36
+     - 2327156, release 1.2, in a clean clone (layout R18 rebuilt bit for
+       bit)
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``, frozen
+       configuration: SIGNOFF PASS, 29 checks, record 18 of 18 against S32
+     - +37.2
+     - 0.0
+     - +1.16 at FF, +8.1 at SS
+     - 0
+     - 0 (deck)
+     - 6,406.6 um2 of cells; 130.34 mW at TT
+     - ``release_1_2.rst``
+   * - S37
+     - 2327156, the same run (layout E10 rebuilt bit for bit)
+     - kit-update configuration: SIGNOFF PASS, 30 checks, record 18 of 18
+       against S33
+     - +33.9
+     - 0.0
+     - +1.23 at FF, +9.1 at SS
+     - 0
+     - 0 (deck)
+     - 6,408.1 um2 of cells; 130.47 mW at TT
+     - ``release_1_2.rst``
+   * - S38
+     - 2327156, the same run (layout SE9 rebuilt bit for bit)
+     - sector-enable configuration: SIGNOFF PASS, 30 checks, record 18 of
+       18 against S34
+     - +28.3
+     - 0.0
+     - +1.23 at FF, +10.0 at SS
+     - 0
+     - 0 (deck)
+     - 6,431.7 um2 of cells; 130.52 mW at TT
+     - ``release_1_2.rst``
+   * - O4
+     - 2327156, the same run
+     - the 21 own checks of ``make signoff``: all pass ("24 passed, 0
+       failed" with the three sign-offs)
+     -
+     -
+     -
+     -
+     -
+     - as O3
+     - ``release_1_2.rst``

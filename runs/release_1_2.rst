@@ -1,11 +1,17 @@
-Release 1.2: hold recovery (in progress)
-========================================
+Release 1.2: hold recovery
+==========================
 
-Release 1.2 rebuilds release 1.1's three layouts from the same frozen RTL,
-floorplan, constraints and locked limits, to remove hold buffers at their
-causes and to bring the flow's hold figure to sign-off's. This record is
-written while the release is being built: the release run from a clean
-checkout (``make signoff SIGNOFF_ARGS=--release``) has not been made.
+Release 1.2 is commit ``2327156``. It rebuilds release 1.1's three layouts
+from the same frozen RTL, floorplan, constraints and locked limits, to
+remove hold buffers at their causes and to bring the flow's hold figure to
+sign-off's. The release run (S36, S37, S38 and O4 below) is ``make signoff
+SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of that commit: it
+rebuilt both netlists and the three layouts bit for bit as R18, E10 and SE9,
+all three configurations gave SIGNOFF PASS under the release bars with
+``func``, ``shift`` and ``capture`` timed at every corner, each compared with
+the record that S32, S33 and S34 wrote, and every own check of ``make
+signoff`` passed. One target stays open in ``signoff/pending``: the
+sector-enable ECO's gate count.
 
 Contents
 --------
@@ -147,6 +153,18 @@ Floorplan and placement are the same DEFs from R12 on.
        configurations' make variables given by hand); ``make
        sector_enable_hold_report`` by hand as well
 
+   * - S36, S37, S38, O4
+     - ``2327156`` in a clean clone: ``make signoff SIGNOFF_ARGS=--release
+       THREADS=8`` (3 hours 40 minutes)
+     - the release run. Synthesis netlist ``690b4323`` and the final DEFs
+       of R18 (``23ba5b8d``), E10 (``69f6cefb``) and SE9 (``9e5d4971``) bit
+       for bit. S36 (frozen, 64 minutes): SIGNOFF PASS, 29 checks, record 18
+       of 18 against S32; S37 (kit update, 61 minutes): SIGNOFF PASS, 30
+       checks, record 18 of 18 against S33; S38 (sector enable, 58 minutes):
+       SIGNOFF PASS, 30 checks, record 18 of 18 against S34. Their figures
+       equal those of S32, S33 and S34. O4, the 21 own checks of the same
+       ``make signoff``: all pass, so its 24 steps end "24 passed, 0 failed"
+
 Hold buffers by class
 ---------------------
 
@@ -209,7 +227,9 @@ Targets
 Figures at SS for setup and FF for hold, from sign-off unless marked; every
 timing and power figure rests on the typical-only SRAM views, so it is an
 estimate. Release 1.2's figures are of R18, E10 and SE9 (commit
-``a1703bc``), from the recorded sign-offs S32, S33 and S34.
+``a1703bc``), from the recorded sign-offs S32, S33 and S34; the release run
+(S36, S37, S38, commit ``2327156``) rebuilt the same layouts and gave the
+same figures.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +285,48 @@ estimate. Release 1.2's figures are of R18, E10 and SE9 (commit
    * - every locked limit and own check of release 1.1
      - still met
      - met
-     - S32, S33 and S34 SIGNOFF PASS; own checks 22 of 22 (O3)
+     - S32, S33 and S34 SIGNOFF PASS, and S36, S37 and S38 under the
+       release bars from a clean checkout; own checks 22 of 22 (O3) and
+       21 of 21 in the release run (O4)
      - yes
 
-Not run yet
+Release run
 -----------
 
-The release run from a clean checkout (``make signoff
-SIGNOFF_ARGS=--release``), which rebuilds both netlists and the three
-layouts and compares each sign-off with the record that S32, S33 and S34
-wrote. C2 rebuilt the frozen netlist and the three layouts bit for bit from
-a clean clone, but ran no sign-off.
+The end of each sign-off in the release run (S36, S37, S38), as ``signoff
+run`` printed it (the frozen configuration's record check and figures line
+shortened, long lines wrapped), and the last line of ``make signoff``:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=6406.6 ... power_mw=130.34 period_ns=0.891
+     setup_slack_ns=0.037236 hold_slack_ns=0.001164 ...
+   SIGNOFF PASS station_correlator: 29 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+   SIGNOFF PASS station_correlator_eco: 30 passed; not applicable: antenna,
+     rebuilt, levels, faults
+   SIGNOFF PASS station_correlator_sector_enable: 30 passed; not applicable:
+     antenna, rebuilt, levels, faults
+   24 passed, 0 failed
+
+Setup at SS in ``func``, with the claim-loop margin in the frozen
+configuration: +37.2, +33.9 and +28.3 ps; hold at FF in every mode: +1.16,
++1.23 and +1.23 ps; at SS +8.1, +9.1 and +10.0 ps at the worst mode; power
+at TT 130.34, 130.47 and 130.52 mW; cell area 6,406.6, 6,408.1 and 6,431.7
+um2; static IR drop 1.68% in all three; clock-pin slew at TT 45.0, 46.1 and
+46.1 ps; registers on port paths within 38.5, 39.6 and 39.1 ps of the mean at
+SS against a window of 44.55 ps. Every timing and power figure rests on the
+typical-only SRAM views and is an estimate.
+
+The own checks of O4, on the layouts that the run built: the clock-tree
+check at every corner and mode (clock-pin slew at SS 68.2, 69.9 and 69.9
+ps; ``axi_clk`` +7.4, +3.1 and +7.9 ps against ``clk`` at the crossing
+registers at SS), the SLVT check (3.72%, 3.72%, 3.73%), scan shift through
+all 16 chains on each routed netlist, the table reload after scan test on
+the frozen and kit-update netlists, the floorplan check, the area report
+(58.2% routed), the hold report with its fault cases, the views' read-back
+(19 of 19 on each layout), the kit-update check (0 banned cells, 22 of
+48,101 cells moved or removed), the sector-enable check (24 flip-flops, 226
+logic gates and 97 inverters added, 0 cells moved) and the sector-enable
+ECO's equivalence with the patched RTL.

@@ -22,96 +22,80 @@ added, drawn alone over the macros, in
 picture is of R18 and the sector-enable one of SE9, both of release 1.2's
 build at commit `a1703bc` (`make picture_routed`, `make sector_enable_picture`).
 
-**Status.** Release 1.1 is commit `423bffa`
-([runs/release_1_1.rst](runs/release_1_1.rst)). `make signoff
-SIGNOFF_ARGS=--release` ran in a clean checkout of that commit: it rebuilt
-both netlists and the three layouts bit for bit, and all three
-configurations gave SIGNOFF PASS under the release bars, with `func`,
-`shift` and `capture` timed at every corner: the frozen layout (S15), the
-kit-update ECO (S16) and the sector-enable ECO (S17), each compared with the
-record that S11, S12 and S14 wrote. Every own check of `make signoff`
-passed in the same checkout, and `signoff/pending` was empty. The commits after
-it, from `768086c` to `e11c361`, only gather steps that the ECO scripts,
-the ECO checks and the fault cases repeated into shared files; rebuilt with
-them, the three layouts come out bit for bit (run C1). Release 1.0 is
-commit `63f80b9` ([runs/release_1_0.rst](runs/release_1_0.rst)); the
-repository keeps no tags, so a release is named by its commit (an earlier
-README named a tag `v1.0` that was never kept).
+**Status.** Release 1.2 is commit `2327156`
+([runs/release_1_2.rst](runs/release_1_2.rst)). `make signoff
+SIGNOFF_ARGS=--release THREADS=8` ran in a clean clone of that commit: it
+rebuilt both netlists and the three layouts bit for bit (R18, E10 and SE9),
+and all three configurations gave SIGNOFF PASS under the release bars, with
+`func`, `shift` and `capture` timed at every corner: the frozen layout
+(S36), the kit-update ECO (S37) and the sector-enable ECO (S38), each
+compared with the record that S32, S33 and S34 wrote. The 21 own checks of
+`make signoff` passed in the same checkout (O4). One target is open and
+listed in `signoff/pending`: the sector-enable ECO adds 323 gates against at
+most 200 (see below).
 
-Release 1.2, hold recovery, is built and recorded but not yet released. It
-rebuilds the layouts from the frozen RTL with a changed clock tree, scan
-order and hold repair ([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)),
-builds the input receive registers' lead from delay cells instead of the tree
-builder's latency targets, which cost 0.9 mW at TT
-([runs/h3_power.rst](runs/h3_power.rst)), builds the scan chains' ends with
-the output registers at the mean, and redoes the kit-update ECO and the
-sector-enable ECO on them, the latter adding only the logic that differs
-from the layout
-([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). Its
-three layouts, built by make at commit `a1703bc`, are R18 (frozen), E10
-(kit update) and SE9 (sector enable). Each gave SIGNOFF PASS in a whole
-recorded sign-off with `func`, `shift` and `capture` timed at every corner:
-S32 (frozen: setup +37.2 ps at SS with the claim-loop margin, hold +1.16 ps
-at FF, 130.34 mW at TT, 6,406.6 um2 of cells), S33 (kit update: +33.9 ps,
-+1.23 ps, 130.47 mW, 6,408.1 um2) and S34 (sector enable: +28.3 ps,
-+1.23 ps, 130.52 mW, 6,431.7 um2). R18 carries 2,588 hold buffers (222.0 um2) against release 1.1's 10,052 (825.7 um2), and the
-flow's hold figure lies within 0.12 ps of sign-off's on each mode's worst
-100 ends (`make flow_slacks`). The own checks of `make signoff` pass on all
-three layouts (O3: 22 of 22). A clean clone rebuilds the frozen netlist and
-the three layouts bit for bit (C2, no sign-off run there), and the frozen
-configuration passes under the release bars on R18 (S35, a probe of the
-frozen configuration alone). The release run
-from a clean checkout (`make signoff SIGNOFF_ARGS=--release`) has not been
-made yet. Its record
-is [runs/release_1_2.rst](runs/release_1_2.rst), which names the runs, the
-figures against each target and the before and after by hold class. Until
-its release run, the table below gives release 1.1's figures.
+Release 1.2, hold recovery, rebuilds release 1.1's layouts from the same
+frozen RTL with a changed clock tree, scan order and hold repair
+([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)): the input receive
+registers are built a lead before their clock's mean from delay cells
+([runs/h3_power.rst](runs/h3_power.rst)), the output registers and the scan
+chains' ends at the mean, the scan flip-flops between each chain's ends are
+ordered again by leaf, and the last hold repair reads sign-off's parasitics.
+The kit-update ECO and the sector-enable ECO are redone on the rebuilt
+layout, the latter adding only the logic that differs from the layout
+([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). R18
+carries 2,588 hold buffers (222.0 um2) against release 1.1's 10,052 (825.7
+um2), and the flow's hold figure lies within 0.12 ps of sign-off's on each
+mode's worst 100 ends (`make flow_slacks`, O3). Cell area and power at TT
+are lower than release 1.1's in all three configurations.
 
-Timing the capture cycle showed a hold miss on the released layout, so the
-flow changed and the frozen and kit-update layouts no longer rebuild bit for
-bit as in release 1.0: R6 and E3 are the rebuilt ones, with 2,497 more hold
-buffers ([runs/r6_capture.rst](runs/r6_capture.rst)). The frozen RTL is
-unchanged since commit `09489a3`; the sector-enable change is a set of
-patches in `eco/sector_enable/` that make applies to copies under `build/`.
+Release 1.1 is commit `423bffa`
+([runs/release_1_1.rst](runs/release_1_1.rst)), signed off from a clean
+checkout in S15, S16 and S17; release 1.0 is commit `63f80b9`
+([runs/release_1_0.rst](runs/release_1_0.rst)). The repository keeps no
+tags, so a release is named by its commit (an earlier README named a tag
+`v1.0` that was never kept). The frozen RTL is unchanged since commit
+`09489a3`; the sector-enable change is a set of patches in
+`eco/sector_enable/` that make applies to copies under `build/`.
 
 Figures come from the runs named, whose records are in
-[runs/](runs/README.rst): R6, the frozen layout, and E3, the kit-update ECO
-on it, both built with the flow of commit `32085cd`; SE1, the sector-enable
-ECO on E3, built with commit `9418612`
-([runs/se1_sector_enable.rst](runs/se1_sector_enable.rst)); S15, S16 and
-S17, the release sign-offs of these three layouts at commit `423bffa`, whose
-figures equal those of the recording runs S11, S12 and S14; O1, the own
-checks at commit `e504c86`; and H1, the flow's hold figure set against
-sign-off's at commit `423bffa`. Every timing, power and IR figure rests on
-the typical-only SRAM views, so it is an estimate. The block is one flat
-level, so its flat timing is the sign-off timing itself.
+[runs/](runs/README.rst): R18, the frozen layout, E10, the kit-update ECO on
+it, and SE9, the sector-enable ECO on E10, all three built by make at commit
+`a1703bc` and again, bit for bit, in the release run at commit `2327156`;
+S36, S37 and S38, the release sign-offs of these layouts, whose figures
+equal those of the recording runs S32, S33 and S34; O3 (commit `a1703bc`)
+and O4 (the release run), the own checks. Every timing, power and IR figure
+rests on the typical-only SRAM views, so it is an estimate. The block is
+one flat level, so its flat timing is the sign-off timing itself. Release
+1.1's figures are in [runs/release_1_1.rst](runs/release_1_1.rst).
 
-| Target | Specification | Frozen design (R6) | Kit-update ECO (E3) | Sector-enable ECO (SE1) |
+| Target | Specification | Frozen design (R18) | Kit-update ECO (E10) | Sector-enable ECO (SE9) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +19.9 ps in `func` (S15) | +12.3 ps in `func`, at the raised capacitance (S16) | +7.8 ps in `func` (S17) |
-| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +19.9 ps (S15) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +0.5 ps in `func`, `shift` and `capture` (S15) | +1.5 ps in every mode (S16) | +2.5 ps in every mode (S17) |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +844.0 ps, hold as above, crossings pass (S15) | setup +843.7 ps, hold as above, crossings pass (S16) | setup +843.9 ps, hold as above, crossings pass (S17) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +37.2 ps in `func` (S36; release 1.1 +19.9 ps) | +33.9 ps in `func`, at the raised capacitance (S37; +12.3 ps) | +28.3 ps in `func` (S38; +7.8 ps) |
+| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +37.2 ps (S36) | spent on the update: timed without it | timed without it |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.16 ps in `func`, `shift` and `capture` (S36) | +1.23 ps in every mode (S37) | +1.23 ps in every mode (S38) |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +844.7 ps, hold as above, crossings pass (S36) | setup +844.4 ps, hold as above, crossings pass (S37) | setup +844.4 ps, hold as above, crossings pass (S38) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
-| Throughput | 24 results per crossing | 24 (S15); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S16) | 24 with every sector enabled, two per enabled sector (S17) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S15) | 8 (S16) | 8 (S17) |
-| Cells | about 50,000 (estimate), at most 100,000 | 30,502 after synthesis; 55,978 routed without fill, of which 10,052 hold buffers (R6) | 55,978; 27 replaced, 11 resized, 21 moved (E3) | 56,893; 1,358 added, 443 removed, 9 resized, 3 moved (SE1) |
-| SLVT share | at most 25% | 2.94% routed (O1) | 2.94% (O1) | 2.91% (O1) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 57.1% placed, 59.3% routed; die 337.12 x 170.64 um, 57,526.5 um2 (R6, S15) | 59.3%, outline unchanged (E3) | 59.4%, outline unchanged (SE1) |
-| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O1) | pins unchanged (S16, frozen check) | pins unchanged (S17, frozen check) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S15) | passes (S16) | passes (S17) |
-| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 372; longest 546 against 534.9 (O1) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 384; longest 557 against 536.4 |
-| Static IR drop | 3% per rail | 1.68% (S15) | 1.68% (S16) | 1.68% (S17) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S15) | pass (S16) | pass (S17) |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 61.0 ps at SS (O1), 36.8 ps at TT (S15) | 65.6 ps at SS (O1), 39.0 ps at TT (S16) | 65.6 ps at SS (O1), 47.1 ps at TT (S17) |
-| `axi_clk` against `clk` at the crossing registers | 20 ps | 3.2 ps at SS (O1) | 0.6 ps at SS (O1) | 2.0 ps at SS (O1) |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O1) | 16 of 16 (O1) | 16 of 16 (O1) |
-| DRC, LVS | no class beyond a stock block's | pass (S15) | pass (S16) | pass (S17) |
-| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 27 majority cells replaced, 0 left; equivalence proved (S16); no macro and 21 cells moved (O1) | no banned cell (O1) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops | | | equivalence proved (S17 and `make sector_enable_equivalence`); no macro, 0 pins and 3 cells moved (O1); frozen check passes with the 24 flip-flops as its only exceptions (S17) |
-
-Power on the simulated workload at TT is 130.5 mW in S15, 122.8 mW of it in
-the SRAMs as their views state it (estimate); 130.7 mW in S16 and in S17.
+| Throughput | 24 results per crossing | 24 (S36); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S37) | 24 with every sector enabled, two per enabled sector (S38) |
+| Latency | fixed, at most 9 cycles | 8 in every run (S36) | 8 (S37) | 8 (S38) |
+| Cells | about 50,000 (estimate), at most 100,000 | 30,502 after synthesis; 48,101 routed without fill, of which 2,588 hold buffers (R18, O4) | 22 of 48,101 moved or removed, 3 added (E10, O4) | 366 added (24 flip-flops, 226 logic gates, 97 inverters, 19 buffers), 182 removed, 15 resized, 0 moved (SE9, O4) |
+| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,406.6 um2, 130.34 mW (S36) | 6,408.1 um2, 130.47 mW (S37) | 6,431.7 um2, 130.52 mW (S38) |
+| SLVT share | at most 25% | 3.72% routed (O4) | 3.72% (O4) | 3.73% (O4) |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.2% routed; die 337.12 x 170.64 um, 57,526.5 um2 (O4, S36) | 58.2% (O3), outline unchanged (S37) | 58.2% (O3), outline unchanged (S38) |
+| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O4) | pins unchanged (S37, frozen check) | pins unchanged (S38, frozen check) |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S36) | passes (S37) | passes (S38) |
+| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 372; longest 546 against 534.9 (O4) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 384; longest 557 against 536.4 (O4) |
+| Static IR drop | 3% per rail | 1.68% (S36) | 1.68% (S37) | 1.68% (S38) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S36) | pass (S37) | pass (S38) |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 68.2 ps at SS (O4), 45.0 ps at TT (S36) | 69.9 ps at SS (O4), 46.1 ps at TT (S37) | 69.9 ps at SS (O4), 46.1 ps at TT (S38) |
+| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 38.5 ps at SS (S36) | 39.6 ps (S37) | 39.1 ps (S38) |
+| `axi_clk` against `clk` at the crossing registers | 20 ps | +7.4 ps at SS (O4) | +3.1 ps at SS (O4) | +7.9 ps at SS (O4) |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O4) | 16 of 16 (O4) | 16 of 16 (O4) |
+| DRC, LVS | no class beyond a stock block's | pass (S36) | pass (S37) | pass (S38) |
+| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S37); no macro and 22 of 48,101 cells moved or removed (O4) | no banned cell (O4) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (S38 and `make sector_enable_equivalence`, O4); no macro, 0 pins and 0 cells moved (O4); frozen check passes with the 24 flip-flops as its only exceptions (S38); 323 gates added: open |
+| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,588, 222.0 um2 (R18; release 1.1: 10,052) | 2,591 | 2,593 |
+| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.12 ps at most (`make flow_slacks`, O3, against S32) | 0.09 ps (O3, against S33) | 0.09 ps (O3, against S34) |
 
 ## Closed and open
 
@@ -126,26 +110,26 @@ GDS and the ECO stage, with hold repaired in all three modes; the hand-off
 views, with a timing model per mode and corner and their read-back check;
 the kit-update ECO; the sector-enable ECO with its own check, equivalence and
 scan shift; the whole sign-off of all three configurations in all three
-modes at every corner, recorded (S11, S12, S14) and under the release bars
-from a clean checkout (S15, S16, S17); the rebuild of both netlists and all
-three layouts from a clean checkout, bit for bit (B1, and again in the
-release run); the design review's release 1.1 findings R16 to R19 and
+modes at every corner, recorded (S32, S33, S34 for release 1.2) and under
+the release bars from a clean checkout (S36, S37, S38; release 1.1: S15,
+S16, S17); the rebuild of both netlists and all three layouts from a clean
+checkout, bit for bit (C2, and again in release 1.2's release run); the
+design review's release 1.1 findings R16 to R19 and
 release 1.2 findings R20 to R24, each with its test or run; the table reload
 bench after scan test; the sector-enable bench's cases around slot 0 and the
 model's link-word cycle; the comparison of the flow's hold figure with
 sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its fault
 case; the clock-tree check's planted balance fault; the hold report's and
 that comparison's refusal of a SPEF that is not of the layout, with its
-fault case; for release 1.2 (commit `a1703bc`), the rebuilt frozen layout
-R18 with 2,588 hold buffers against 10,052, the kit-update ECO E10 and the
-sector-enable ECO SE9 on it, each with a whole recorded sign-off that
-passes (S32, S33, S34) and the own checks of `make signoff` (O3), and the
-flow's hold figure within 1 ps of sign-off's on R18, E10 and SE9.
+fault case; release 1.2 (commit `2327156`): the rebuilt frozen layout R18
+with 2,588 hold buffers against 10,052, the kit-update ECO E10 and the
+sector-enable ECO SE9 on it, each signed off under the release bars from a
+clean checkout (S36, S37, S38) with every own check of `make signoff`
+passing (O4), and the flow's hold figure within 1 ps of sign-off's on R18,
+E10 and SE9 (O3).
 
-Open: release 1.2 is recorded but not released: the release run from a
-clean checkout (`make signoff SIGNOFF_ARGS=--release`) is still to come
-([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff/pending` lists one
-item:
+Open: `signoff/pending` lists one item, which release 1.2 carries
+([runs/release_1_2.rst](runs/release_1_2.rst)):
 
 - `sector_enable_gates`: the sector-enable ECO adds 323 gates besides its 24
   flip-flops and repair buffers (SE9, as SE8; 318 in SE5 and SE6), against
@@ -257,7 +241,7 @@ steps passed; 15 minutes for `513aa22` on a loaded machine).
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 14 jobs (S32, S33, S35), most of it in the constraint audit;
+about an hour each with 7 to 14 jobs (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38), most of it in the constraint audit; the whole release run took 3 hours 40 minutes with `THREADS=8`;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
