@@ -235,8 +235,8 @@ the placed netlist against the RTL, the table reload after scan test on the
 placed netlist, `signoff run --early` on the placed design, and the floorplan
 and scan check with the fault cases of these checks. It ends with a line that
 counts the steps that passed and failed, and takes about 12 minutes
-(`.ci/run` with an empty HOME in a clean clone of commit `f9fba85`, 20 of 20
-steps passed; 15 minutes for `513aa22` on a loaded machine).
+(`.ci/run` with an empty HOME in a clean clone of commit `e42266e`, 20 of
+20 steps passed in 11 minutes; 15 minutes for `513aa22` on a loaded machine).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
