@@ -19,10 +19,12 @@ read_lef $kit(macro_lefs)
 flow_source $kit(set_rc)
 
 # cells
-# Every flip-flop must have an SDFH twin for the scan swap: DFFHQx4 (Q only),
-# the falling-edge and set-reset flops and the latches are barred.
+# Every flip-flop but those with an asynchronous clear must have an SDFH twin
+# for the scan swap: DFFHQx4 (Q only), the falling-edge flops and the latches
+# are barred. The AXI reset synchronizer's two stages map to DFFASRHQNx1 and
+# stay off the chains.
 set barred $kit(dont_use)
-lappend barred *_ASAP7_75t_R DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx*
+lappend barred *_ASAP7_75t_R DFFHQx4_* DFFL* DHLx* DLLx*
 set_dont_use $barred
 
 # registers keep their names and polarity for the scan swap and the
