@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
   if {![string match DFF* $master_name]} {
     continue
   }
+  # a flop with an asynchronous clear has no scan twin, and stays off the chains
+  if {[string match DFFASRHQN* $master_name]} {
+    continue
+  }
   set twin_name ""
   foreach {flop twin} $scan_twins {
     if {[string match ${flop}_* $master_name]} {

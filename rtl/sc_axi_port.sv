@@ -55,6 +55,8 @@ module sc_axi_port (
   logic        core_idle;
   logic        start_write;
   logic        start_read;
+  logic        write_taken;
+  logic        read_taken;
   logic        access_taken;
   logic        register_write;
   logic        table_done;
@@ -86,7 +88,8 @@ module sc_axi_port (
   // acceptance
   // The ready outputs come from registers because the AXI input and output
   // budgets leave no time for a path from a valid to a ready. A transfer is
-  // chosen in one cycle and taken in the next, while the master must hold it.
+  // chosen in one cycle and taken in the next, and only if its valid signals
+  // still stand then, since a master in reset withdraws them.
   // The core levels are sampled at the choice, so a core reset that starts
   // in the second clk cycle of a ready cycle does not stop that transfer, and
   // a table access taken then waits in its request for the reset to end.
@@ -100,8 +103,10 @@ module sc_axi_port (
   assign s_axi_wready = write_accept & ~axi_reset;
   assign s_axi_arready = read_accept & ~axi_reset;
 
-  assign access_taken = (write_accept | read_accept) & ~axi_reset;
-  assign register_write = write_accept & ~axi_reset;
+  assign write_taken = write_accept & write_offered & ~axi_reset;
+  assign read_taken = read_accept & s_axi_arvalid & ~axi_reset;
+  assign access_taken = write_taken | read_taken;
+  assign register_write = write_taken;
 
   always_ff @(posedge axi_clk) begin
     if (start_write | start_read) begin
@@ -188,12 +193,12 @@ module sc_axi_port (
       s_axi_bvalid <= 1'b0;
       write_error <= 1'b0;
     end else begin
-      if ((write_accept & ~table_access) | (table_done & access_write)) begin
+      if ((write_taken & ~table_access) | (table_done & access_write)) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
-      if (write_accept) begin
+      if (write_taken) begin
         write_error <= ~mapped;
       end
     end
@@ -207,12 +212,12 @@ module sc_axi_port (
       s_axi_rvalid <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      if ((read_accept & ~table_access) | (table_done & ~access_write)) begin
+      if ((read_taken & ~table_access) | (table_done & ~access_write)) begin
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
-      if (read_accept) begin
+      if (read_taken) begin
         read_error <= ~mapped;
       end
     end
@@ -221,7 +226,7 @@ module sc_axi_port (
   assign s_axi_rresp = read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
 
   always_ff @(posedge axi_clk) begin
-    if (read_accept) begin
+    if (read_taken) begin
       s_axi_rdata <= register_read_data;
     end else if (table_done & ~access_write) begin
       s_axi_rdata <= table_read_data;

@@ -72,7 +72,9 @@ module station_correlator
     .reset       (core_reset)
   );
 
-  sc_reset_sync u_axi_reset_sync (
+  sc_reset_sync #(
+    .ASYNC_ENTRY (1'b1)
+  ) u_axi_reset_sync (
     .clk         (port_clk),
     .reset_pin_n (axi_rst_n),
     .test_mode   (test_mode),

@@ -386,7 +386,19 @@ foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr flop_count
   } elseif {[string match DFF* [[$inst getMaster] getName]]} {
-    lappend faults "[$inst getName] is no scan flop"
+    # only a reset synchronizer's stage, cleared from its reset pin, stays off the chains
+    set cleared 0
+    foreach pin {SETN RESETN} {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL" && [from_reset_port [$term getNet] 4]} {
+        set cleared 1
+      }
+    }
+    if {$cleared} {
+      puts "off the chains: [$inst getName], a reset synchronizer stage with an asynchronous clear"
+    } else {
+      lappend faults "[$inst getName] is no scan flop"
+    }
   }
 }
 if {$stitched != $flop_count} {
