@@ -56,9 +56,10 @@ set_output_delay {*}$capture_edge -min 0 [all_outputs]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the pins. test_mode holds both
-# internal resets inactive, so each pin reaches only the first stage of its
-# synchronizer. Each gets a bound of one cycle of its own functional clock in
-# place of a port budget, and no hold check.
+# internal resets inactive, so rst_n reaches only the first stage of its
+# synchronizer and axi_rst_n only the asynchronous clear of both stages of its
+# own. Each gets a bound of one cycle of its own functional clock in place of
+# a port budget, and no hold check.
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -72,9 +72,11 @@ set_output_delay {*}$bus_edge -max 890 $axi_outputs
 set_output_delay {*}$bus_edge -min 0 $axi_outputs
 
 # resets
-# rst_n and axi_rst_n are asynchronous at the pins and feed only the first
-# stage of their two-stage synchronizers. Each gets a bound of one cycle of
-# its own clock in place of a port budget, and no hold check.
+# rst_n and axi_rst_n are asynchronous at the pins. rst_n feeds only the first
+# stage of its two-stage synchronizer. axi_rst_n clears both stages of its own
+# at once, and through them reaches the reset inputs of the AXI port's
+# registers. Each gets a bound of one cycle of its own clock in place of a
+# port budget, and no hold check.
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -28,9 +28,11 @@ foreach macro {fakeram7_64x256 fakeram7_256x32} {
 
 # mode
 # test_mode switches both clock muxes to scan_clk and holds both internal
-# resets inactive, and scan_enable high puts every flop on its scan input
+# resets inactive. scan_enable is left free, so that its own paths to the scan
+# flip-flops, the clock gates' test pins and the SRAM enables are timed here
+# with its port budget. The flip-flops' functional inputs are then timed as
+# well, as in the capture mode.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_enable]
 
 # drive and load
 set_load 10 [all_outputs]
@@ -53,16 +55,11 @@ set_output_delay {*}$shift_edge -max 3000 [all_outputs]
 set_output_delay {*}$shift_edge -min 0 [all_outputs]
 
 # resets
-# rst_n and axi_rst_n are asynchronous at the pins and feed only the first
-# stage of their two-stage synchronizers. Each gets a bound of one cycle of
-# its own functional clock in place of a port budget, and no hold check.
+# rst_n and axi_rst_n are asynchronous at the pins. rst_n feeds only the first
+# stage of its two-stage synchronizer, and axi_rst_n the asynchronous clear of
+# both stages of its own. Each gets a bound of one cycle of its own functional
+# clock in place of a port budget, and no hold check.
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
-
-# staging to the bank SRAMs
-# The SRAM wrappers hold chip enable and write enable low while scan_enable is
-# high, so the write data pins are never sampled in this mode. The hold check
-# from the staging register to those pins is dropped; setup stays timed.
-set_false_path -hold -from [get_cells {*u_staging.*word_data*}] -to [get_pins {*u_sram_*.u_ram/wd_in*}]
