@@ -56,13 +56,20 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
 
-# test_mode holds both internal resets inactive in the capture cycle, so each pin reaches
-# only the first stage of its synchronizer (design review R19)
+# test_mode holds both internal resets inactive in the test modes, so rst_n reaches only the
+# first stage of its synchronizer (design review R19) and axi_rst_n only the asynchronous
+# clear of its two stages; the shift mode leaves scan_enable free, so it searches them too
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "axi_rst_n"]
-modes = ["capture"]
-reason = "asynchronous reset pins in the capture cycle, each into the first stage of its own synchronizer, whose output test_mode holds inactive"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "asynchronous core reset pin in the test modes, into the first stage of its synchronizer, whose output test_mode holds inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["shift", "capture"]
+reason = "asynchronous AXI reset pin in the test modes, into the asynchronous clear of both stages of its synchronizer, whose output test_mode holds inactive"
 
 [power]
 workload = "test=workload"
