@@ -193,6 +193,24 @@ sim_scan_reload_faults: $(RTL_FILES) $(RELOAD_FILES)
 
 .PHONY: sim_scan_reload sim_scan_reload_faults
 
+# the AXI reset against a transfer in its ready cycle and against a standing response
+ENTRY_DIR := build/axi_reset_entry
+ENTRY_BENCH := tb/axi_reset_entry_tb.sv
+
+sim_axi_reset_entry: $(RTL_FILES) $(ENTRY_BENCH)
+	mkdir -p $(SIM_DIR)
+	$(call SIMULATE,axi_reset_entry_tb,$(SIM_MODELS) $(RTL_FILES) $(ENTRY_BENCH),1) < /dev/null > $(SIM_DIR)/axi_reset_entry.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|[0-9]+ checks|BENCH)' $(SIM_DIR)/axi_reset_entry.log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SIM_DIR)/axi_reset_entry.log || { echo "FAIL: exit $$status ($(SIM_DIR)/axi_reset_entry.log)"; exit 1; }
+
+# the same bench on the synchronizer that passes the reset's entry through both stages
+sim_axi_reset_entry_faults: $(RTL_FILES) $(ENTRY_BENCH)
+	SIMULATE_ENTRY="$(call SIMULATE,axi_reset_entry_tb,$(SIM_MODELS) $(ENTRY_BENCH),1)" ENTRY_RTL="$(RTL_FILES)" \
+	  bash tests/axi_reset_entry_bad.sh
+
+.PHONY: sim_axi_reset_entry sim_axi_reset_entry_faults
+
 # layout stages, each a script in flow/
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
@@ -368,8 +386,8 @@ model_test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # the checks of continuous integration, in order
-CI_STEPS := model_test xcheck sim sim_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
-	model_test_sector_enable sim_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+CI_STEPS := model_test xcheck sim sim_faults sim_axi_reset_entry sim_axi_reset_entry_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
+	model_test_sector_enable sim_sector_enable sim_axi_reset_entry_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
