@@ -81,7 +81,9 @@ sources, and redoes a view only when its inputs have changed.
 Each timing model is written from a copy of its mode's constraints without the
 driving cell, so its arcs start at the pins and the top applies its own
 drivers. The functional models are clocked by ``clk`` and ``axi_clk``, and the
-shift and capture models by ``scan_clk`` alone. ``make check_views`` and
+shift and capture models by ``scan_clk`` alone. The shift model also carries
+the setup and hold arcs of ``scan_enable``, which the capture model, with
+``scan_enable`` held at 0, does not. ``make check_views`` and
 ``make eco_check_views`` read every view back as the top would (see Read-back
 check below).
 
@@ -1000,9 +1002,12 @@ models' arcs.
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
 must be held low for at least four cycles of its own clock (``rst_n`` four
 ``clk`` cycles, ``axi_rst_n`` four ``axi_clk`` cycles) with the clocks running
-(interface description, Resets). Each pin feeds only the first stage of its
-domain's two-stage synchronizer, and is bounded to one cycle of its own clock
-with no hold check.
+(interface description, Resets). ``rst_n`` feeds only the first stage of the
+core's two-stage synchronizer. ``axi_rst_n`` drives the asynchronous clear of
+both stages of the AXI synchronizer, and in the functional mode its low level
+passes through them, without waiting for a clock edge, to the three ready
+outputs and to the inputs of the AXI registers that have a reset. The paths
+from each pin are bounded to one cycle of its own clock, with no hold check.
 
 Test mode and scan
 ------------------
@@ -1020,7 +1025,7 @@ Test mode and scan
      - ``clk`` and ``axi_clk``
    * - ``shift``
      - 1
-     - 1
+     - 1 while shifting, free in the timing
      - ``scan_clk``
    * - ``capture``
      - 1
@@ -1043,25 +1048,30 @@ follows:
    project's shift test, which passed through all 16 chains of the routed
    netlist of each layout (runs R18, E10 and SE9), changes the inputs and
    reads the outputs at the falling edge.
-3. For each capture cycle, set ``scan_enable`` to 0 with ``scan_clk`` low,
-   give one rising edge of ``scan_clk``, and set ``scan_enable`` to 1 again
-   with ``scan_clk`` low before the next shift.
+3. For each capture cycle, set ``scan_enable`` to 0 within 3 ns after a
+   rising edge of ``scan_clk`` (its budget, under Port budgets), give the
+   next rising edge as the capture edge, and set ``scan_enable`` to 1 again
+   within 3 ns after that edge, before the next shift.
 4. Stop with ``scan_clk`` low, set ``scan_enable`` and ``test_mode`` to 0,
    reset both domains, and load every table again before functional use,
    because the registers hold the shifted data and capture cycles may have
    written scan data into the SRAMs.
 
-When ``test_mode`` falls, the second stage of each reset synchronizer still
-holds scan data, so the logic runs on from the scanned-in state for the first
-two rising edges of its clock. In those edges the SRAMs can be written, and
-``result_valid`` can be high with scan data up to the third rising edge of
-``clk``. Both reset pins must therefore be low before ``test_mode`` falls and
-stay low for at least four cycles of their own clock after it, with ``clk``
-and ``axi_clk`` running, and the results are ignored until the core's reset
-has taken hold. The port takes its first transfer once both domains have left
-reset, which is the fourth rising edge of ``axi_clk`` after ``axi_rst_n``
-rises when ``rst_n`` rises no later, so the reload can be offered as soon as
-the pins rise.
+When ``test_mode`` falls with ``axi_rst_n`` low, the AXI domain is in reset at
+once, because the low pin holds both stages of its synchronizer clear. The
+ready outputs are low from that moment, and the domain's registers take their
+reset at the first rising edge of ``axi_clk``, before which ``s_axi_bvalid``
+and ``s_axi_rvalid`` can still be high with scan data. The second stage of the
+core's synchronizer still holds scan data, so the core can run on from the
+scanned-in state for the first two rising edges of ``clk``. In those edges the
+SRAMs can be written, and ``result_valid`` can be high with scan data up to
+the third rising edge of ``clk``. Both reset pins must therefore be low before
+``test_mode`` falls and stay low for at least four cycles of their own clock
+after it, with ``clk`` and ``axi_clk`` running, and the results are ignored
+until the core's reset has taken hold. The port takes its first transfer once
+both domains have left reset, which is the fourth rising edge of ``axi_clk``
+after ``axi_rst_n`` rises when ``rst_n`` rises no later, so the reload can be
+offered as soon as the pins rise.
 
 The tables can be loaded in any order. CONTROL returns to 0 with the AXI
 reset, so no crossing is issued during the reload, and ENABLE is set after
@@ -1070,9 +1080,9 @@ so each road is loaded with ROAD_ADDR and all eight STAGING words before its
 ROAD_COMMIT. A reload of every entry takes 10,752 writes, about 80,000
 ``clk`` cycles (71 us) while no crossing is issued.
 
-The capture mode times the paths between the two domains on ``scan_clk``
-alone, without the 20 ps between the functional clock pins. The port budgets
-of both test modes are given under Port budgets.
+The shift and capture modes time the paths between the two domains on
+``scan_clk`` alone, without the 20 ps between the functional clock pins. The
+port budgets of both test modes are given under Port budgets.
 
 Every scan flip-flop is an SDFH, which has only the inverting output ``QN``,
 and passes the chain on from it, so each chain inverts once per flip-flop. A
@@ -1310,10 +1320,20 @@ pin from the clock edge on.
      - input 400 ps, output 445 ps (they carry nothing in this mode)
    * - ``rst_n``, ``axi_rst_n``
      - none
-     - 891 ps and 1782 ps to the synchronizer, no hold check, in every mode
+     - 891 ps and 1782 ps from the pin, no hold check, in every mode
    * - all but the resets, in ``shift`` and ``capture``
      - ``scan_clk``
      - input and output 3 ns
+
+The constraints hold ``test_mode`` at 1 in both test modes, and
+``scan_enable`` at 0 in ``capture``, so the budgets of those pins time nothing
+there. The shift mode leaves ``scan_enable`` free, although it is 1 while the
+chains shift. Its paths from the pin through its buffer tree to the scan
+flip-flops' SE pins, the clock gates' test pins and the SRAM enable gates are
+timed against ``scan_clk`` with the 3 ns budget, for setup against the next
+rising edge and for hold against the rising edge at which the pin changes.
+The flip-flops' functional inputs are then timed in ``shift`` too, as in
+``capture``.
 
 The budgets are met with 25 ps of setup and 8 ps of hold uncertainty on every
 clock, 20 ps more on paths between ``clk`` and ``axi_clk`` in ``func``,

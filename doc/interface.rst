@@ -100,7 +100,7 @@ Ports
      - 1
      - static
      - south
-     - 1 in shift mode
+     - 1 in the shift and capture modes
    * - ``scan_enable``
      - in
      - 1
@@ -139,11 +139,14 @@ candidates give no result.
 Registers
 ---------
 
-Addresses are byte addresses. Unlisted addresses answer SLVERR and read as 0.
-A write to a read-only register is ignored and answered OKAY. ``wstrb`` is
-honoured for CONTROL, SECTOR_ENABLE, ROAD_ADDR and STAGING. For the table
-windows, COMMAND and ROAD_COMMIT the whole word is taken whatever ``wstrb``
-is.
+Addresses are byte addresses. Unlisted addresses answer SLVERR, in the cycle
+after the handshake as a register access does, and read as 0. A write to a
+read-only register (ROAD_READ included) is a register access, answered OKAY
+and without effect. A read of a write-only register (COMMAND, ROAD_COMMIT)
+answers OKAY with 0 in the cycle after its handshake and has no effect.
+``wstrb`` is honoured for CONTROL, SECTOR_ENABLE, ROAD_ADDR and STAGING. For
+the table windows, COMMAND and ROAD_COMMIT the whole word is taken whatever
+``wstrb`` is.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +166,8 @@ is.
      - ro
      - 0
      - bit 0 slot counter running, bit 1 crossing number loaded, bits 3:2
-       crossing number, bit 4 the current crossing is issued
+       crossing number (0 while bit 1 is 0), bit 4 the current crossing is
+       issued
    * - 0x008
      - BANKS_READ
      - ro
@@ -223,29 +227,41 @@ is.
      - output-table entry i (0 to 255)
 
 Bits not named read as 0, except in STAGING and in the two table windows,
-which return all 32 bits as written. Reading STATUS, LINK_ERRORS and
-STROBE_ERRORS returns the value of the core register in the cycle in which the
-read is taken.
+which return all 32 bits as written.
+
+A read of STATUS, LINK_ERRORS or STROBE_ERRORS returns the register as it
+stands in the ``clk`` cycle that ends at the ``axi_clk`` edge ending the
+read's handshake. STATUS bit 0 reads 1 from the cycle after the first
+``bx_start`` that follows a core reset. Bit 4 takes ENABLE at the end of every
+slot 0. Bits 3:1 show a load of the crossing number from the second cycle
+after the theta word that loads it, and an advance from slot 1.
 
 Table accesses
 ~~~~~~~~~~~~~~
 
-Reads and writes of ROAD_SELECT, OUTPUT_TABLE and ROAD_READ, and writes of
-ROAD_COMMIT and COMMAND, are table accesses. The AXI side raises a request
-level, the core issues the access in its next free slot (specification,
-issue schedule), and the core raises an acknowledge level in the cycle after
-the access leaves S7. The AXI side then gives its response, with the read
-data for a read, and drops the request, and the core drops the acknowledge.
-A table access takes between 10 and about 40 ``clk`` cycles, the longer when
-it waits for slot 24 of an enabled crossing.
+Reads and writes of ROAD_SELECT and OUTPUT_TABLE, reads of ROAD_READ, and
+writes of ROAD_COMMIT and COMMAND are table accesses. Below, H is the
+``axi_clk`` edge that ends the transfer's handshake. The AXI side raises a
+request level at H, so the request stands from the ``clk`` cycle that starts
+at H, and the core issues the access in the first free slot from that cycle
+on (specification, Issue schedule). The core raises an acknowledge level in
+the cycle after the access's S7. The response, with the read data for a read,
+is given from the first ``axi_clk`` edge at least nine ``clk`` cycles after
+the start of the issue cycle. At that edge the AXI side drops the request,
+and the core then drops the acknowledge. From H to the response a table
+access takes between 10 and about 40 ``clk`` cycles, the longer when it
+waits for slot 24 of an enabled crossing.
 
-The ready signals come from registers. In a cycle in which the port is idle
-and a write (``s_axi_awvalid`` and ``s_axi_wvalid`` both high) or a read is
-offered, it raises ``s_axi_awready`` and ``s_axi_wready`` together, or
-``s_axi_arready``, for exactly one ``axi_clk`` cycle. A register access
-answers in the cycle after the handshake, and a table access in the cycle
-after the port sees the acknowledge. A write whose address or data alone is
-offered does not hold back a read.
+The ready signals come from registers, gated by the AXI domain's reset. In a
+cycle in which the port is idle and a write (``s_axi_awvalid`` and
+``s_axi_wvalid`` both high) or a read is offered, it raises ``s_axi_awready``
+and ``s_axi_wready`` together, or ``s_axi_arready``, for exactly one
+``axi_clk`` cycle. The transfer is taken at the edge that ends that cycle,
+and only if its valid signals are still high there. A write or read whose
+valid is withdrawn in its ready cycle, as a master in reset does, has no
+effect and gets no response. A register access answers in the cycle after
+the handshake, and a table access as given above. A write whose address or
+data alone is offered does not hold back a read.
 
 The port takes one transfer at a time. It accepts a new write address and
 write data (together) or a new read address only when no response is pending,
@@ -255,6 +271,9 @@ access until its acknowledge has fallen.
 
 Order and conflicts
 ~~~~~~~~~~~~~~~~~~~
+
+In the table, cycle I is the ``clk`` cycle in which a command is issued (in
+S0), and H is as above.
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +293,22 @@ Order and conflicts
        commit writes the staging contents as they stood when it was accepted
    * - a ROAD_ADDR write and a road commit or road read
      - as above: the access uses the address that stood when it was accepted
-   * - the clear command and an error in the same ``clk`` cycle
-     - the counter reads 0 afterwards; the error is not counted
-   * - the resynchronize command and a theta word in the same cycle
-     - the reference is unloaded at the end of that cycle, and the next theta
-       word loads it
+   * - a clear command issued in cycle I, and a link or strobe error of the
+       words or ``bx_start`` at the pins in cycle I
+     - the counter reads 0 afterwards, so that error and every earlier one are
+       gone, and errors from cycle I + 1 on are counted
+   * - a resynchronize command issued in cycle I, and a theta word at the
+       pins in cycle I
+     - the words of cycle I are compared as if the command came after them,
+       but load nothing. The reference is unloaded, and the first theta word
+       from cycle I + 1 on that can load it (specification, Crossing number)
+       loads it
    * - a CONTROL write and a crossing
-     - ENABLE takes effect at the next slot 0; QUALITY_ONLY takes effect for
-       every mask fetched from the next ``clk`` cycle on
+     - the write lands in the ``clk`` cycle that starts at H. ENABLE takes
+       effect at the first slot 0 from that cycle on. QUALITY_ONLY applies to
+       every mask fetched in S3 from the cycle after the write lands, so a
+       candidate whose mask is fetched in the landing cycle keeps the old
+       setting
    * - a SECTOR_ENABLE write and a crossing
      - the core's copy takes the register at the end of every slot 0, so a
        write applies to the candidates of the first crossing whose slot 0
@@ -292,13 +319,26 @@ Order and conflicts
 Resets
 ------
 
-Both resets are active low and asynchronous at the pin. Each passes through a
-two-stage synchronizer into its own domain, so the logic behind it enters and
-leaves reset two cycles of its own clock after the pin. Each must be held low
-for at least four cycles of its own clock (``rst_n`` four ``clk`` cycles,
-``axi_rst_n`` four ``axi_clk`` cycles), with the clocks running. SRAM contents,
-STAGING, ROAD_ADDR and the AXI write-data register are kept through every
-reset.
+Both resets are active low and asynchronous at the pin, and each reaches its
+own domain through a two-stage synchronizer. Each must be held low for at
+least four cycles of its own clock (``rst_n`` four ``clk`` cycles,
+``axi_rst_n`` four ``axi_clk`` cycles), with the clocks running. SRAM
+contents, STAGING, ROAD_ADDR and the AXI write-data register are kept through
+every reset.
+
+The core enters and leaves reset two ``clk`` cycles after ``rst_n`` falls or
+rises. In the ``clk`` cycle that starts at the second edge after ``rst_n``
+falls, nothing is received or issued, and the operations already in the
+pipeline still act in their stages (an SRAM write, a result, an acknowledge).
+The core's state is cleared at the end of that cycle.
+
+``axi_rst_n`` low clears both stages of the AXI synchronizer at once, so the
+AXI domain is in reset from that moment. ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` fall at once. Every register of the domain that has a
+reset takes it at the first ``axi_clk`` rising edge at which the pin is low,
+with the effects given in the table below, and no transfer is taken at or
+after that edge. The release still passes both stages, so the AXI domain
+leaves reset two ``axi_clk`` cycles after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -313,18 +353,19 @@ reset.
        outstanding is issued again once the reset ends, and its AXI
        transfer then completes normally
    * - ``axi_rst_n`` alone
-     - CONTROL returns to 0, so no crossing is issued from the next slot 0,
-       any response not yet given is dropped, and the request falls. A table
-       access that the core has issued completes in the core. The port then
-       accepts nothing until the core's busy level is low
+     - CONTROL returns to 0, so no crossing is issued from the next slot 0.
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, which drops any response
+       not yet given, and the request falls. A table access that the core has
+       issued completes in the core. The port then accepts nothing until the
+       core's busy level is low
    * - both
      - the effects of both
 
-No port accepts a transfer while the logic behind it is in reset. The links
-are not received while the core is in reset, and the AXI port accepts nothing
-while either domain is in reset. The AXI port reads the core's reset at its
-own clock edges, so a transfer whose handshake ends in the ``clk`` cycle in
-which the core enters reset is held as a pending request and runs after the
+The links are not received while the core is in reset. The AXI port raises
+no ready while either domain is in reset. It looks at the core's reset only
+when it decides to raise a ready, so a transfer whose ready cycle sees the
+core enter reset is still taken. A register access then completes normally,
+and a table access is held as a pending request and runs after the core's
 reset.
 
 Sector enable

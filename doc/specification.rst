@@ -41,9 +41,10 @@ held stable by a request and acknowledge pair of level signals, so neither side
 needs to know the phase.
 
 In the functional mode (``func``) ``test_mode`` and ``scan_enable`` are 0. In
-the shift mode (``shift``) both are 1, a clock mux in front of each tree
-selects ``scan_clk``, and both domains shift on that one clock. ``test_mode``
-also holds both internal resets inactive.
+the shift mode (``shift``) ``test_mode`` is 1 and ``scan_enable`` is 1 while
+the chains shift, a clock mux in front of each tree selects ``scan_clk``, and
+both domains shift on that one clock. ``test_mode`` also holds both internal
+resets inactive.
 
 Between shifts, scan test takes one capture cycle on ``scan_clk``. In the
 capture mode (``capture``) ``test_mode`` is 1 and ``scan_enable`` is 0, so
@@ -188,6 +189,11 @@ buffer. The buffers swap at the start of slot 0, and the valid bits and
 link-error flags of the buffer that becomes the receive buffer are cleared
 then.
 
+The aligner receives and compares the link words and counts their errors
+whatever the value of ENABLE, which decides only whether a crossing is issued.
+The first crossing issued after ENABLE is set therefore carries the words
+received in the crossing before it.
+
 Slot counter
 ~~~~~~~~~~~~
 
@@ -212,8 +218,9 @@ lowest-numbered such sector. It then advances by one at every later slot 0
 (a load in a slot-0 cycle is not advanced in that cycle). The words of the
 loading cycle are compared with the loaded value. Until it is loaded, no
 crossing number is compared. A wrong load is recovered by the resynchronize
-command (interface description, COMMAND register), which unloads the
-reference, so that the next theta word loads it again, or by a core reset.
+command (interface description, Registers), which unloads the reference so
+that a later theta word loads it again (interface description, Order and
+conflicts), or by a core reset.
 
 A sector counts as enabled here when its bit of SECTOR_ENABLE is set in the
 cycle in which its link events are judged (see below). Every sector is
@@ -244,14 +251,16 @@ candidates of that crossing as absent. Each cycle with a link error adds one
 to that sector's link-error counter, so that one cycle counts once however
 many of the conditions hold.
 
-Link events are registered at the pins and judged in the next cycle, so a
-link error reaches its counter two cycles after the word, and the STATUS
-fields of the crossing number follow the pins by one cycle. The clear command
-acts on the same delayed count.
+Link events are registered at the pins and judged in the next cycle. A link
+error of the words at the pins in cycle T, or a strobe error of ``bx_start``
+in cycle T, is counted at the end of cycle T + 2, so its counter shows it
+from cycle T + 3.
 
 The counters (12 link-error counters and one strobe-error counter) are 8 bits
 wide, saturate at 255, and are cleared by a core reset or by the clear
-command. A count that falls in the same cycle as the clear is lost.
+command. The clear command is delayed like the link events, and the errors
+that it removes are given in the interface description (Order and
+conflicts).
 
 Hit mask
 ~~~~~~~~
@@ -591,10 +600,11 @@ balanced with the registers, not put on a tree of their own. The SRAM hold
 time of 50 ps (55 ps with its derate) does not shrink at FF, so the roughly
 150 address and enable pins fed from registers beside the SRAMs get hold
 buffers. The write data pins are fed from the staging register, which never
-changes at an edge where an SRAM writes in the functional mode, and the SRAMs
-do not write while shifting. A capture cycle can do both at one edge, so the
-write data pins keep their hold check in the capture mode, where the staging
-register's clock is brought to the SRAMs' arrival (below).
+changes at an edge where an SRAM writes in the functional mode, so that mode
+drops their hold check. A capture cycle can do both at one edge, and the
+shift mode's timing leaves ``scan_enable`` free, so the write data pins keep
+their hold check in both test modes, where the staging register's clock is
+brought to the SRAMs' arrival (below).
 
 The link ports' minimum input delay is 0 at the mean clock arrival, and the
 port budgets take the register nearest the mean as their reference, so an
@@ -675,14 +685,16 @@ and a mesh on M6 to M9 with block pins on M9. The static drop is at most 3% of
 the supply on each rail, with 4 mW in each 64x256 SRAM and 1 mW in each 256x32
 SRAM.
 
-Every flip-flop is a scan flip-flop, in 16 chains stitched by location after
-the first global placement. Each chain stays within one clock domain, so no
-lockup latch is needed, and no chain ends on the first stage of a
-synchronizer. The ``axi_clk`` domain holds fewer flip-flops than an even
-sixteenth of the total, so it forms one short chain of its own (372), and the
-``clk`` domain's 8,186 flip-flops fill the other 15 chains (545 or 546). The
-``clk`` chains must lie within 10% of each other, and the longest chain, which
-sets the shift time, within 10% of the total divided by 16 (546 against
+Every flip-flop but the two stages of the AXI reset synchronizer is a scan
+flip-flop, in 16 chains stitched by location after the first global placement.
+Those two stages are flip-flops with an asynchronous clear, which have no scan
+twin in the library, so they stay off the chains. Each chain stays within one
+clock domain, so no lockup latch is needed, and no chain ends on the first
+stage of a synchronizer. The ``axi_clk`` domain holds fewer flip-flops than an
+even sixteenth of the total, so it forms one short chain of its own (372), and
+the ``clk`` domain's 8,186 flip-flops fill the other 15 chains (545 or 546).
+The ``clk`` chains must lie within 10% of each other, and the longest chain,
+which sets the shift time, within 10% of the total divided by 16 (546 against
 534.9). The SRAM wrappers hold chip enable and write enable low while
 ``scan_enable`` is high, so shifting never writes a table. Clock gates take
 ``scan_enable`` on their test pin.
