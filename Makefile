@@ -387,7 +387,7 @@ model_test:
 
 # the checks of continuous integration, in order
 CI_STEPS := model_test xcheck sim sim_faults sim_axi_reset_entry sim_axi_reset_entry_faults sim_scan_reload sim_scan_reload_faults sim_banks sim_banks_faults signoff_function \
-	model_test_sector_enable sim_sector_enable sim_axi_reset_entry_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults place_global_faults
+	model_test_sector_enable sim_sector_enable sim_axi_reset_entry_sector_enable signoff_function_sector_enable place_global place equivalence_placed scan_reload_placed signoff_early check_floorplan check_floorplan_faults check_scan_enable_placed place_global_faults
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
@@ -422,6 +422,33 @@ check_clock_tree:
 check_clock_tree_faults:
 	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
 	LAYOUT_RUN="$(LAYOUT_RUN)" bash tests/check_clock_tree_bad.sh
+
+# scan_enable's loads timed for setup and hold in the shift mode, at the slow and the fast corner
+SCAN_ENABLE_CORNERS := SS FF
+check_scan_enable:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
+	mkdir -p $(OWN_CHECKS_DIR)/scan_enable
+	failed=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  log=$(OWN_CHECKS_DIR)/scan_enable/$$corner.log; \
+	  CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_scan_enable.tcl > $$log 2>&1 \
+	    || { echo "scan_enable check $$corner: exit $$?"; failed=1; }; \
+	  grep -E '^(timing|loads|timed|ends|slack|time|PASS|FAIL)' $$log || failed=1; \
+	done; \
+	exit $$failed
+
+# the same on the placed design with ideal clocks, in continuous integration
+check_scan_enable_placed: $(LAYOUT_DIR)/6_place_detail.odb
+	mkdir -p $(OWN_CHECKS_DIR)/scan_enable
+	CHECK_DB=$(LAYOUT_DIR)/6_place_detail.odb CHECK_PARASITICS=placement CHECK_CORNER=SS \
+	  $(LAYOUT_RUN) scripts/check_scan_enable.tcl > $(OWN_CHECKS_DIR)/scan_enable/placed.log 2>&1; \
+	status=$$?; \
+	grep -E '^(timing|loads|timed|ends|slack|time|PASS|FAIL)' $(OWN_CHECKS_DIR)/scan_enable/placed.log; \
+	test $$status -eq 0 && grep -q '^PASS' $(OWN_CHECKS_DIR)/scan_enable/placed.log
+
+check_scan_enable_faults:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/6_place_detail.odb)
+	LAYOUT_RUN="$(LAYOUT_RUN)" WORK_DIR=$(OWN_CHECKS_DIR)/scan_enable_bad bash tests/check_scan_enable_bad.sh
 
 # SLVT share of the routed netlist
 check_slvt:
@@ -593,7 +620,7 @@ ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
-eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
+eco_check_clock_tree eco_check_scan_enable eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
@@ -609,16 +636,16 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff_eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-.PHONY: kit_update eco_views eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
+.PHONY: kit_update eco_views eco_check_clock_tree eco_check_scan_enable eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report check_kit_update check_kit_update_faults signoff_eco
 
 # rebuilds what is out of date from the sources to GDS first, the ECO included
-SIGNOFF_STEPS := signoff_full check_clock_tree check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report hold_report_faults check_views \
-	signoff_eco eco_check_clock_tree eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views check_kit_update
+SIGNOFF_STEPS := signoff_full check_clock_tree check_scan_enable check_scan_enable_faults check_slvt scan_shift scan_reload_netlist check_floorplan_built area hold_report hold_report_faults check_views \
+	signoff_eco eco_check_clock_tree eco_check_scan_enable eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views check_kit_update
 
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
+.PHONY: check_scan_enable check_scan_enable_placed check_scan_enable_faults check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
 
 # the sector-enable ECO on the kit-update ECO's layout
 include eco/sector_enable.mk
