@@ -437,6 +437,17 @@ check_scan_enable:
 	done; \
 	exit $$failed
 
+# mean clock arrival of the receive, output and other registers of each clock against the
+# mean of all its registers, at SS and FF (information, no limit)
+port_register_groups:
+	$(call need_layout,$(LAYOUT_DIR)/11_eco.odb)
+	mkdir -p $(OWN_CHECKS_DIR)/port_register_groups
+	for corner in SS FF; do \
+	  log=$(OWN_CHECKS_DIR)/port_register_groups/$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_CHAINS=$(CHAIN_FILE) $(LAYOUT_RUN) scripts/port_register_groups.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  grep '^group' $$log || exit 1; \
+	done
+
 # the same on the placed design with ideal clocks, in continuous integration
 check_scan_enable_placed: $(LAYOUT_DIR)/6_place_detail.odb
 	mkdir -p $(OWN_CHECKS_DIR)/scan_enable
@@ -620,7 +631,7 @@ ECO_OVERRIDES := LAYOUT_DIR=$(UPDATE_DIR) KIT_VARIANT=update CHAIN_FILE=$(CHAIN_
 eco_views: $(UPDATE_DIR)/final.gds
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 
-eco_check_clock_tree eco_check_scan_enable eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
+eco_check_clock_tree eco_check_scan_enable eco_port_register_groups eco_check_slvt eco_scan_shift eco_scan_reload_netlist eco_check_views eco_hold_report: eco_%:
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
 check_kit_update:
@@ -645,7 +656,7 @@ SIGNOFF_STEPS := signoff_full check_clock_tree check_scan_enable check_scan_enab
 signoff: $(LAYOUT_DIR)/final.gds $(VIEW_FILES) $(UPDATE_DIR)/final.gds eco_views
 	bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: check_scan_enable check_scan_enable_placed check_scan_enable_faults check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
+.PHONY: port_register_groups check_scan_enable check_scan_enable_placed check_scan_enable_faults check_clock_tree check_clock_tree_faults check_slvt check_slvt_faults scan_shift scan_shift_faults scan_reload_netlist scan_reload_placed signoff_full check_floorplan_built area check_views check_views_faults signoff
 
 # the sector-enable ECO on the kit-update ECO's layout
 include eco/sector_enable.mk
