@@ -1,6 +1,10 @@
 # axi_clk is clk divided by two at the source, timed together in one period
 related_clocks = [["clk", "axi_clk"]]
 
+# The constraint audit takes every port in turn in each mode, and on the layouts rebuilt
+# after the AXI reset change it ran past the hour that a patience of 3 gives (run S39).
+patience = 6
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
