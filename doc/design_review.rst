@@ -356,10 +356,12 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
        it.
      - medium
      - The input receive registers are built a lead before their clock's
-       mean and the output registers at the mean, with the scan chains'
-       first and last flip-flops, which are on the scan ports' paths, within sign-off's
-       port-register window at every corner (specification, Clock tree,
-       power and test). The hold that the lead costs on the aligner's
+       mean. The output registers, with the scan chains' first and last
+       flip-flops, which are on the scan ports' paths, are asked the rest's
+       lead less the receive lead after the receive registers, 4.0 ps after
+       the mean on ``clk`` in R19 (2.2 ps after it at SS as built), and all
+       stay within sign-off's port-register window at every corner
+       (specification, Clock tree, power and test). The hold that the lead costs on the aligner's
        outgoing paths and the setup on the input paths are budgeted.
      - trial tree with the count by class (runs H2 and H3); sign-off clocks
        check at every corner; hold on the paths into the road-select SRAM in

@@ -612,14 +612,24 @@ input end sees the early reference clock against its own late clock. At FF,
 with clock arrivals near 230 ps, the derates of the two clock paths take about
 25 ps, the hold uncertainty 8 ps and the hold time about 5 ps, against about
 16 ps from the input pin and port buffer. A receive register at the mean is
-therefore about 22 ps short. The input receive registers are built a lead
-before their clock's mean instead, and the output registers at the mean. A
-scan chain's first and last flip-flops are on the scan ports' paths, which
-sign-off's window for registers on port paths counts too, so those that are
-not receive registers are built with the output registers. The
-receive registers are about half of the ``clk`` domain (4,371 of 8,186), so
-moving them moves the mean by half as much, and the lead over the rest of the
-domain is about 2.2 times the lead over the mean. The tree is built balanced;
+therefore about 22 ps short. The input receive registers are built a lead L
+before their clock's mean instead. A scan chain's first and last flip-flops
+are on the scan ports' paths, which sign-off's window for registers on port
+paths counts too, so those that are not receive registers are built with the
+output registers. The receive registers are about half of the ``clk`` domain
+(4,371 of 8,186), so moving them moves the mean by half as much, and the lead
+over the rest of the domain is about 2.2 times the lead over the mean. With
+a receive share r and an output share o of a clock's registers, the rest is
+asked R = L(1 - o)/(1 - o - r) after the receive registers, which puts the
+mean L after them. The output registers are asked R - L after the receive
+registers, which is the mean only where r equals 1 - o - r. On ``clk`` in
+the handed-over layout (run R19, L = 24 ps, 67 output registers) they are
+asked 28.0 ps after the receive registers, 4.0 ps after the mean, and sit
+2.2 ps after the mean at SS and 0.5 ps after it at FF (``make
+port_register_groups``). In R19 every ``axi_clk`` register that drives an
+AXI output also takes an AXI input, so that domain has no output registers
+outside its receive registers. The ECOs keep the tree. The tree is built
+balanced;
 then each subtree that holds no receive register gets delay cells in front of
 its root until its registers' mean arrival at SS is that lead after the
 receive registers' (the output registers' subtrees to the output registers'

@@ -50,11 +50,12 @@ proc port_behind {net} {
   }
 }
 # port registers
-# The receive registers of each clock get a lead over the rest of their clock, and its
-# output registers sit at the mean of all its registers, so that the receive registers sit
-# receive_lead before that mean (specification, Clock tree, power and test). The receive
-# registers are about half of the clk domain, so the lead over the rest is about twice
-# receive_lead. The tree is built balanced, and the lead comes from delay cells in front of
+# The receive registers of each clock get a lead over the rest of their clock, so that they
+# sit receive_lead before the mean of all its registers (specification, Clock tree, power
+# and test). The output registers are asked the rest's lead less receive_lead after the
+# receive registers, which is the mean only where the receive registers and the rest are
+# equal shares: on clk about 4 ps after it. The receive registers are about half of the clk
+# domain, so the lead over the rest is about twice receive_lead. The tree is built balanced, and the lead comes from delay cells in front of
 # the subtrees that hold no receive register: latency targets on the registers' clock pins
 # made the tree builder split the free-running leaves by target and cost 0.9 mW at TT.
 proc data_ports {direction} {
@@ -86,7 +87,7 @@ foreach cell [get_fanin -to [data_ports output] -startpoints_only -only_cells] {
 }
 # A scan chain's first and last flip-flops are on port paths too (scan_in to SI, QN to
 # scan_out), and sign-off holds them to its port-register window: the tree builds those that
-# are not receive registers at the output registers' place, the mean.
+# are not receive registers at the output registers' place.
 set channel [open $results_dir/5_scan_chains.txt]
 set chain_ends 0
 foreach line [split [read $channel] \n] {
