@@ -217,7 +217,7 @@ round. The plan and the specification carry each fix as stated.
        lie within 10% of each other, and the longest chain within 10% of the
        total divided by 16, which sets the shift time.
      - floorplan check ``scan_balance`` (0.2% among the ``clk`` chains, 546
-       against 534.9), with fault cases for an unbalanced ``clk`` chain and
+       against 534.8 in R19), with fault cases for an unbalanced ``clk`` chain and
        for a chain that mixes domains
    * - R15
      - The plan foresaw about 150 hold buffers, on the SRAM address and

@@ -701,10 +701,10 @@ Those two stages are flip-flops with an asynchronous clear, which have no scan
 twin in the library, so they stay off the chains. Each chain stays within one
 clock domain, so no lockup latch is needed, and no chain ends on the first
 stage of a synchronizer. The ``axi_clk`` domain holds fewer flip-flops than an
-even sixteenth of the total, so it forms one short chain of its own (372), and
-the ``clk`` domain's 8,186 flip-flops fill the other 15 chains (545 or 546).
-The ``clk`` chains must lie within 10% of each other, and the longest chain,
-which sets the shift time, within 10% of the total divided by 16 (546 against
-534.9). The SRAM wrappers hold chip enable and write enable low while
+even sixteenth of the total, so its 370 scan flip-flops form one short chain
+of their own, and the ``clk`` domain's 8,186 flip-flops fill the other 15
+chains (545 or 546). The ``clk`` chains must lie within 10% of each other, and
+the longest chain, which sets the shift time, within 10% of the total divided
+by 16 (546 against 534.8). The SRAM wrappers hold chip enable and write enable low while
 ``scan_enable`` is high, so shifting never writes a table. Clock gates take
 ``scan_enable`` on their test pin.

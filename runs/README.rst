@@ -714,3 +714,76 @@ sign-off's record check compares later runs with it.
      -
      - as O3
      - ``release_1_2.rst``
+   * - R19, E11, SE10
+     - 0727d3d (``make gds``, ``make kit_update``, ``make
+       sector_enable_gds``): the AXI reset's entry mended, ``scan_enable``
+       timed in ``shift``
+     - final GDS of all three
+     - -2.4 at global route (flow)
+     -
+     - +1.02 at FF in the flow (E11)
+     - 0
+     - 0 (router)
+     - hold buffers 3,557 (299.4 um2), 3,557 and 3,562; SE10 adds 379
+       gates
+     - ``a1_axi_reset.rst``
+   * - S39
+     - 92e4dfb (layout R19)
+     - ``signoff run signoff/station_correlator.toml --record``: SIGNOFF
+       FAIL, 24 checks pass; ``sdc``, ``exceptions``, ``constrained`` and
+       ``clocks`` stopped by the constraint audit's 60-minute time-out;
+       record not kept
+     - +14.8
+     - 0.0
+     - +1.30 at FF
+     - 0
+     - 0 (deck)
+     - 6,484.7 um2 of cells; 130.75 mW at TT
+     - ``a1_axi_reset.rst``
+   * - S40
+     - dfc7c5e (layout R19)
+     - ``signoff run signoff/station_correlator.toml --record`` with
+       patience 6: SIGNOFF PASS, 28 checks, 95 minutes
+     - +14.8
+     - 0.0
+     - +1.30 at FF in every mode, +6.6 at SS
+     - 0
+     - 0 (deck)
+     - 6,484.7 um2 of cells; 130.75 mW at TT (over release 1.1's 130.52)
+     - ``a1_axi_reset.rst``
+   * - S42
+     - f829af1 (layout SE10)
+     - ``signoff run signoff/station_correlator_sector_enable.toml --only``
+       19 checks beside S40: 19 pass, ``goals`` fails for want of the bench
+       figures that it left out; no whole run
+     - +0.4
+     - 0.0
+     - +0.88 at FF
+     - 0
+     - not run
+     - 6,510.9 um2 of cells; 130.92 mW at TT (over release 1.1's 130.71)
+     - ``a1_axi_reset.rst``
+   * - O5
+     - 2e65fff (layouts R19, E11, SE10); ``make flow_slacks`` at f829af1
+     - the own checks of ``make signoff`` besides its sign-offs, with the
+       sector-enable ECO's fault cases: 27 of 27 pass; ``make flow_slacks``
+       within 0.59 ps on R19 (S40)
+     -
+     -
+     -
+     -
+     -
+     - SLVT 5.74% / 5.74% / 5.75%; utilization 58.3% routed; clock slew
+       67.4 ps at SS (62.5 and 75.3 in the ECOs); ``axi_clk`` +0.2 / -3.2 /
+       +0.0 ps against ``clk`` at SS
+     - ``a1_axi_reset.rst``
+   * - C3
+     - f829af1 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass, about 21 minutes beside S40
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a1_axi_reset.rst``

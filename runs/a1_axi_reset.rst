@@ -1,0 +1,201 @@
+A1: the AXI reset's entry and scan_enable in the shift mode, layouts rebuilt
+=============================================================================
+
+Two faults of release 1.2 changed the RTL and the constraints of the laid-out
+design, so the three layouts were rebuilt by make from the mended sources,
+once for both: the frozen layout R19, the kit-update ECO E11 on it and the
+sector-enable ECO SE10 on E11. No ECO script or patch became unneeded, so
+none was set aside.
+
+AXI reset
+---------
+
+A write offered to ROAD_SELECT[183] (0x6DC, holding 0xE9308DEE) with
+0x16CF7211 got its ready cycle, and ``axi_rst_n`` fell in the first ``clk``
+cycle of it while the master withdrew its valid signals. No edge saw valid
+and ready high together, yet the entry read 0x16CF7211 after the reset.
+STAGING, ROAD_ADDR, OUTPUT_TABLE, ROAD_COMMIT, the clear and resynchronize
+commands and reads behaved alike, and a standing BVALID or RVALID fell only
+at the third ``axi_clk`` edge that sampled the pin low.
+
+The AXI synchronizer passed the reset's assertion through its two
+flip-flops, and the ``axi_clk`` domain has only synchronous resets, so the
+port ran on for two edges after the pin fell. The port took an access at the
+edge after its registered ready without looking at the valid signals, and
+BVALID and RVALID cleared only on the synchronized reset.
+
+The mend (commit ``2d3084a``): the AXI synchronizer clears both stages
+asynchronously at the pin and still releases through both, so the ready
+outputs fall at once and every register of the domain takes its reset at
+the first edge that samples the pin low; a write is taken only with
+``awvalid`` and ``wvalid`` and a read only with ``arvalid`` at the edge after
+its ready. The core's synchronizer is unchanged. The two stages map to
+DFFASRHQNx1, which has no scan twin, so they stay off the chains: the
+``axi_clk`` chain has 370 flip-flops instead of 372, and 8,556 scan
+flip-flops instead of 8,558. Sign-off's crossing check takes
+``axi_rst_n`` as a reset into the clear of both stages in every mode (the
+test modes got entries of their own, since the shift mode now searches the
+reset pins' paths as well).
+
+The new bench ``tb/axi_reset_entry_tb.sv`` (``make sim_axi_reset_entry``,
+in CI on the frozen and the patched RTL) puts the reset into the first
+``clk`` cycle of a ready cycle for every kind of write and for two reads,
+and under a standing BVALID and RVALID:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Checks
+     - Result
+   * - before the mend (commit ``70ecd4e``)
+     - 82
+     - 49 fail: ``read of 6dc returned 16cf7211 ... expected e9308dee``,
+       ``BVALID fell after edge 3``, ``RVALID fell after edge 3``, readies
+       high with the pin low
+   * - mended synchronizer, its entry turned off again
+       (``make sim_axi_reset_entry_faults``)
+     - 82
+     - 34 fail, among them ``BVALID fell after edge 3``
+   * - mended
+     - 82
+     - all pass, also on the sector-enable patched RTL
+
+Every test of the released bench passes on the mended RTL with seed 1
+(``make sim``, ``make sim_sector_enable``). ``+test=axi_reset`` still fails
+with ``+seed=2`` and ``+seed=4``, as before the mend (both run again on both
+RTLs for this record).
+
+scan_enable in the shift mode
+-----------------------------
+
+Every mode held ``scan_enable`` by case analysis, so the 3 ns budget written
+for it timed nothing: the path from the pin through its buffer tree to the
+scan flip-flops' SE pins, the clock gates' test pins and the SRAM enable
+gates had neither a setup nor a hold check, and sign-off passed because the
+delay was written. The shift mode now leaves ``scan_enable`` free (commit
+``0727d3d``). Its functional paths are then timed in ``shift`` as in
+``capture``, so the shift mode's hold exception from the staging register to
+the bank SRAMs' write data, whose reason was ``scan_enable`` held at 1, was
+dropped.
+
+The own check ``scripts/check_scan_enable.tcl`` walks the tree to its loads
+and fails where one has no setup or no hold path from the pin. On R19 all
+8,672 loads are timed (8,556 SE pins, 88 clock gates, 28 gates into the 36
+SRAM enables), the worst setup slack is 6,047 ps at SS and the worst hold
+slack +34.3 ps at FF, on a STAGING register's SE pin (O5). With the case
+analysis put back, as the released constraints had it, none is timed and the
+check fails (``make check_scan_enable_faults``). The shift timing model now
+carries one setup and one hold arc more than the capture model (1,945 and
+1,943 against 1,944 and 1,942).
+
+Layouts
+-------
+
+``make gds``, ``make kit_update`` and ``make sector_enable_gds`` built
+R19, E11 and SE10 from the sources of commit ``0727d3d`` (the patched
+sector-enable patch as regenerated in ``4fef61f`` gives the same files; later commits change only
+comments of the layout scripts). Global routing ended with no overflow
+(setup -2.4 ps and hold -7.5 ps there in the flow's estimate), and the
+router with no violation. Figures of the own checks (O5) and of sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R18 (release 1.2)
+     - R19
+   * - cells after synthesis
+     - 30,502
+     - 30,408
+   * - cells routed without fill
+     - 48,101
+     - 49,112
+   * - hold buffers
+     - 2,588 (222.0 um2)
+     - 3,557 (299.4 um2)
+   * - SLVT share
+     - 3.72%
+     - 5.74%
+   * - utilization routed
+     - 58.2%
+     - 58.3%
+   * - clock-pin slew at SS
+     - 68.2 ps
+     - 67.4 ps
+   * - ``axi_clk`` against ``clk`` at the crossing registers, SS
+     - +7.4 ps
+     - +0.2 ps
+   * - setup at SS in ``func`` (with the claim-loop margin)
+     - +37.2 ps (S36)
+     - +14.8 ps (S40)
+   * - hold at FF
+     - +1.16 ps (S36)
+     - +1.30 ps (S40)
+   * - cell area
+     - 6,406.6 um2 (S36)
+     - 6,484.7 um2 (S40)
+   * - power at TT
+     - 130.34 mW (S36)
+     - 130.75 mW (S40)
+
+The power at TT is over release 1.1's 130.52 mW, which the frozen design
+must stay under. S40's per-instance table gives the SRAMs 56.78 mW, the 730
+clock-tree cells 3.04 mW, the 8,558 flip-flops 3.58 mW, the 3,557 hold
+buffers 0.04 mW and the other logic 1.28 mW. Release 1.2's per-instance
+table was not kept, so the difference of 0.41 mW against R18 was not
+placed; no attempt to recover it has been made.
+
+The kit-update ECO moved or removed 24 of 49,112 cells and added none, with
+no banned cell. The sector-enable ECO added 436 cells (24 flip-flops, 284
+logic gates, 95 inverters, 2 ``scan_enable`` buffers, 7 hold and 24 repair
+buffers), removed 241, resized 23 and moved 2, so 379 gates against at most
+200 (323 on SE9), and its equivalence with the patched RTL was proved. Where
+the clock tree puts the output registers: ``make port_register_groups`` on
+R19 gives the ``clk`` output registers 2.2 ps after the mean at SS and 0.5
+ps at FF; every ``axi_clk`` register that drives an AXI output also takes an
+AXI input now, so that clock has none outside its receive registers.
+
+Sign-off
+--------
+
+S39, the first whole sign-off of R19 (``--record``), passed 24 checks and
+failed four: ``sdc``, ``exceptions``, ``constrained`` and ``clocks``, each
+with ``openroad had not finished after 60 minutes (patience = 3 triples
+every time-out)``. The constraint audit takes every port in turn in each
+mode, and in S39 it had reached 1,539 of 2,042 ports of its second pass at
+SS in ``func`` when it was stopped, while layout, views and own checks ran
+beside it. The configurations now set ``patience = 6``, and the record that
+S39 wrote was not kept.
+
+S40, the whole sign-off of R19 again with ``--record`` at commit
+``dfc7c5e``, with nothing else running beside its constraint audit, took 95
+minutes:
+
+::
+
+   PASS  clocks       18 of 18 items passed, 5709 s
+   PASS  constrained  26 of 26 items passed, 5710 s
+   PASS  sdc          31 of 31 items passed, 5714 s
+   figures: ... cell_area_um2=6484.7 ... power_mw=130.75 period_ns=0.891
+     setup_slack_ns=0.014793 hold_slack_ns=0.001298 ...
+   SIGNOFF PASS station_correlator: 28 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults, record
+
+Setup at SS is +14.8 ps in ``func`` with the claim-loop margin and +839.3 ps
+in ``shift`` and ``capture``; hold at FF is +1.30 ps in every mode. The
+registers on port paths lie within 34.8 ps of the mean on ``clk`` and 41.4
+ps on ``axi_clk`` at SS; in ``shift`` every scan flip-flop is now on
+``scan_enable``'s path, 84.1 ps from the mean against the 500 ps window of
+``scan_clk``. Static IR drop 1.69%, clock-pin slew at TT 36.4 ps. ``make
+flow_slacks`` puts the flow's hold figure within 0.59 ps of S40's on each
+mode's worst 100 ends.
+
+S42 ran 19 checks of the sector-enable configuration on SE10 with
+``--only`` beside S40: all 19 passed (among them ``slack``, ``electrical``,
+``equiv``, ``rtl``, ``crossings``, ``frozen``, ``routing``, ``power`` and
+``ir``), and ``goals`` failed because the bench that gives its figures was
+left out. Setup at SS +0.4 ps in ``func``, hold at FF +0.88 ps, power 130.92
+mW at TT against release 1.1's 130.71 mW, cell area 6,510.9 um2, IR drop
+1.69%. The whole sign-off of SE10 has not been run.
+
