@@ -640,9 +640,10 @@ balanced tree leaves whole leaves some 30 ps apart, so every leaf that is
 more than 5 ps early against its group's place then gets delay cells too.
 The routes spread the leaves by up to about 17 ps more, and sign-off's window
 for registers on port paths is 5% of the period (44.6 ps) around the mean of
-all the clock's registers, so the lead is asked as 24 ps at SS: the receive
-registers sit about 21 ps before the mean at SS, the earliest about 38 ps,
-and about 11 ps before it at FF, since the delay cells lose more of their
+all the clock's registers, so the lead is asked as 24 ps at SS: in R19 the
+receive registers sit 22.5 ps before the mean at SS, the farthest register
+on a ``clk`` port path 34.8 ps from it (sign-off run S40), and 10.7 ps
+before it at FF, since the delay cells lose more of their
 delay from SS to FF than the tree's buffers. The rest of the shortfall,
 about 11 ps, is taken by hold buffers on the port bits. The lead costs hold
 on the aligner's outgoing paths, whose registers launch early into a later
