@@ -321,8 +321,8 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def $(call content,scripts/pin
 views: $(VIEW_FILES)
 
 # generated parts of the integration notes, from the frozen layout's views and the sign-off record
-DOC_LAYOUT_RUN := R18
-DOC_RECORD_RUNS := $(TOP)=frozen:S32 $(TOP)_eco=kit-update:S33 $(TOP)_sector_enable=sector-enable:S34
+DOC_LAYOUT_RUN := R19
+DOC_RECORD_RUNS := $(TOP)=frozen:S40 $(TOP)_eco=kit-update:S41
 
 integration_doc:
 	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))

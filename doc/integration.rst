@@ -14,18 +14,20 @@ The block exists as three layouts. The frozen layout (``build/pnr``) is
 built from the RTL with the frozen kit. The layout after the kit-update ECO
 (``build/pnr_update``) is the frozen one changed in place for the updated kit,
 which bars the full-adder, half-adder and majority cells and raises the wire
-capacitance of M1 to M7 by 10%. The ECO replaced the 29 majority cells and
-added 3 hold buffers, and 22 of the 48,101 standard cells moved or were
-removed (run E10, own check in run O3). It is timed without the
+capacitance of M1 to M7 by 10%. The ECO replaced the 44 majority cells and
+added no cell, and 24 of the 49,112 standard cells moved or were removed
+(run E11, own check in run O5). It is timed without the
 40 ps claim-loop margin that the frozen design kept for the update. The
 sector-enable layout (``build/pnr_sector_enable``, since release 1.1) is the
 kit-update layout with the SECTOR_ENABLE register added by a functional ECO
-(run SE9): 366 cells added, 182 removed, 15 resized and none moved, 24 of the
+(run SE10): 436 cells added, 241 removed, 23 resized and 2 moved, 24 of the
 added cells flip-flops in the scan chains. Ports, pin positions and layers and
 the outline are the same in all three, as sign-off's frozen checks show (runs
-S33 and S34), so the top's floorplan and connections do not depend on the
-choice. The clock tree of the sector-enable layout differs from the others
-only by the 24 new flip-flops on existing leaves.
+S41 and S42), so the top's floorplan and connections do not depend on the
+choice. The clock tree of the kit-update layout differs from the frozen one
+by one buffer that its ECO stage upsized (``clkbuf_7_17__f__12812_``, BUFx4
+to BUFx5, run E11), and that of the sector-enable layout from the kit-update
+one only by the 24 new flip-flops on existing leaves.
 
 Take the sector-enable layout's views for a chip that is built with the
 updated kit and uses SECTOR_ENABLE, the kit-update layout's for one built
@@ -107,7 +109,7 @@ scan pairs are on M5 along the south edge. The north edge has no pins.
 
 .. generated pins: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R18): the block measures 337.122 x
+From the pin map of the frozen layout (run R19): the block measures 337.176 x
 170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
 
 .. list-table::
@@ -517,8 +519,8 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[2]``
      - 1
      - M5
-     - 64.236
-     - 64.236
+     - 64.812
+     - 64.812
    * - south
      - 11
      - ``scan_in[3]``
@@ -549,28 +551,28 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - 74.796
    * - south
      - 18 to 28
-     - ``s_axi_wdata[9:3, 31:30, 2, 29]``
+     - ``s_axi_wdata[9:3, 31, 28:26]``
      - 11
      - M5
      - 74.892
      - 75.852
    * - south
      - 29
-     - ``s_axi_rresp[0]``
+     - ``s_axi_bresp[0]``
      - 1
      - M5
      - 75.948
      - 75.948
    * - south
      - 30
-     - ``s_axi_bresp[0]``
+     - ``s_axi_rresp[0]``
      - 1
      - M5
      - 76.044
      - 76.044
    * - south
      - 31 to 51
-     - ``s_axi_wdata[15:14, 11:10, 12, 28, 13, 27:22, 1, 21:16, 0]``
+     - ``s_axi_wdata[25:24, 14:13, 11, 29, 20, 30, 2, 23:21, 19, 1, 18:15, 12, 10, 0]``
      - 21
      - M5
      - 76.140
@@ -597,11 +599,39 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - 78.348
      - 78.348
    * - south
-     - 55 to 62
-     - ``s_axi_rdata[9:3, 31]``
-     - 8
+     - 55 to 57
+     - ``s_axi_rdata[9:7]``
+     - 3
      - M5
      - 78.444
+     - 78.636
+   * - south
+     - 58
+     - ``s_axi_bready``
+     - 1
+     - M5
+     - 78.732
+     - 78.732
+   * - south
+     - 59
+     - ``s_axi_bvalid``
+     - 1
+     - M5
+     - 78.828
+     - 78.828
+   * - south
+     - 60 to 61
+     - ``s_axi_rdata[6:5]``
+     - 2
+     - M5
+     - 78.924
+     - 79.020
+   * - south
+     - 62
+     - ``s_axi_bresp[1]``
+     - 1
+     - M5
+     - 79.116
      - 79.116
    * - south
      - 63
@@ -611,138 +641,103 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - 79.212
      - 79.212
    * - south
-     - 64 to 67
-     - ``s_axi_awaddr[8, 5:4, 11]``
-     - 4
+     - 64
+     - ``s_axi_awready``
+     - 1
      - M5
      - 79.308
-     - 79.596
+     - 79.308
    * - south
-     - 68 to 74
-     - ``s_axi_araddr[8, 5, 11, 4, 2, 10, 7]``
-     - 7
-     - M5
-     - 79.692
-     - 80.268
-   * - south
-     - 75 to 77
-     - ``s_axi_awaddr[2, 10, 7]``
-     - 3
-     - M5
-     - 80.364
-     - 80.556
-   * - south
-     - 78
+     - 65
      - ``s_axi_arvalid``
      - 1
      - M5
-     - 80.652
-     - 80.652
+     - 79.404
+     - 79.404
    * - south
-     - 79
-     - ``s_axi_bready``
+     - 66
+     - ``s_axi_arready``
      - 1
      - M5
-     - 80.748
-     - 80.748
+     - 79.500
+     - 79.500
    * - south
-     - 80
-     - ``s_axi_awaddr[6]``
+     - 67 to 69
+     - ``s_axi_awaddr[9:8, 11]``
+     - 3
+     - M5
+     - 79.596
+     - 79.788
+   * - south
+     - 70 to 71
+     - ``s_axi_araddr[11:10]``
+     - 2
+     - M5
+     - 79.884
+     - 79.980
+   * - south
+     - 72
+     - ``s_axi_awaddr[10]``
      - 1
      - M5
-     - 80.844
+     - 80.076
+     - 80.076
+   * - south
+     - 73 to 77
+     - ``s_axi_araddr[9:7, 5:4]``
+     - 5
+     - M5
+     - 80.172
+     - 80.556
+   * - south
+     - 78 to 80
+     - ``s_axi_awaddr[7, 5:4]``
+     - 3
+     - M5
+     - 80.652
      - 80.844
    * - south
      - 81
-     - ``s_axi_araddr[3]``
+     - ``s_axi_rdata[3]``
      - 1
      - M5
      - 80.940
      - 80.940
    * - south
      - 82
-     - ``s_axi_awaddr[3]``
-     - 1
-     - M5
-     - 81.036
-     - 81.036
-   * - south
-     - 83
-     - ``s_axi_araddr[9]``
-     - 1
-     - M5
-     - 81.132
-     - 81.132
-   * - south
-     - 84
-     - ``s_axi_awaddr[9]``
-     - 1
-     - M5
-     - 81.228
-     - 81.228
-   * - south
-     - 85
-     - ``s_axi_bvalid``
-     - 1
-     - M5
-     - 81.324
-     - 81.324
-   * - south
-     - 86
      - ``s_axi_araddr[6]``
      - 1
      - M5
-     - 81.420
-     - 81.420
+     - 81.036
+     - 81.036
    * - south
-     - 87 to 89
-     - ``s_axi_rdata[30, 2, 29]``
+     - 83 to 85
+     - ``s_axi_awaddr[6, 3:2]``
      - 3
      - M5
+     - 81.132
+     - 81.324
+   * - south
+     - 86 to 87
+     - ``s_axi_araddr[3:2]``
+     - 2
+     - M5
+     - 81.420
      - 81.516
-     - 81.708
    * - south
-     - 90
-     - ``s_axi_bresp[1]``
-     - 1
+     - 88 to 113
+     - ``s_axi_rdata[0, 2, 4, 31:30, 1, 29:17, 14, 16:15, 13:10]``
+     - 26
      - M5
-     - 81.804
-     - 81.804
-   * - south
-     - 91
-     - ``s_axi_rdata[28]``
-     - 1
-     - M5
-     - 81.900
-     - 81.900
-   * - south
-     - 92
-     - ``s_axi_awready``
-     - 1
-     - M5
-     - 81.996
-     - 81.996
-   * - south
-     - 93
-     - ``s_axi_arready``
-     - 1
-     - M5
-     - 82.092
-     - 82.092
-   * - south
-     - 94 to 113
-     - ``s_axi_rdata[0, 27:26, 1, 25:10]``
-     - 20
-     - M5
-     - 82.188
+     - 81.612
      - 84.012
    * - south
      - 114
      - ``scan_out[3]``
      - 1
      - M5
-     - 86.220
-     - 86.220
+     - 86.124
+     - 86.124
    * - south
      - 115
      - ``scan_in[4]``
@@ -755,22 +750,22 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[4]``
      - 1
      - M5
-     - 106.764
-     - 106.764
+     - 106.860
+     - 106.860
    * - south
      - 117
      - ``scan_in[5]``
      - 1
      - M5
-     - 106.860
-     - 106.860
+     - 106.956
+     - 106.956
    * - south
      - 118
      - ``scan_out[5]``
      - 1
      - M5
-     - 127.212
-     - 127.212
+     - 127.404
+     - 127.404
    * - south
      - 119
      - ``scan_in[6]``
@@ -808,14 +803,14 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - 158.700
    * - south
      - 124
-     - ``rst_n``
+     - ``clk``
      - 1
      - M5
      - 158.796
      - 158.796
    * - south
      - 125
-     - ``clk``
+     - ``rst_n``
      - 1
      - M5
      - 158.892
@@ -846,8 +841,8 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[7]``
      - 1
      - M5
-     - 160.620
-     - 160.620
+     - 161.964
+     - 161.964
    * - south
      - 130
      - ``scan_in[8]``
@@ -860,22 +855,22 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[8]``
      - 1
      - M5
-     - 169.164
-     - 169.164
+     - 169.260
+     - 169.260
    * - south
      - 132
      - ``scan_in[9]``
      - 1
      - M5
-     - 189.132
-     - 189.132
+     - 189.228
+     - 189.228
    * - south
      - 133
      - ``scan_out[9]``
      - 1
      - M5
-     - 191.052
-     - 191.052
+     - 190.764
+     - 190.764
    * - south
      - 134
      - ``scan_in[10]``
@@ -888,8 +883,8 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[10]``
      - 1
      - M5
-     - 212.268
-     - 212.268
+     - 211.788
+     - 211.788
    * - south
      - 136
      - ``scan_in[11]``
@@ -902,22 +897,22 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[11]``
      - 1
      - M5
-     - 232.716
-     - 232.716
+     - 233.868
+     - 233.868
    * - south
      - 138
      - ``scan_in[12]``
      - 1
      - M5
-     - 250.860
-     - 250.860
+     - 250.956
+     - 250.956
    * - south
      - 139
      - ``scan_out[12]``
      - 1
      - M5
-     - 255.276
-     - 255.276
+     - 253.068
+     - 253.068
    * - south
      - 140
      - ``scan_in[13]``
@@ -930,8 +925,8 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[13]``
      - 1
      - M5
-     - 273.324
-     - 273.324
+     - 273.132
+     - 273.132
    * - south
      - 142
      - ``scan_in[14]``
@@ -944,15 +939,15 @@ From the pin map of the frozen layout (run R18): the block measures 337.122 x
      - ``scan_out[14:15]``
      - 2
      - M5
-     - 292.812
-     - 312.588
+     - 292.620
+     - 312.684
    * - south
      - 145
      - ``scan_in[15]``
      - 1
      - M5
-     - 312.684
-     - 312.684
+     - 312.780
+     - 312.780
    * - east
      - 1
      - ``result_valid``
@@ -994,9 +989,9 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (7.4 ps at SS in run R18, 3.1 ps after the kit-update
-ECO in run E10 and 7.9 ps after the sector-enable ECO in run SE9, from the own
-clock-tree check, run O3). The insertion delay of the trees is part of the timing
+registers that cross (0.2 ps at SS in run R19, 3.2 ps after the kit-update
+ECO in run E11 and 0.0 ps after the sector-enable ECO in run SE10, from the
+own clock-tree check, run O5). The insertion delay of the trees is part of the timing
 models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
@@ -1046,7 +1041,7 @@ follows:
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist of each layout (runs R18, E10 and SE9), changes the inputs and
+   netlist of each layout (runs R19, E11 and SE10), changes the inputs and
    reads the outputs at the falling edge.
 3. For each capture cycle, set ``scan_enable`` to 0 within 3 ns after a
    rising edge of ``scan_clk`` (its budget, under Port budgets), give the
@@ -1093,7 +1088,7 @@ leaves the ``axi_clk`` chain shorter than the others.
 
 .. generated chains: scripts/integration_doc.py, make integration_doc
 
-From the scan chain view of the frozen layout (run R18): 16 chains, 8,558
+From the scan chain view of the frozen layout (run R19): 16 chains, 8,556
 flip-flops.
 
 .. list-table::
@@ -1163,7 +1158,7 @@ flip-flops.
      - ``scan_in[9]``
      - ``scan_out[9]``
      - ``axi_clk``
-     - 372
+     - 370
      - no
    * - 10
      - ``scan_in[10]``
@@ -1214,7 +1209,7 @@ on M1 and M2.
 
 .. generated supplies: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R18).
+From the pin map of the frozen layout (run R19).
 
 .. list-table::
    :header-rows: 1
@@ -1256,34 +1251,30 @@ estimates, because they rest on the typical-only SRAM views.
      - Power at TT on the workload (mW)
      - Supply current at 0.70 V (mA)
    * - frozen
-     - run S32
-     - 130.3
-     - 186
+     - run S40
+     - 130.7
+     - 187
    * - kit-update
-     - run S33
-     - 130.5
-     - 186
-   * - sector-enable
-     - run S34
-     - 130.5
-     - 186
+     - run S41
+     - 130.9
+     - 187
 
 .. end of generated power
 
-The figures above are averages over the simulated workload. In run S32,
-122.8 mW of the 130.3 mW were in the SRAMs as their views state it. The
+The figures above are averages over the simulated workload. In run S40,
+122.8 mW of the 130.7 mW were in the SRAMs as their views state it. The
 records hold no peak current and no figure at SS or FF. From its M9 pins to
-the cells the block's grid adds a static drop of 1.68% of the supply on
-``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S32,
-estimate), and 1.68% and 1.41% after the kit-update ECO and after the
-sector-enable ECO (runs S33 and S34), against
-the specification's 3% per rail. The top's own drop to the M9 pins comes on
+the cells the block's grid adds a static drop of 1.69% of the supply on
+``VDD`` and 1.57% on ``VSS``, about 11.8 mV and 11.0 mV at 0.70 V (run S40,
+estimate), 1.69% and 1.63% after the kit-update ECO (run S41) and 1.69% and
+1.64% after the sector-enable ECO (run S42, 130.9 mW), against the
+specification's 3% per rail. The top's own drop to the M9 pins comes on
 top of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S32, S33 and S34), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S40, S41 and S42), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets
@@ -1346,7 +1337,7 @@ Limits of the views
 - The SRAM views are typical only, and every corner's model rests on them,
   so every timing and power figure that includes an SRAM arc is an estimate.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
-- The netlist holds about 90,000 fill, tap and decap cells (``make
+- The netlist holds about 97,000 fill, tap and decap cells (``make
   check_views``), for which the kit has no timing view. They connect
   nothing, and a timer links them as empty black boxes.
 

@@ -787,3 +787,15 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a1_axi_reset.rst``
+   * - S41
+     - f829af1 (layout E11)
+     - ``signoff run signoff/station_correlator_eco.toml --record``:
+       SIGNOFF FAIL, 28 checks pass, ``frozen`` fails on one clock buffer
+       that the ECO stage upsized; 90 minutes
+     - +5.2
+     - 0.0
+     - +1.08 at FF in every mode
+     - 0
+     - 0 (deck)
+     - 6,486.7 um2 of cells; 130.87 mW at TT (over release 1.1's 130.65)
+     - ``a1_axi_reset.rst``

@@ -199,3 +199,43 @@ left out. Setup at SS +0.4 ps in ``func``, hold at FF +0.88 ps, power 130.92
 mW at TT against release 1.1's 130.71 mW, cell area 6,510.9 um2, IR drop
 1.69%. The whole sign-off of SE10 has not been run.
 
+S41, the whole sign-off of E11 with ``--record``, took 90 minutes and failed
+one item of ``frozen``:
+
+::
+
+   FAIL  frozen       4 of 5 items passed, 273 s
+           fail clock_tree: 1 changes: clkbuf_7_17__f__12812_ (was
+           BUFx4_ASAP7_75t_L ... is BUFx5_ASAP7_75t_L ...)
+   figures: ... cell_area_um2=6486.7 ... power_mw=130.87 period_ns=0.891
+     setup_slack_ns=0.00521 hold_slack_ns=0.001084 ...
+   SIGNOFF FAIL station_correlator_eco (not signed off): 28 passed; failed:
+     frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO stage of the kit update found ``clknet_7_17__f__12812_`` at 75.8 ps
+of clock slew at SS with the update's capacitance, over its 72 ps target
+(80 ps less 10%) though under the constraints' 80 ps, and upsized its
+driver; on E10 no clock net crossed the target. The kit-update
+configuration holds the clock tree to the frozen layout's, so the item
+fails. It stands in ``signoff/pending``. Either the stage leaves the tree
+alone below the limit in the kit update, or the configuration lists the
+buffer with that reason; neither has been done yet. The other figures:
+setup at SS +5.2 ps in ``func`` without the claim-loop margin and +838.5 ps
+in the test modes, hold at FF +1.08 ps in every mode, registers on port
+paths within 36.0 ps (``clk``) and 41.1 ps (``axi_clk``) of the mean at SS,
+IR drop 1.69%, clock-pin slew at TT 38.2 ps, power 130.87 mW at TT against
+release 1.1's 130.65 mW, and the flow's hold figure within 0.21 ps of
+S41's. S42's figures on SE10 are given above; the whole sign-off of SE10 is
+the next run to make, with ``--record``, since ``runs/signoff.csv`` still
+holds SE9's figures for that configuration.
+
+Not checked
+-----------
+
+- The whole sign-off of SE10.
+- The cause of the power rise over R18 and of the SRAMs' late clock in R19
+  (35.5 ps after the register mean at SS, 635 hold buffers on SRAM pins
+  against 113 in R18).
+- No test separates the AXI port's valid check from the reset's
+  asynchronous entry, and the AXI reset bench drops the pin at one place in
+  each case.
