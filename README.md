@@ -18,146 +18,169 @@ functional ECO on that layout that adds the SECTOR_ENABLE register.
 The placed design, with its macros, pins and placement density, is in
 [runs/layout.png](runs/layout.png), and the cells that the sector-enable ECO
 added, drawn alone over the macros, in
-[runs/layout_sector_enable.png](runs/layout_sector_enable.png). The routed
-picture is of R18 and the sector-enable one of SE9, both of release 1.2's
-build at commit `a1703bc` (`make picture_routed`, `make sector_enable_picture`).
+[runs/layout_sector_enable.png](runs/layout_sector_enable.png). The pictures
+are of R19 and SE10, built by make from the sources of commit `0727d3d`
+(`make picture picture_routed`, `make sector_enable_picture`).
 
-**Status.** Release 1.2 is commit `2327156`
-([runs/release_1_2.rst](runs/release_1_2.rst)). `make signoff
-SIGNOFF_ARGS=--release THREADS=8` ran in a clean clone of that commit: it
-rebuilt both netlists and the three layouts bit for bit (R18, E10 and SE9),
-and all three configurations gave SIGNOFF PASS under the release bars, with
-`func`, `shift` and `capture` timed at every corner: the frozen layout
-(S36), the kit-update ECO (S37) and the sector-enable ECO (S38), each
-compared with the record that S32, S33 and S34 wrote. The 21 own checks of
-`make signoff` passed in the same checkout (O4). One target is open and
-listed in `signoff/pending`: the sector-enable ECO adds 323 gates against at
-most 200 (see below).
+**Status.** The AXI reset now takes hold at the first `axi_clk` edge after
+its pin falls, the AXI port takes a transfer only where valid and ready are
+both high, and the shift mode times `scan_enable`
+([runs/a1_axi_reset.rst](runs/a1_axi_reset.rst)). All three layouts were
+rebuilt from these sources: the frozen layout R19, the kit-update ECO E11 on
+it and the sector-enable ECO SE10 on E11, with every ECO script and patch
+still in use. The frozen layout gave SIGNOFF PASS
+in a whole run with `func`, `shift` and `capture` timed at every corner
+(S40, recorded). The kit-update ECO's whole sign-off (S41, recorded) passed
+28 checks and failed `frozen` on one clock buffer that the ECO stage upsized
+(see below). The sector-enable ECO
+passed the 19 checks of a partial run (S42, see below); its whole sign-off
+has not been run on SE10. The 27 own checks of `make signoff` pass
+on all three layouts (O5). Two targets are open and listed in
+`signoff/pending`: the sector-enable ECO adds 379 gates against at most 200,
+and the rebuilt layouts draw more power at TT than release 1.1's (130.75 mW
+on the frozen layout against 130.52 mW, see below); the kit-update ECO's
+frozen clock tree is open as well. No release has been made from these layouts.
 
-Release 1.2, hold recovery, rebuilds release 1.1's layouts from the same
-frozen RTL with a changed clock tree, scan order and hold repair
-([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)): the input receive
-registers are built a lead before their clock's mean from delay cells
-([runs/h3_power.rst](runs/h3_power.rst)), the output registers and the scan
-chains' ends at the mean, the scan flip-flops between each chain's ends are
-ordered again by leaf, and the last hold repair reads sign-off's parasitics.
-The kit-update ECO and the sector-enable ECO are redone on the rebuilt
-layout, the latter adding only the logic that differs from the layout
-([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). R18
-carries 2,588 hold buffers (222.0 um2) against release 1.1's 10,052 (825.7
-um2), and the flow's hold figure lies within 0.12 ps of sign-off's on each
-mode's worst 100 ends (`make flow_slacks`, O3). Cell area and power at TT
-are lower than release 1.1's in all three configurations.
-
-Release 1.1 is commit `423bffa`
+Release 1.2 is commit `2327156`
+([runs/release_1_2.rst](runs/release_1_2.rst)): hold recovery, with the
+input receive registers built a lead before their clock's mean from delay
+cells ([runs/h3_power.rst](runs/h3_power.rst)), the scan flip-flops between
+each chain's ends ordered again by leaf, the last hold repair on sign-off's
+parasitics ([runs/h2_hold_recovery.rst](runs/h2_hold_recovery.rst)), and the
+sector-enable ECO adding only the logic that differs from the layout
+([runs/se2_sector_enable_reuse.rst](runs/se2_sector_enable_reuse.rst)). Its
+release run signed off R18, E10 and SE9 under the release bars (S36, S37,
+S38). Release 1.1 is commit `423bffa`
 ([runs/release_1_1.rst](runs/release_1_1.rst)), signed off from a clean
 checkout in S15, S16 and S17; release 1.0 is commit `63f80b9`
 ([runs/release_1_0.rst](runs/release_1_0.rst)). The repository keeps no
 tags, so a release is named by its commit (an earlier README named a tag
-`v1.0` that was never kept). The frozen RTL is unchanged since commit
-`09489a3`; the sector-enable change is a set of patches in
-`eco/sector_enable/` that make applies to copies under `build/`.
+`v1.0` that was never kept). The frozen RTL was unchanged from commit
+`09489a3` to the AXI reset's mend in commit `2d3084a`; the sector-enable
+change is a set of patches in `eco/sector_enable/` that make applies to
+copies under `build/`.
 
 Figures come from the runs named, whose records are in
-[runs/](runs/README.rst): R18, the frozen layout, E10, the kit-update ECO on
-it, and SE9, the sector-enable ECO on E10, all three built by make at commit
-`a1703bc` and again, bit for bit, in the release run at commit `2327156`;
-S36, S37 and S38, the release sign-offs of these layouts, whose figures
-equal those of the recording runs S32, S33 and S34; O3 (commit `a1703bc`)
-and O4 (the release run), the own checks. Every timing, power and IR figure
-rests on the typical-only SRAM views, so it is an estimate. The block is
-one flat level, so its flat timing is the sign-off timing itself. Release
-1.1's figures are in [runs/release_1_1.rst](runs/release_1_1.rst).
+[runs/](runs/README.rst): R19, E11 and SE10, built by make from the sources
+of commit `0727d3d`; S40, the frozen layout's whole sign-off, S41, the
+kit-update ECO's, and S42, the sector-enable ECO's partial one; O5, the own
+checks, at commit `2e65fff` on those layouts. Every timing, power and IR
+figure rests on the typical-only SRAM views, so it is an estimate. The block
+is one flat level, so its flat timing is the sign-off timing itself.
+Release 1.2's figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-| Target | Specification | Frozen design (R18) | Kit-update ECO (E10) | Sector-enable ECO (SE9) |
+| Target | Specification | Frozen design (R19) | Kit-update ECO (E11) | Sector-enable ECO (SE10) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +37.2 ps in `func` (S36; release 1.1 +19.9 ps) | +33.9 ps in `func`, at the raised capacitance (S37; +12.3 ps) | +28.3 ps in `func` (S38; +7.8 ps) |
-| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +37.2 ps (S36) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.16 ps in `func`, `shift` and `capture` (S36) | +1.23 ps in every mode (S37) | +1.23 ps in every mode (S38) |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +844.7 ps, hold as above, crossings pass (S36) | setup +844.4 ps, hold as above, crossings pass (S37) | setup +844.4 ps, hold as above, crossings pass (S38) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +14.8 ps in `func` (S40; R18 +37.2 ps) | +5.2 ps in `func`, at the raised capacitance (S41) | +0.4 ps in `func` (S42) |
+| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +14.8 ps (S40) | spent on the update: timed without it | timed without it |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.30 ps in `func`, `shift` and `capture` (S40) | +1.08 ps in every mode (S41) | +0.88 ps at FF in `shift` and `capture`, +1.25 ps in `func` (S42) |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +839.3 ps, hold as above, crossings pass (S40) | setup +838.5 ps, hold as above, crossings pass (S41) | setup +838.5 ps, hold as above, crossings pass (S42) |
+| Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +34.3 ps at FF (O5), setup and hold met in `shift` (S40) | all 8,672 loads timed (O5), met (S41) | all 8,696 loads timed, hold +40.9 ps at FF (O5), met (S42) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
-| Throughput | 24 results per crossing | 24 (S36); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S37) | 24 with every sector enabled, two per enabled sector (S38) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S36) | 8 (S37) | 8 (S38) |
-| Cells | about 50,000 (estimate), at most 100,000 | 30,502 after synthesis; 48,101 routed without fill, of which 2,588 hold buffers (R18, O4) | 22 of 48,101 moved or removed, 3 added (E10, O4) | 366 added (24 flip-flops, 226 logic gates, 97 inverters, 19 buffers), 182 removed, 15 resized, 0 moved (SE9, O4) |
-| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,406.6 um2, 130.34 mW (S36) | 6,408.1 um2, 130.47 mW (S37) | 6,431.7 um2, 130.52 mW (S38) |
-| SLVT share | at most 25% | 3.72% routed (O4) | 3.72% (O4) | 3.73% (O4) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.2% routed; die 337.12 x 170.64 um, 57,526.5 um2 (O4, S36) | 58.2% (O3), outline unchanged (S37) | 58.2% (O3), outline unchanged (S38) |
-| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O4) | pins unchanged (S37, frozen check) | pins unchanged (S38, frozen check) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S36) | passes (S37) | passes (S38) |
-| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 372; longest 546 against 534.9 (O4) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 384; longest 557 against 536.4 (O4) |
-| Static IR drop | 3% per rail | 1.68% (S36) | 1.68% (S37) | 1.68% (S38) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S36) | pass (S37) | pass (S38) |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 68.2 ps at SS (O4), 45.0 ps at TT (S36) | 69.9 ps at SS (O4), 46.1 ps at TT (S37) | 69.9 ps at SS (O4), 46.1 ps at TT (S38) |
-| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 38.5 ps at SS (S36) | 39.6 ps (S37) | 39.1 ps (S38) |
-| `axi_clk` against `clk` at the crossing registers | 20 ps | +7.4 ps at SS (O4) | +3.1 ps at SS (O4) | +7.9 ps at SS (O4) |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O4) | 16 of 16 (O4) | 16 of 16 (O4) |
-| DRC, LVS | no class beyond a stock block's | pass (S36) | pass (S37) | pass (S38) |
-| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S37); no macro and 22 of 48,101 cells moved or removed (O4) | no banned cell (O4) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (S38 and `make sector_enable_equivalence`, O4); no macro, 0 pins and 0 cells moved (O4); frozen check passes with the 24 flip-flops as its only exceptions (S38); 323 gates added: open |
-| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,588, 222.0 um2 (R18; release 1.1: 10,052) | 2,591 | 2,593 |
-| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.12 ps at most (`make flow_slacks`, O3, against S32) | 0.09 ps (O3, against S33) | 0.09 ps (O3, against S34) |
+| Throughput | 24 results per crossing | 24 (S40); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S41) | 24 with every sector enabled, two per enabled sector (`make sim_sector_enable`; S42 left the bench out) |
+| Latency | fixed, at most 9 cycles | 8 in every run (S40) | 8 (S41) | 8 (`make sim_sector_enable`) |
+| Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 49,112 routed without fill, of which 3,557 hold buffers (R19, O5) | 24 of 49,112 moved or removed, none added, 44 majority cells replaced (E11, O5) | 436 added (24 flip-flops, 284 logic gates, 95 inverters, 33 buffers), 241 removed, 23 resized, 2 moved (SE10, O5) |
+| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,484.7 um2; 130.75 mW: power open (S40) | 6,486.7 um2; 130.87 mW: power open (S41) | 6,510.9 um2; 130.92 mW: power open (S42) |
+| SLVT share | at most 25% | 5.74% routed (O5) | 5.74% (O5) | 5.75% (O5) |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.3% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O5, S40) | outline unchanged (S41) | outline unchanged (S42) |
+| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O5) | pins unchanged (S41, frozen check; its clock-tree item fails, see Open) | pins unchanged (S42, frozen check) |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S40) | passes (S41) | passes (S42) |
+| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O5) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O5) |
+| Static IR drop | 3% per rail | 1.69% (S40) | 1.69% (S41) | 1.69% (S42) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S40) | pass (S41) | pass (S42) |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 67.4 ps at SS (O5), 36.4 ps at TT (S40) | 62.5 ps at SS (O5), 38.2 ps at TT (S41) | 75.3 ps at SS (O5); at TT not run on SE10 |
+| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 34.8 ps on `clk` and 41.4 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 84.1 ps against 500 ps (S40) | 36.0 ps on `clk` and 41.1 ps on `axi_clk` at SS; 82.7 ps in `shift` (S41) | not run on SE10 |
+| `axi_clk` against `clk` at the crossing registers | 20 ps | +0.2 ps at SS (O5) | -3.2 ps at SS (O5) | +0.0 ps at SS (O5) |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O5) | 16 of 16 (O5) | 16 of 16 (O5) |
+| DRC, LVS | no class beyond a stock block's | pass (S40) | pass (S41) | not run on SE10 |
+| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S41); no macro and 24 of 49,112 cells moved or removed (O5) | no banned cell (O5) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (S42 and `make sector_enable_equivalence`, O5); no macro and 0 pins moved, 2 of 49,112 cells moved (O5); frozen check passes with the 24 flip-flops as its only exceptions (S42); 379 gates added: open |
+| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 3,557, 299.4 um2 (R19; R18: 2,588) | 3,557 | 3,562 |
+| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.59 ps at most (`make flow_slacks` against S40) | 0.21 ps at most (against S41) | 0.35 ps at most (against S42's timing) |
 
 ## Closed and open
 
 Closed: the specification and interface description, with SECTOR_ENABLE;
 the integration notes; the reference model and its sector-enable patch; the
-RTL, frozen, and its sector-enable patch; the testbench and its
-sector-enable patch (12 runs, coverage 100% of lines and 99.4% of branches
-on the patched RTL, all 30 and 20 drawn mutants caught, one of them set aside
-by sign-off's scan-mode rule); constraints for `func`, `shift` and `capture`;
+RTL, with the AXI reset's asynchronous entry and the valid check on every
+transfer, and its sector-enable patch; the testbench and its sector-enable
+patch (12 runs, coverage 100% of lines and 99.4% of branches on the patched
+RTL, all 30 and 20 drawn mutants caught, one of them set aside by sign-off's
+scan-mode rule); the AXI reset bench, which fails on the RTL before the mend
+and on the synchronizer without its asynchronous entry; constraints for
+`func`, `shift` and `capture`, with `scan_enable` timed in `shift`, and the
+own check that every load of `scan_enable` is timed, with its fault cases;
 synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill,
 GDS and the ECO stage, with hold repaired in all three modes; the hand-off
 views, with a timing model per mode and corner and their read-back check;
 the kit-update ECO; the sector-enable ECO with its own check, equivalence and
-scan shift; the whole sign-off of all three configurations in all three
-modes at every corner, recorded (S32, S33, S34 for release 1.2) and under
-the release bars from a clean checkout (S36, S37, S38; release 1.1: S15,
-S16, S17); the rebuild of both netlists and all three layouts from a clean
-checkout, bit for bit (C2, and again in release 1.2's release run); the
-design review's release 1.1 findings R16 to R19 and
-release 1.2 findings R20 to R24, each with its test or run; the table reload
-bench after scan test; the sector-enable bench's cases around slot 0 and the
-model's link-word cycle; the comparison of the flow's hold figure with
-sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its fault
-case; the clock-tree check's planted balance fault; the hold report's and
-that comparison's refusal of a SPEF that is not of the layout, with its
-fault case; release 1.2 (commit `2327156`): the rebuilt frozen layout R18
-with 2,588 hold buffers against 10,052, the kit-update ECO E10 and the
-sector-enable ECO SE9 on it, each signed off under the release bars from a
-clean checkout (S36, S37, S38) with every own check of `make signoff`
-passing (O4), and the flow's hold figure within 1 ps of sign-off's on R18,
-E10 and SE9 (O3).
+scan shift; the rebuilt layouts R19, E11 and SE10; the whole sign-off of the
+frozen layout R19 in all three modes at every corner (S40); the design review's release 1.1 findings R16 to R19
+and release 1.2 findings R20 to R24, each with its test or run; the table
+reload bench after scan test; the sector-enable bench's cases around slot 0
+and the model's link-word cycle; the comparison of the flow's hold figure
+with sign-off's on each mode's worst 100 ends (`make flow_slacks`) and its
+fault case; the clock-tree check's planted balance fault; the hold report's
+and that comparison's refusal of a SPEF that is not of the layout, with its
+fault case; release 1.2 (commit `2327156`), with its three layouts rebuilt
+bit for bit and signed off under the release bars from a clean checkout
+(S36, S37, S38).
 
-Open: `signoff/pending` lists one item, which release 1.2 carries
-([runs/release_1_2.rst](runs/release_1_2.rst)):
+Open: `signoff/pending` lists three items:
 
-- `sector_enable_gates`: the sector-enable ECO adds 323 gates besides its 24
-  flip-flops and repair buffers (SE9, as SE8; 318 in SE5 and SE6), against
-  at most 200. The aligner's reference load now reads the theta events and
-  SECTOR_ENABLE together, so
-  the reference number and every per-sector compare behind it are new
-  functions, and the patched synthesis builds the AXI read multiplexer anew.
-  Reusing nets that a proof shows equal to layout nets (438 gates), keeping
-  proved gates of the layout's own logic (363) and single-gate joins with
-  layout nets (322 on E3, 318 on E7) were the three attempts.
+- `sector_enable_gates`: the sector-enable ECO adds 379 gates besides its 24
+  flip-flops and repair buffers (SE10; 323 on SE9, 318 in SE5 and SE6),
+  against at most 200. The aligner's reference load now reads the theta
+  events and SECTOR_ENABLE together, so the reference number and every
+  per-sector compare behind it are new functions, and the patched synthesis
+  builds the AXI read multiplexer anew. Reusing nets that a proof shows equal
+  to layout nets (438 gates), keeping proved gates of the layout's own logic
+  (363) and single-gate joins with layout nets (322 on E3, 318 on E7) were
+  the three attempts.
+- `power_tt`: the rebuilt layouts draw more at TT than release 1.1's: the
+  frozen layout 130.75 mW (S40) against 130.52 mW, the kit-update ECO
+  130.87 mW (S41) against 130.65 mW and the sector-enable ECO 130.92 mW
+  (S42) against 130.71 mW; R18 drew 130.34 mW and SE9 130.52 mW. S40's per-instance table gives the 730 clock-tree cells 3.04 mW;
+  release 1.2's table was not kept, so the rise over R18 is not placed yet,
+  and no attempt to recover it has been made.
+
+- `station_correlator_eco:frozen:clock_tree`: S41 fails sign-off's
+  `frozen` check on one item. The ECO stage of the kit update resized
+  `clkbuf_7_17__f__12812_` from BUFx4 to BUFx5, since with the update's
+  capacitance its net's clock slew at SS was 75.8 ps, over the stage's 72
+  ps target though under the constraints' 80 ps, and the kit-update
+  configuration holds the clock tree to the frozen layout's. Either the
+  stage leaves the tree alone below the limit in the kit update, or the
+  configuration lists the buffer with that reason; neither has been done,
+  and no whole sign-off has been run since.
+
+Not yet run: the whole sign-off of the sector-enable ECO SE10. Its partial
+run S42 (`--only`, beside S40) passed the 19 checks that it ran, among them
+`slack`, `electrical`, `equiv`, `rtl`, `crossings`, `frozen`, `routing`,
+`power` and `ir`, and failed `goals`, whose bench figures it did not make.
+It left out `bench`, `coverage` and `mutants` (which pass on the patched RTL
+in CI), `drc`, `lvs` and the four checks of the constraint audit (`sdc`,
+`constrained`, `exceptions` and `clocks`).
 
 Known weaknesses, each with its figure and cause:
 
-- The bank SRAMs' clock buffers hang above the delay cells that build the
-  receive registers' lead, so the SRAMs arrive with the receive registers,
-  before the rest of their domain, and the staging register about 40 ps
-  after the bank SRAMs at FF in the capture cycle (R13). That is on the side of
-  hold at their write-data pins (113 hold buffers on SRAM pins in R18,
-  against 1,360 in R6) and costs setup on the paths from the rest of the
-  domain into the SRAMs, which the tree stage's repair meets.
-- The input ports' bits still carry 2,143 hold buffers (R18, against 4,957
-  in R6). The receive registers sit about 11 ps before the mean at FF: the
-  window for registers on port paths (44.55 ps around the mean at SS) and
-  the spread of the leaves after routing (the earliest receive register
-  38.5 ps before the mean at SS in S32) leave no room for more lead.
-- Setup at SS in `func` moves between rebuilds of the same RTL: +10.0 ps on
-  R17 (S31) and +37.2 ps on R18 (S32), both with the claim-loop margin; the
-  paths of R17 were not read.
+- The bank SRAMs' clock buffers are meant to hang above the delay cells
+  that build the receive registers' lead, so that the SRAMs arrive with the
+  receive registers, before the rest of their domain (R13). In R19 the
+  SRAMs arrive 35.5 ps after the mean of the `clk` registers at SS (own
+  clock-tree check, O5), and 635 hold buffers sit on SRAM pins, against 113
+  in R18 and 1,360 in R6. Each SRAM's own clock buffer sits at its pin, 6
+  to 63 um from the tree level that feeds it (the tree stage's log of R19);
+  whether those wires make the difference has not been read.
+- The input ports' bits still carry 2,410 hold buffers (R19; 2,143 in R18,
+  4,957 in R6). The receive registers sit 10.7 ps before the mean at FF
+  (`make port_register_groups`, R19): the window for registers on port paths
+  (44.55 ps around the mean at SS) and the spread of the leaves after
+  routing (the farthest `clk` register on a port path 34.8 ps from the mean at
+  SS in S40) leave no room for more lead.
+- Setup at SS in `func` moves between rebuilds: +10.0 ps on R17 (S31),
+  +37.2 ps on R18 (S32) and +14.8 ps on R19 (S40), all with the claim-loop
+  margin; the paths of R17 and R19 were not read.
 - The lead's delay cells and the evening of the leaves work on placement
   estimates at SS; the routes move leaves by up to about 17 ps against them.
   Evening on the routed parasitics, as the crossing balance already does,
@@ -170,8 +193,12 @@ Known weaknesses, each with its figure and cause:
   Where the FF session sized a buffer to a delay cell that drives over 230
   ps at FF, the cell is kept as it was, since that session cannot see the
   slow corner's slew limit directly.
-- The shift and capture timing models come out equal apart from their names,
-  because the scan flip-flop has no arcs that depend on `scan_enable`.
+- The AXI reset bench drops the pin at one place in each case (50 ps after
+  the edge that raised the ready, or just after the middle `clk` edge for a
+  standing response), with no core traffic and no table access in flight.
+  No test separates the valid check from the reset's asynchronous entry: a
+  master withdraws a valid signal only in reset, and the entry alone keeps
+  every case of the bench right.
 - The sector-enable bench checks a SECTOR_ENABLE write landing in every
   slot against its one outcome, writes landing from one cycle before to three
   cycles after the theta words that load the reference, both ways, and CONTROL
@@ -203,6 +230,7 @@ A stage is redone when the content of one of its sources changes.
     make ci          # the test command: everything continuous integration runs
     make sim         # every testbench test in the simulator
     make sim_banks   # every testbench test at BANKS_READ 6 and 7
+    make sim_axi_reset_entry      # the AXI reset against transfers in their ready cycle and standing responses
     make sim_scan_reload          # scan test, both resets, a reload of every table, then traffic
     make scan_reload_netlist      # the same on the routed netlist of the frozen layout
     make synth       # synthesis
@@ -218,11 +246,14 @@ A stage is redone when the content of one of its sources changes.
     make area        # cell and macro area of the placed and routed layout
     make hold_report # hold buffers by endpoint class, with each class's timing
     make flow_slacks # the flow's hold slack against sign-off's on each mode's worst 100 ends
+    make check_scan_enable        # every load of scan_enable timed for setup and hold in shift
+    make port_register_groups     # where the tree put the receive, output and other registers
     make picture picture_routed   # layout pictures
     make signoff     # rebuilds everything, then the three sign-offs and the own checks
 
 `make ci` runs the reference model's unit tests, the four-state check, every
-testbench test in the simulator (with a fault case), the table reload after
+testbench test in the simulator (with a fault case), the AXI reset bench on
+the frozen and the patched RTL (with a fault case), the table reload after
 scan test (with fault cases that leave out one table or the reset), every
 testbench test again at BANKS_READ 6 and 7 against the model's cases for those
 values (with a fault case), `signoff run --only
@@ -232,20 +263,23 @@ function checks on it, the flow through global and detailed placement with
 scan (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the placed netlist against the RTL, the table reload after scan test on the
-placed netlist, `signoff run --early` on the placed design, and the floorplan
-and scan check with the fault cases of these checks. It ends with a line that
-counts the steps that passed and failed, and takes about 12 minutes
-(`.ci/run` with an empty HOME in a clean clone of commit `e42266e`, 20 of
-20 steps passed in 11 minutes; 15 minutes for `513aa22` on a loaded machine).
+placed netlist, `signoff run --early` on the placed design, the floorplan
+and scan check, the check that every load of `scan_enable` is timed in the
+shift mode on the placed design, and the fault cases of these checks. It ends
+with a line that counts the steps that passed and failed. `.ci/run` with an
+empty HOME passed 24 of 24 steps in a clean clone of commit `f829af1` in
+about 21 minutes beside a sign-off (run C3); alone it took 11 minutes for
+commit `e42266e`, four steps fewer.
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 14 jobs (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38), most of it in the constraint audit; the whole release run took 3 hours 40 minutes with `THREADS=8`;
+about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 95 minutes on R19 (S40), most of it in the constraint audit; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
-trees and the balance of `axi_clk` against `clk`, the SLVT share, the scan
+trees and the balance of `axi_clk` against `clk`, the timing of every load
+of `scan_enable` in the shift mode at SS and FF, the SLVT share, the scan
 shift through every chain on the routed netlist, the table reload after scan
 test on the routed netlists of the frozen and kit-update layouts, the
 read-back of every hand-off view with the open tools, and on the frozen layout
