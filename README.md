@@ -28,18 +28,17 @@ both high, and the shift mode times `scan_enable`
 ([runs/a1_axi_reset.rst](runs/a1_axi_reset.rst)). All three layouts were
 rebuilt from these sources: the frozen layout R19, the kit-update ECO E11 on
 it and the sector-enable ECO SE10 on E11, with every ECO script and patch
-still in use. The frozen layout gave SIGNOFF PASS
-in a whole run with `func`, `shift` and `capture` timed at every corner
-(S40, recorded). The kit-update ECO's whole sign-off (S41, recorded) passed
+still in use. The frozen layout gave SIGNOFF PASS in a whole run with
+`func`, `shift` and `capture` timed at every corner (S40, recorded). The kit-update ECO's whole sign-off (S41, recorded) passed
 28 checks and failed `frozen` on one clock buffer that the ECO stage upsized
-(see below). The sector-enable ECO
-passed the 19 checks of a partial run (S42, see below); its whole sign-off
-has not been run on SE10. The 27 own checks of `make signoff` pass
-on all three layouts (O5). Two targets are open and listed in
+(see below). The sector-enable ECO passed the 19 checks of a partial run
+(S42, see below); its whole sign-off has not been run on SE10. The 27 own
+checks of `make signoff` pass on all three layouts (O5). Three items are open and listed in
 `signoff/pending`: the sector-enable ECO adds 379 gates against at most 200,
-and the rebuilt layouts draw more power at TT than release 1.1's (130.75 mW
-on the frozen layout against 130.52 mW, see below); the kit-update ECO's
-frozen clock tree is open as well. No release has been made from these layouts.
+the rebuilt layouts draw more power at TT than release 1.1's (130.75 mW on
+the frozen layout against 130.52 mW), and the kit-update ECO changed one
+clock buffer of the frozen tree (see below). No release has been made from
+these layouts.
 
 Release 1.2 is commit `2327156`
 ([runs/release_1_2.rst](runs/release_1_2.rst)): hold recovery, with the
@@ -210,7 +209,8 @@ Known weaknesses, each with its figure and cause:
   reference load.
 - The `axi_reset` test fails with `+seed=2` and `+seed=4`, on the released
   bench as on the sector-enable one, where a candidate reads a table entry
-  that the scoreboard holds as never loaded. Every run uses seed 1.
+  that the scoreboard holds as never loaded; both fail alike before and
+  after the AXI reset change. Every run uses seed 1.
 - The table reload bench fails a missing reload through the scoreboard's
   rule that no candidate may read an entry that was never written. On the
   RTL the shifts reach no flip-flop and a write enable that is unknown
