@@ -799,3 +799,13 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,486.7 um2 of cells; 130.87 mW at TT (over release 1.1's 130.65)
      - ``a1_axi_reset.rst``
+   * - C4
+     - dae8251 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 16 minutes, nothing else running
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a1_axi_reset.rst``

@@ -267,9 +267,9 @@ placed netlist, `signoff run --early` on the placed design, the floorplan
 and scan check, the check that every load of `scan_enable` is timed in the
 shift mode on the placed design, and the fault cases of these checks. It ends
 with a line that counts the steps that passed and failed. `.ci/run` with an
-empty HOME passed 24 of 24 steps in a clean clone of commit `f829af1` in
-about 21 minutes beside a sign-off (run C3); alone it took 11 minutes for
-commit `e42266e`, four steps fewer.
+empty HOME passed 24 of 24 steps in a clean clone of commit `dae8251` in 16
+minutes with nothing else running (run C4), and of commit `f829af1` in about
+21 minutes beside a sign-off (run C3).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
