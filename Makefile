@@ -613,7 +613,7 @@ $(UPDATE_DIR)/10_kit_update.odb: $(LAYOUT_DIR)/11_eco.odb $(UPDATE_KIT)/kit.tcl 
 	$(UPDATE_ENV) FLOW_ECO_START=$(LAYOUT_DIR)/11_eco.odb $(call LAYOUT,eco/kit_update.tcl,$(UPDATE_DIR)/10_kit_update.log)
 
 $(UPDATE_DIR)/11_eco.odb $(UPDATE_DIR)/final.def $(UPDATE_DIR)/final.v &: $(UPDATE_DIR)/10_kit_update.odb $(call content,flow/eco.tcl flow/hold.tcl flow/eco_steps.tcl flow/extract.tcl)
-	$(UPDATE_ENV) FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
+	$(UPDATE_ENV) FLOW_ECO_CLOCK_TREE_HELD=1 FLOW_ECO_INPUT=$(UPDATE_DIR)/10_kit_update.odb $(call LAYOUT,flow/eco.tcl,$(UPDATE_DIR)/11_eco.log)
 	$(UPDATE_ENV) FLOW_HOLD_CORNER=SS FLOW_HOLD_NAME=11_eco_hold_ss $(call LAYOUT,flow/hold.tcl,$(UPDATE_DIR)/11_hold_ss.log)
 	$(UPDATE_ENV) FLOW_HOLD_INPUT=$(UPDATE_DIR)/11_eco_hold_ss.odb $(call LAYOUT,flow/hold.tcl,$(UPDATE_DIR)/11_hold.log)
 

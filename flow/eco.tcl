@@ -104,14 +104,22 @@ foreach name $slow_nets {
   dict set targets $name $slew_target
 }
 # Clock nets are taken from the target up, since the typical corner's 60 ps of sign-off
-# binds at about 76 ps at SS on the long leaf wires.
-foreach name [slow_clock_nets $clock_slew_target] {
+# binds at about 76 ps at SS on the long leaf wires. Where the clock tree is held to the
+# layout that the ECO starts from (FLOW_ECO_CLOCK_TREE_HELD=1), a clock net is mended only
+# once it is over the constraints' limit itself, and the typical corner's limit is left to
+# sign-off's clock slew check.
+set clock_pick_limit $clock_slew_target
+if {[info exists ::env(FLOW_ECO_CLOCK_TREE_HELD)] && $::env(FLOW_ECO_CLOCK_TREE_HELD) eq "1"} {
+  set clock_pick_limit $clock_slew_limit
+  puts [format "eco: the clock tree is held, so clock nets are mended only over %.0f ps" $clock_slew_limit]
+}
+foreach name [slow_clock_nets $clock_pick_limit] {
   if {![dict exists $targets $name]} {
     lappend slow_nets $name
   }
   dict set targets $name $clock_slew_target
 }
-puts "eco: [llength $slow_nets] nets over $liberty_slew_limit ps, or over $clock_slew_target ps on the clock trees"
+puts "eco: [llength $slow_nets] nets over $liberty_slew_limit ps, or over $clock_pick_limit ps on the clock trees"
 foreach name $slow_nets {
   puts [format "  %s %.1f ps" $name [net_slew [get_nets $name]]]
 }
