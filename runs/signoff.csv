@@ -17,7 +17,7 @@ station_correlator,timed_endpoints,73489
 station_correlator,wire_length_um,737526
 station_correlator_eco,bench_latency_cycles,8
 station_correlator_eco,bench_results_per_crossing,24
-station_correlator_eco,cell_area_um2,6486.71
+station_correlator_eco,cell_area_um2,6486.7
 station_correlator_eco,core_area_um2,55360.6
 station_correlator_eco,die_area_um2,57535.7
 station_correlator_eco,excepted_endpoints,4114
@@ -30,7 +30,7 @@ station_correlator_eco,power_mw,130.873
 station_correlator_eco,setup_slack_ns,0.00521
 station_correlator_eco,synth_cells,30408
 station_correlator_eco,timed_endpoints,73489
-station_correlator_eco,wire_length_um,737589
+station_correlator_eco,wire_length_um,737588
 station_correlator_sector_enable,bench_latency_cycles,8
 station_correlator_sector_enable,bench_results_per_crossing,24
 station_correlator_sector_enable,cell_area_um2,6431.68
