@@ -322,7 +322,7 @@ views: $(VIEW_FILES)
 
 # generated parts of the integration notes, from the frozen layout's views and the sign-off record
 DOC_LAYOUT_RUN := R19
-DOC_RECORD_RUNS := $(TOP)=frozen:S40 $(TOP)_eco=kit-update:S41
+DOC_RECORD_RUNS := $(TOP)=frozen:S40 $(TOP)_eco=kit-update:S44 $(TOP)_sector_enable=sector-enable:S45
 
 integration_doc:
 	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))

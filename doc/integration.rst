@@ -15,19 +15,18 @@ built from the RTL with the frozen kit. The layout after the kit-update ECO
 (``build/pnr_update``) is the frozen one changed in place for the updated kit,
 which bars the full-adder, half-adder and majority cells and raises the wire
 capacitance of M1 to M7 by 10%. The ECO replaced the 44 majority cells and
-added no cell, and 24 of the 49,112 standard cells moved or were removed
-(run E11, own check in run O5). It is timed without the
+added no cell, and 23 of the 49,112 standard cells moved or were removed
+(run E12, own check in run O6). It is timed without the
 40 ps claim-loop margin that the frozen design kept for the update. The
 sector-enable layout (``build/pnr_sector_enable``, since release 1.1) is the
 kit-update layout with the SECTOR_ENABLE register added by a functional ECO
-(run SE10): 436 cells added, 241 removed, 23 resized and 2 moved, 24 of the
+(run SE11): 437 cells added, 241 removed, 22 resized and 1 moved, 24 of the
 added cells flip-flops in the scan chains. Ports, pin positions and layers and
 the outline are the same in all three, as sign-off's frozen checks show (runs
-S41 and S42), so the top's floorplan and connections do not depend on the
-choice. The clock tree of the kit-update layout differs from the frozen one
-by one buffer that its ECO stage upsized (``clkbuf_7_17__f__12812_``, BUFx4
-to BUFx5, run E11), and that of the sector-enable layout from the kit-update
-one only by the 24 new flip-flops on existing leaves.
+S44 and S45), so the top's floorplan and connections do not depend on the
+choice. The clock tree of the kit-update layout is the frozen one, and that
+of the sector-enable layout differs from it only by the 24 new flip-flops on
+existing leaves.
 
 Take the sector-enable layout's views for a chip that is built with the
 updated kit and uses SECTOR_ENABLE, the kit-update layout's for one built
@@ -989,9 +988,9 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (0.2 ps at SS in run R19, 3.2 ps after the kit-update
-ECO in run E11 and 0.0 ps after the sector-enable ECO in run SE10, from the
-own clock-tree check, run O5). The insertion delay of the trees is part of the timing
+registers that cross (0.2 ps at SS in run R19, 3.3 ps after the kit-update
+ECO in run E12 and 0.1 ps after the sector-enable ECO in run SE11, from the
+own clock-tree check, run O6). The insertion delay of the trees is part of the timing
 models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
@@ -1041,7 +1040,7 @@ follows:
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist of each layout (runs R19, E11 and SE10), changes the inputs and
+   netlist of each layout (runs R19, E12 and SE11), changes the inputs and
    reads the outputs at the falling edge.
 3. For each capture cycle, set ``scan_enable`` to 0 within 3 ns after a
    rising edge of ``scan_clk`` (its budget, under Port budgets), give the
@@ -1255,7 +1254,11 @@ estimates, because they rest on the typical-only SRAM views.
      - 130.7
      - 187
    * - kit-update
-     - run S41
+     - run S44
+     - 130.9
+     - 187
+   * - sector-enable
+     - run S45
      - 130.9
      - 187
 
@@ -1266,15 +1269,15 @@ The figures above are averages over the simulated workload. In run S40,
 records hold no peak current and no figure at SS or FF. From its M9 pins to
 the cells the block's grid adds a static drop of 1.69% of the supply on
 ``VDD`` and 1.57% on ``VSS``, about 11.8 mV and 11.0 mV at 0.70 V (run S40,
-estimate), 1.69% and 1.63% after the kit-update ECO (run S41) and 1.69% and
-1.64% after the sector-enable ECO (run S42, 130.9 mW), against the
+estimate), 1.69% and 1.63% after the kit-update ECO (run S44) and 1.69% and
+1.64% after the sector-enable ECO (run S45), against the
 specification's 3% per rail. The top's own drop to the M9 pins comes on
 top of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S40, S41 and S42), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S40, S44 and S45), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets

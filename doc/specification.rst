@@ -559,7 +559,10 @@ by a cell of the same function and flavour (a majority gate by an AO222 with
 each input on two pins). Timing is then repaired at the raised capacitance,
 first by sizing and then by the other moves that leave cells in place, and
 hold last. Only new, replaced and resized cells are legalized, every other
-cell is held, and only their nets are routed again. The ECO is timed without
+cell is held, and only their nets are routed again. The clock tree stays the
+frozen layout's: the update's ECO stage changes a clock-tree driver only
+where its net is over the 80 ps clock-path limit at SS, not at the frozen
+flow's 72 ps. The ECO is timed without
 the 40 ps claim-loop margin, which the frozen design kept for it. No macro
 moves, and fewer than 5% of the standard cells may move.
 
