@@ -809,3 +809,85 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a1_axi_reset.rst``
+   * - E12, SE11
+     - f46c1bd (``make kit_update``, ``make sector_enable_gds``): the kit
+       update's ECO stage mends clock nets only over the 80 ps limit; R19
+       redone bit for bit
+     - final GDS of both
+     -
+     -
+     - +1.0 at FF in the flow (E12)
+     - 0
+     - 0 (router)
+     - E12: 0 cells added, 23 moved or removed, no clock-tree cell changed;
+       SE11 adds 379 gates
+     - ``a1_axi_reset.rst``
+   * - S43
+     - f46c1bd (layout E12)
+     - ``signoff run signoff/station_correlator_eco.toml --record``, stopped
+       after 13 minutes: the frozen check passed the clock tree and failed
+       the pending row that listed it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a1_axi_reset.rst``
+   * - S44
+     - c5e574f (layout E12)
+     - ``signoff run signoff/station_correlator_eco.toml --record``:
+       SIGNOFF PASS, 29 checks, 81 minutes
+     - +5.2
+     - 0.0
+     - +1.08 at FF in every mode
+     - 0
+     - 0 (deck)
+     - 6,486.7 um2 of cells; 130.87 mW at TT (over release 1.1's 130.65)
+     - ``a1_axi_reset.rst``
+   * - O6
+     - c5e574f (layouts R19, E12, SE11)
+     - the own checks of ``make signoff`` besides its sign-offs, with the
+       sector-enable ECO's fault cases: 27 of 27 pass
+     -
+     -
+     -
+     -
+     -
+     - SLVT 5.74% / 5.74% / 5.75%; clock slew 67.4 / 71.1 / 76.0 ps at SS;
+       ``axi_clk`` +0.2 / -3.3 / -0.1 ps against ``clk`` at SS
+     - ``a1_axi_reset.rst``
+   * - C5
+     - c5e574f in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 15 minutes, beside S44
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a1_axi_reset.rst``
+   * - H4, Q7 to Q10
+     - 2327156 (Q7), tree-stage trials on R19's placement at c5e574f
+     - power at TT: R18 rebuilt and sign-off's power check alone (Q7:
+       130.34 mW); trials of the tree stage in a scratch copy, Q9 and Q10
+       carried to the last hold session and power-checked alone
+     -
+     -
+     - Q10: +1.1 at FF in the flow
+     - 0 (Q10)
+     -
+     - Q9: 130.79 mW; Q10 (leaf drivers BUFx4 and BUFx6f): 130.11 mW, 2,577
+       hold buffers; not in the flow
+     - ``h4_power_rebuilt.rst``
+   * - S45
+     - c5e574f (layout SE11)
+     - ``signoff run signoff/station_correlator_sector_enable.toml
+       --record``: SIGNOFF PASS, 29 checks, 81 minutes
+     - +0.2
+     - 0.0
+     - +1.25 at FF in every mode
+     - 0
+     - 0 (deck)
+     - 6,510.9 um2 of cells; 130.92 mW at TT (over release 1.1's 130.71)
+     - ``a1_axi_reset.rst``

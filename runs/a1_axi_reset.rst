@@ -229,13 +229,83 @@ S41's. S42's figures on SE10 are given above; the whole sign-off of SE10 is
 the next run to make, with ``--record``, since ``runs/signoff.csv`` still
 holds SE9's figures for that configuration.
 
+The kit update without the clock-tree change: E12 and SE11
+----------------------------------------------------------
+
+The ECO stage now mends a clock net only once it is over the constraints'
+80 ps limit where the clock tree is held to the start layout's, as in the
+kit update (commit ``f46c1bd``, ``FLOW_ECO_CLOCK_TREE_HELD=1`` in the kit
+update's rule); the frozen flow's own ECO stage keeps its 72 ps target.
+Make then redid the frozen layout's ECO stage, whose script had changed,
+and R19 came out bit for bit (final DEF and netlist unchanged). It built
+E12 on it, whose ECO stage found no net over the limits and changed
+nothing: its clocks' worst slew is 71.1 ps at SS and 52.4 ps at TT (own
+clock-tree check, O6), against 80 ps and sign-off's 60 ps at TT, and no cell
+of its clock tree differs from R19's. The kit update replaced the 44
+majority cells, added no cell and moved or removed 23 of 49,112. SE11 is the
+sector-enable ECO on E12: 437 cells added (24 flip-flops, 284 logic gates,
+95 inverters, 2 ``scan_enable`` buffers, 8 hold and 24 repair buffers), 241
+removed, 22 resized and 1 moved, so 379 gates against at most 200, as on
+SE10.
+
+S43, the whole sign-off of E12, was stopped after 13 minutes: its frozen
+check passed the clock-tree item and failed the pending row that had
+listed it, with ``nothing fails under the pending row``. The row was
+removed (commit ``c5e574f``). S44, the whole sign-off of E12 with
+``--record``, took 81 minutes:
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  sdc          31 of 31 items passed, 4854 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS station_correlator_eco: 29 passed; not applicable:
+     antenna, rebuilt, levels, faults, record
+
+Setup at SS +5.2 ps in ``func`` without the claim-loop margin and +838.5
+ps in the test modes, hold at FF +1.08 ps in every mode, 130.87 mW at TT
+(release 1.1: 130.65 mW), 6,486.7 um2 of cells, 46 cells resized and 23
+moved, registers on port paths within 36.0 ps (``clk``) and 41.1 ps
+(``axi_clk``) of the mean at SS, clock-pin slew at TT 38.2 ps, IR drop 1.69%.
+
+S45, the whole sign-off of SE11 with ``--record``, at commit ``c5e574f``
+(S44's record written but not yet committed), took 81 minutes:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 366 s
+   PASS  sdc          31 of 31 items passed, 4829 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS station_correlator_sector_enable: 29 passed; not
+     applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS +0.2 ps in ``func`` without the claim-loop margin and +838.5 ps
+in the test modes, hold at FF +1.25 ps in every mode, 130.92 mW at TT
+(release 1.1: 130.71 mW), 6,510.9 um2 of cells, 437 cells added, 241
+removed, 22 resized and 1 moved, registers on port paths within 36.1 ps
+(``clk``) and 41.3 ps (``axi_clk``) of the mean at SS and 81.7 ps in
+``shift``, clock-pin slew at TT 52.3 ps, IR drop 1.69%; its frozen check
+holds the clock tree to E12's with the 24 new flip-flops as the only
+exceptions. ``runs/signoff.csv`` now holds SE11's figures in place of
+SE9's. ``make flow_slacks`` puts the flow's hold figure within 0.21 ps of
+S44's on E12 and 0.26 ps of S45's on SE11, on each mode's worst 100 ends.
+
+O6 ran the 27 own checks of ``make signoff`` besides its sign-offs, with the
+sector-enable ECO's fault cases, at commit ``c5e574f`` on R19, E12 and
+SE11: 27 of 27 pass. ``scan_enable``'s 8,672 loads are timed on E12 (worst
+hold +40.6 ps at FF) and its 8,696 on SE11 (+41.0 ps); ``axi_clk`` stands
+-3.3 ps against ``clk`` at the crossing registers at SS on E12 and -0.1 ps
+on SE11; SLVT 5.74% and 5.75%; all 16 chains shift on both routed
+netlists. C5: CI's test command in a clean clone of ``c5e574f`` with an
+empty HOME passed 24 of 24 steps in 15 minutes, beside S44.
+
+The power at TT of all three layouts stays over release 1.1's. Its cause
+and the attempts so far are in ``h4_power_rebuilt.rst``.
+
 Not checked
 -----------
 
-- The whole sign-off of SE10.
-- The cause of the power rise over R18 and of the SRAMs' late clock in R19
-  (35.5 ps after the register mean at SS, 635 hold buffers on SRAM pins
-  against 113 in R18).
+- The whole sign-off of SE10 (SE11 replaced it).
 - No test separates the AXI port's valid check from the reset's
   asynchronous entry, and the AXI reset bench drops the pin at one place in
   each case.
