@@ -891,3 +891,13 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,510.9 um2 of cells; 130.92 mW at TT (over release 1.1's 130.71)
      - ``a1_axi_reset.rst``
+   * - C6
+     - 5ce6811 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 14 minutes, nothing else running
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a1_axi_reset.rst``

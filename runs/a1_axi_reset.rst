@@ -297,7 +297,8 @@ hold +40.6 ps at FF) and its 8,696 on SE11 (+41.0 ps); ``axi_clk`` stands
 -3.3 ps against ``clk`` at the crossing registers at SS on E12 and -0.1 ps
 on SE11; SLVT 5.74% and 5.75%; all 16 chains shift on both routed
 netlists. C5: CI's test command in a clean clone of ``c5e574f`` with an
-empty HOME passed 24 of 24 steps in 15 minutes, beside S44.
+empty HOME passed 24 of 24 steps in 15 minutes, beside S44; C6, the same in
+a clean clone of ``5ce6811``, in 14 minutes with nothing else running.
 
 The power at TT of all three layouts stays over release 1.1's. Its cause
 and the attempts so far are in ``h4_power_rebuilt.rst``.

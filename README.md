@@ -272,9 +272,9 @@ placed netlist, `signoff run --early` on the placed design, the floorplan
 and scan check, the check that every load of `scan_enable` is timed in the
 shift mode on the placed design, and the fault cases of these checks. It ends
 with a line that counts the steps that passed and failed. `.ci/run` with an
-empty HOME passed 24 of 24 steps in a clean clone of commit `c5e574f` in 15
-minutes beside a sign-off (run C5), and of commit `dae8251` in 16 minutes with
-nothing else running (run C4).
+empty HOME passed 24 of 24 steps in a clean clone of commit `5ce6811` in 14
+minutes with nothing else running (run C6), and of commit `c5e574f` in 15
+minutes beside a sign-off (run C5).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
