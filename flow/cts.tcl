@@ -158,8 +158,12 @@ foreach port {clk axi_clk} {
     }
   }
 }
+# Leaf drivers are held to the settings' leaf buffers: left to choose, the tree builder made
+# fewer, larger leaf clusters on some placements and drove them with BUFx12f, and the tree's
+# power at TT then followed the placement rather than the flow.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters \
+  -sink_clustering_buffer $clock_leaf_buffers
 
 # the lead
 proc register_kind {inst} {
@@ -575,14 +579,48 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clock_buffer]
   set clock_net [odb::dbNet_create $block ${name}_clock]
   $clock_net setSigType CLOCK
-  # above the lead's delay cells, if any: the SRAMs stay with the receive registers
-  set above [[$leaf_driver findITerm A] getNet]
+  # Above the lead's delay cells, wherever they stand on the path from the root: the SRAMs
+  # stay with the receive registers. The buffers between the highest delay cell and the leaf
+  # are copied for the SRAM alone, so that it keeps the leaf's depth without the lead.
+  set path {}
+  set net [[$leaf_driver findITerm A] getNet]
   while {1} {
-    set driver [driver_iterm $above]
-    if {$driver eq "" || ![string match HB* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || !([string match BUF* [[[$driver getInst] getMaster] getName]] ||
+                           [string match HB* [[[$driver getInst] getMaster] getName]])} {
       break
     }
-    set above [[[$driver getInst] findITerm A] getNet]
+    set path [linsert $path 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set top_delay -1
+  for {set i 0} {$i < [llength $path]} {incr i} {
+    if {[string match HB* [[[lindex $path $i] getMaster] getName]]} {
+      set top_delay $i
+      break
+    }
+  }
+  if {$top_delay < 0} {
+    set above [[$leaf_driver findITerm A] getNet]
+  } else {
+    set above [[[lindex $path $top_delay] findITerm A] getNet]
+    set copies 0
+    foreach level [lrange $path $top_delay end] {
+      if {[string match HB* [[$level getMaster] getName]]} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$level getMaster] ${name}_clock_copy_$copies]
+      set copy_net [odb::dbNet_create $block ${name}_clock_copy_$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $above
+      [$copy findITerm Y] connect $copy_net
+      lassign [$level getLocation] level_x level_y
+      $copy setLocation $level_x $level_y
+      $copy setPlacementStatus PLACED
+      set above $copy_net
+      incr copies
+    }
+    puts "cts: [$inst getName] passes [expr {[llength $path] - $top_delay - $copies}] delay cells of the lead by $copies copied buffers"
   }
   [$buffer findITerm A] connect $above
   [$buffer findITerm Y] connect $clock_net

@@ -251,6 +251,8 @@ proc read_corner_libraries {} {
 set port_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# drivers of the register leaves: the two smallest, so that the tree's power does not follow the placement
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_wire_layer M5
 # aim under the 80 ps limit so that the typical corner stays under 60 ps
 set clock_max_slew 65
