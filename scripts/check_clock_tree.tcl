@@ -173,6 +173,25 @@ foreach tree $trees {
     lassign [spread [arrivals $sram_pins]] sram_low sram_mean sram_high
     puts [format "insertion %s %s %s: srams min %.1f mean %.1f max %.1f ps, %+.1f ps against the register mean" \
       $tree $corner $mode $sram_low $sram_mean $sram_high [expr {$sram_mean - $mean}]]
+    # The specification hangs the SRAMs' clocks above the lead's delay cells, so that they
+    # arrive with the receive registers, before the rest of their domain: no SRAM may arrive
+    # after the domain's register mean.
+    if {$mode eq "func"} {
+      set late {}
+      foreach pin $sram_pins arrival [arrivals $sram_pins] {
+        if {$arrival > $mean} {
+          lappend late [format "%s %+.1f" [get_full_name $pin] [expr {$arrival - $mean}]]
+        }
+      }
+      if {[llength $late] > 0} {
+        puts [format "FAIL sram_clocks %s %s: %d of %d SRAMs after the register mean, %s" \
+          $tree $corner [llength $late] [llength $sram_pins] [join [lrange $late 0 5] {; }]]
+        incr failed
+      } else {
+        puts [format "PASS sram_clocks %s %s: the latest SRAM %+.1f ps against the register mean" \
+          $tree $corner [expr {$sram_high - $mean}]]
+      }
+    }
   }
 }
 

@@ -41,6 +41,12 @@ PLANT_DB=$results/11_eco.odb PLANT_BUFFERS=8 PLANT_OUT=$work/unbalanced.odb \
   $LAYOUT_RUN tests/plant_clock_delay.tcl > $work/plant.log 2>&1 || stop_cases "planting the delay failed ($work/plant.log)"
 expect_failure tight_balance "^FAIL balance TT" CHECK_CORNER=TT CHECK_MODE=func CHECK_DB=$work/unbalanced.odb
 
+# one bank SRAM's clock put about 100 ps late by eight buffers in front of its pin
+PLANT_DB=$results/11_eco.odb PLANT_BUFFERS=8 PLANT_OUT=$work/late_sram.odb \
+  PLANT_SRAM='g_tile\[3\].u_tile.u_sram_a.u_ram' \
+  $LAYOUT_RUN tests/plant_clock_delay.tcl > $work/plant_sram.log 2>&1 || stop_cases "planting the SRAM delay failed ($work/plant_sram.log)"
+expect_failure late_sram "^FAIL sram_clocks clk SS" CHECK_CORNER=SS CHECK_MODE=func CHECK_DB=$work/late_sram.odb
+
 # axi_clk balance held to 0 ps, which no built tree meets
 expect_failure zero_balance "^FAIL balance SS" CHECK_CORNER=SS CHECK_MODE=func CHECK_BALANCE_LIMIT=0
 
