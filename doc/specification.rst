@@ -574,12 +574,20 @@ patched RTL changes are found by comparing its synthesis with the start
 layout's netlist register by register. Their fan-in cones in that synthesis
 are then matched against the start layout, and only the logic that differs is
 added. A net of a cone that is equal, or complementary, to a net of the
-layout is taken from the layout. A gate of the layout's own logic for the
+layout is taken from the layout. A net of the layout whose fanout ends only
+at changed registers is driven anew from a changed net that equals it with
+the new registers held at one value, where the layout's own logic behind it
+then makes those registers' new data; the nets behind it are not taken
+elsewhere. A gate of the layout's own logic for the
 changed registers is kept, with some inputs moved to nets of the new cones,
 where it makes a changed net, and a changed net that is its old net joined
 with one other net gets a single gate. Candidates are found on simulation
 signatures over the registers, macro outputs and ports, and each one is used
 only once a SAT proof on its cones shows it (with ``scan_enable`` held at 0).
+The patched RTL keeps, as nets of their own, the AXI read data without
+SECTOR_ENABLE and the number and enable that the aligner's compares read, so
+that its synthesis has nets that the layout's read multiplexer and compares
+can be kept with.
 The rest of the cones is copied from the synthesis, and the gates left dead
 are removed. The 24 new flip-flops are scan flip-flops in chains of their own clock domain
 (the 12 ``axi_clk`` ones in the ``axi_clk`` chain, the 12 ``clk`` ones in the

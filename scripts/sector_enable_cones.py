@@ -384,6 +384,200 @@ def keep_old_logic(design, layout, functions, constants, vectors, roots, reused,
     return proved
 
 
+class SubstitutedSide(Side):
+    """The layout with some of its nets cut and driven anew: such a net is a cut point of its
+    own in a proof, and its value in the signatures is the one given."""
+
+    def __init__(self, design, functions, constants, tag, substituted):
+        super().__init__(design, functions, constants, tag)
+        self.substituted = substituted
+
+    def seed(self, values):
+        self.values.clear()
+        self.values.update(values)
+
+    def cut(self, net):
+        if net in self.substituted:
+            return ("substituted", net)
+        return super().cut(net)
+
+
+def drive_layout_nets_anew(design, layout, functions, constants, vectors, roots, reused, new, changed,
+                           cone_nets, wanted, found_in, preference, args, log, untouchable):
+    """Layout nets driven anew: ({layout net: (synthesis net, inverted)}, registers covered,
+    layout nets whose value changes). A net of the layout whose fanout ends only at the data
+    pins of changed registers is moved to a changed net of the synthesis that equals it with the
+    new registers held at one value, so that the layout's own logic behind it makes the new data
+    of those registers. A register counts as covered only where its data, with all the moves
+    made, is proved equal to the synthesis."""
+    reads_new = reads_new_registers(design, new)
+    loads = defaultdict(list)
+    for instance in layout.module.instances.values():
+        for pin, nets in layout.input_pins(instance):
+            for net in nets:
+                loads[net].append((instance, pin))
+
+    def is_logic(instance):
+        return not (FLOP.match(instance.master) or MACRO.match(instance.master) or CLOCK_GATE.match(instance.master)
+                    or TIE.match(instance.master))
+
+    # the changed registers that a layout net reaches through logic, or None where it reaches
+    # anything else; and the nets on the way
+    reach_memo = {}
+
+    def reach(net):
+        if net in reach_memo:
+            return reach_memo[net]
+        reach_memo[net] = None
+        if net in layout.outputs or not loads[net]:
+            return None
+        registers = set()
+        nets = {net}
+        for instance, pin in loads[net]:
+            if FLOP.match(instance.master):
+                if pin != "D" or instance.name not in changed:
+                    return None
+                registers.add(instance.name)
+            elif not is_logic(instance):
+                return None
+            else:
+                following = output_net(layout, instance)
+                below = reach(following) if following is not None else None
+                if below is None:
+                    return None
+                registers |= below[0]
+                nets |= below[1]
+        reach_memo[net] = (registers, nets)
+        return reach_memo[net]
+
+    changed_nets = [net for net in cone_nets if design.leaf(net) is None and reads_new(net)]
+    new_keys = {("pin", name, pin) for name in new for pin, nets in design.module.instances[name].pins.items()
+                if design.directions[design.module.instances[name].master][pin] == "output"}
+    cost_memo = {}
+
+    def cost(net):
+        if net not in cost_memo:
+            cone = {}
+            design.cone(net, cone, reused, {})
+            cost_memo[net] = len(cone)
+        return cost_memo[net]
+
+    register_data = {name: net for (kind, name), net in roots.items() if kind == "register" and name in changed}
+
+    for round_index in range(args.keep_rounds):
+        # candidates: each layout net nearest its source, with its cheapest changed net
+        index = defaultdict(list)
+        for net, (driver, _) in layout.driver.items():
+            if net in untouchable or driver == "port" or not is_logic(driver) or reach(net) is None:
+                continue
+            index[found_in.signature(net, vectors)].append(net)
+        chosen = {}
+        for value in (0, 1):
+            held = Side(design, functions, constants, "held", {key: value for key in new_keys})
+            for net in sorted(changed_nets, key=lambda each: (cost(each), each)):
+                signature = held.signature(net, vectors)
+                for inverted, key in ((False, signature), (True, signature ^ vectors.mask)):
+                    for layout_net in sorted(index.get(key, []), key=preference):
+                        if layout_net not in chosen:
+                            chosen[layout_net] = (net, inverted)
+        # a net behind another candidate is left to that one
+        behind = set()
+        for layout_net in chosen:
+            behind |= reach(layout_net)[1] - {layout_net}
+        chosen = {net: entry for net, entry in chosen.items() if net not in behind}
+
+        # the moves under which registers come out right, none of them idle
+        substituted = SubstitutedSide(layout, functions, constants, "substituted", {})
+
+        def settle(moves):
+            while moves:
+                substituted.substituted = dict(moves)
+                substituted.seed({net: wanted.signature(source, vectors) ^ (vectors.mask if inverted else 0)
+                                  for net, (source, inverted) in moves.items()})
+                reached = set()
+                for layout_net in moves:
+                    reached |= reach(layout_net)[0]
+                right = {name for name in reached if name in register_data and
+                         substituted.signature(layout.module.instances[name].pins["D"][0], vectors) ==
+                         wanted.signature(register_data[name], vectors)}
+                # a register behind a move that does not come out right gets a copied cone as before
+                idle = {net for net in moves if not (reach(net)[0] & right)}
+                if not idle:
+                    return moves, right
+                moves = {net: entry for net, entry in moves.items() if net not in idle}
+            return {}, set()
+
+        # gates to copy: the cones of the registers left, with no net taken whose value a move
+        # changes, and the cones of the moved nets' sources
+        def price(moves, right):
+            affected = set()
+            for layout_net in moves:
+                affected |= reach(layout_net)[1]
+            taken = {net: entry for net, entry in reused.items() if entry[0] not in affected}
+            gates = {}
+            for (kind, name), net in roots.items():
+                if kind != "register" or name not in right:
+                    design.cone(net, gates, taken, {})
+            for source, _ in moves.values():
+                design.cone(source, gates, taken, {})
+            return len(gates)
+
+        baseline = price({}, set())
+        chosen, covered = settle(chosen)
+        best = price(chosen, covered)
+        # drop moves one at a time while that lowers the price
+        while chosen:
+            trials = []
+            for layout_net in sorted(chosen):
+                moves, right = settle({net: entry for net, entry in chosen.items() if net != layout_net})
+                trials.append((price(moves, right), layout_net, moves, right))
+            cheapest = min(trials, key=lambda trial: (trial[0], trial[1]))
+            if cheapest[0] >= best:
+                break
+            best, _, chosen, covered = cheapest
+        if not chosen or best >= baseline:
+            log(f"layout nets to drive anew: none taken ({best} gates to copy with them, {baseline} without)")
+            return {}, set(), set()
+        substituted.substituted = dict(chosen)
+
+        # each covered register proved with all moves made
+        substituted.values.clear()
+        counterexamples = []
+        for name in sorted(covered):
+            cnf = Cnf()
+            left = cnf.net(wanted, register_data[name])
+            right = cnf.net(substituted, layout.module.instances[name].pins["D"][0])
+            links = []
+            for layout_net, (source, inverted) in sorted(chosen.items()):
+                key = ("substituted", layout_net)
+                if key in cnf.variables:
+                    cut = cnf.variables[key]
+                    literal = cnf.net(wanted, source) * (-1 if inverted else 1)
+                    links += [[-cut, literal], [cut, -literal]]
+            cnf_path = os.path.join(args.work, "driven.cnf")
+            proof_path = os.path.join(args.work, "driven.proof")
+            if os.path.exists(proof_path):
+                os.remove(proof_path)
+            cnf.write(cnf_path, links + [[left, right], [-left, -right]])
+            answer = solve(args.solver.split(), cnf_path, proof_path)
+            if answer != "unsat":
+                counterexamples.append({key: int(answer.get(variable, False)) for key, variable in cnf.variables.items()
+                                        if key[0] in ("port", "pin")})
+        log(f"round {round_index}: {len(chosen)} layout nets to drive anew, {len(covered)} registers covered, "
+            f"{len(covered) - len(counterexamples)} proved; {best} gates to copy with them, {baseline} without")
+        if not counterexamples:
+            affected = set()
+            for layout_net in chosen:
+                affected |= reach(layout_net)[1]
+            return chosen, covered, affected
+        for bits in counterexamples:
+            vectors.add(bits)
+        wanted.values.clear()
+        found_in.values.clear()
+        cost_memo.clear()
+    raise ConeError(f"layout nets driven anew still unproved after {args.keep_rounds} rounds")
+
+
 def read_points(path):
     points = {"differs": [], "new": [], "gone": []}
     resting = None
@@ -515,10 +709,12 @@ def main():
     cone_nets = sorted({net for instance in gates.values() for pin, nets in instance.pins.items()
                         if directions[instance.master][pin] == "output" for net in nets} | set(roots.values()))
     loads = defaultdict(int)
+    layout_loads = defaultdict(list)
     for instance in layout.module.instances.values():
-        for _, nets in layout.input_pins(instance):
+        for pin, nets in layout.input_pins(instance):
             for net in nets:
                 loads[net] += 1
+                layout_loads[net].append((instance, pin))
 
     # Of several equal nets the one nearest its source is taken: a buffer's input before its
     # output, since the layout's hold buffers delay a net only for the ends behind them.
@@ -588,6 +784,21 @@ def main():
         print(f"FAIL cones: {error}")
         return 1
 
+    # Layout nets driven anew: the registers behind them keep the layout's logic, and the nets
+    # that change their value are neither taken nor kept below.
+    try:
+        driven, covered, affected = drive_layout_nets_anew(
+            design, layout, functions, constants, vectors, roots, reused, new, changed_registers - new, cone_nets,
+            wanted, found_in, preference, args, log, untouchable)
+    except (MatchError, ConeError) as error:
+        print(f"FAIL cones: {error}")
+        return 1
+    reused = {net: entry for net, entry in reused.items() if entry[0] not in affected}
+    for name in covered:
+        del roots[("register", name)]
+    for layout_net, (source, _) in driven.items():
+        roots[("driven", layout_net)] = source
+
     # The layout's own logic for the changed registers is swept once they read the new cones.
     # Where a gate of it, with some inputs moved to nets of the new cones, makes a changed net
     # of the synthesis, the gate is kept and its inputs moved instead of a copy being added.
@@ -597,8 +808,8 @@ def main():
     # from the layout are held out of reach of every kept gate, so each proof stands.
     try:
         claims = keep_old_logic(design, layout, functions, constants, vectors, roots, reused, new,
-                                changed_registers - new, cone_nets, wanted, found_in, preference, args, log,
-                                untouchable)
+                                changed_registers - new - covered, cone_nets, wanted, found_in, preference, args,
+                                log, untouchable | affected)
     except (MatchError, ConeError) as error:
         print(f"FAIL cones: {error}")
         return 1
@@ -732,6 +943,12 @@ def main():
             if kind == "register":
                 owner = renamed.get(name, name)
                 out.write(f"eco_data {tcl_word(database_name(owner))} {net_of(net)}\n")
+            elif kind == "driven":
+                handle = net_of(net)
+                if driven[name][1]:
+                    handle = inverted_of(handle)
+                for instance, pin in sorted(layout_loads[name], key=lambda load: (load[0].name, load[1])):
+                    out.write(f"eco_rewire {tcl_word(database_name(instance.name))} {pin} {handle}\n")
             else:
                 out.write(f"eco_output {tcl_word(name)} {net_of(net)}\n")
 
@@ -749,6 +966,8 @@ def main():
         report.write(f"gates copied {len(gates)}\n")
         report.write(f"inverters {len(inverters)}\n")
         report.write(f"gates joining an old net with another {len(joins)}\n")
+        report.write(f"layout nets driven anew {len(driven)}, registers made by the layout's logic behind them "
+                     f"{len(covered)}\n")
         counts = defaultdict(int)
         for instance in gates.values():
             counts[instance.master] += 1
