@@ -610,7 +610,7 @@ foreach entry $sram_clocks {
         continue
       }
       set copy [odb::dbInst_create $block [$level getMaster] ${name}_clock_copy_$copies]
-      set copy_net [odb::dbNet_create $block ${name}_clock_copy_$copies]
+      set copy_net [odb::dbNet_create $block ${name}_clock_copied_$copies]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect $above
       [$copy findITerm Y] connect $copy_net
