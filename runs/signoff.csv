@@ -1,20 +1,20 @@
 name,figure,value
 station_correlator,bench_latency_cycles,8
 station_correlator,bench_results_per_crossing,24
-station_correlator,cell_area_um2,6484.73
+station_correlator,cell_area_um2,6329.56
 station_correlator,core_area_um2,55360.6
 station_correlator,die_area_um2,57535.7
 station_correlator,excepted_endpoints,4114
 station_correlator,exceptions,19
-station_correlator,hold_slack_ns,0.001298
+station_correlator,hold_slack_ns,0.000472
 station_correlator,latency_spread_cycles,0
 station_correlator,max_delays_ns,2.673
 station_correlator,period_ns,0.891
-station_correlator,power_mw,130.745
-station_correlator,setup_slack_ns,0.014793
+station_correlator,power_mw,130.168
+station_correlator,setup_slack_ns,0.003657
 station_correlator,synth_cells,30408
 station_correlator,timed_endpoints,73489
-station_correlator,wire_length_um,737526
+station_correlator,wire_length_um,734919
 station_correlator_eco,bench_latency_cycles,8
 station_correlator_eco,bench_results_per_crossing,24
 station_correlator_eco,cell_area_um2,6486.7
