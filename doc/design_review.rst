@@ -342,7 +342,7 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
      - The SRAM wrappers stay as released. The capture cycle's hold on the
        write-data pins is fixed at its cause, in the clock tree: the staging
        register's clock arrives with the bank SRAMs' clocks or after them
-       (about 40 ps after at FF in ``capture``, since the SRAMs' clock
+       (47.8 ps after at FF in ``capture`` in R20, since the SRAMs' clock
        buffers hang above the delay cells that build R22's lead), and
        ``scan_clk``'s branches into the two clock muxes are matched to the
        functional clocks' difference.
@@ -359,7 +359,7 @@ tables; R20 and R21 removed that change, and the RTL stays as released.
        mean. The output registers, with the scan chains' first and last
        flip-flops, which are on the scan ports' paths, are asked the rest's
        lead less the receive lead after the receive registers, 4.0 ps after
-       the mean on ``clk`` in R19 (2.2 ps after it at SS as built), and all
+       the mean on ``clk`` in R20 (3.5 ps before it at SS as built), and all
        stay within sign-off's port-register window at every corner
        (specification, Clock tree, power and test). The hold that the lead costs on the aligner's
        outgoing paths and the setup on the input paths are budgeted.

@@ -634,13 +634,14 @@ a receive share r and an output share o of a clock's registers, the rest is
 asked R = L(1 - o)/(1 - o - r) after the receive registers, which puts the
 mean L after them. The output registers are asked R - L after the receive
 registers, which is the mean only where r equals 1 - o - r. On ``clk`` in
-the handed-over layout (run R19, L = 24 ps, 67 output registers) they are
+the handed-over layout (run R20, L = 24 ps, 67 output registers) they are
 asked 28.0 ps after the receive registers, 4.0 ps after the mean, and sit
-2.2 ps after the mean at SS and 0.5 ps after it at FF (``make
-port_register_groups``). In R19 every ``axi_clk`` register that drives an
+3.5 ps before the mean at SS and 3.1 ps before it at FF (``make
+port_register_groups``). In R20 every ``axi_clk`` register that drives an
 AXI output also takes an AXI input, so that domain has no output registers
 outside its receive registers. The ECOs keep the tree. The tree is built
-balanced;
+balanced, with BUFx4 and BUFx6f alone driving the register leaves, so that
+the tree's size and power do not follow the placement;
 then each subtree that holds no receive register gets delay cells in front of
 its root until its registers' mean arrival at SS is that lead after the
 receive registers' (the output registers' subtrees to the output registers'
@@ -651,22 +652,28 @@ balanced tree leaves whole leaves some 30 ps apart, so every leaf that is
 more than 5 ps early against its group's place then gets delay cells too.
 The routes spread the leaves by up to about 17 ps more, and sign-off's window
 for registers on port paths is 5% of the period (44.6 ps) around the mean of
-all the clock's registers, so the lead is asked as 24 ps at SS: in R19 the
-receive registers sit 22.5 ps before the mean at SS, the farthest register
-on a ``clk`` port path 34.8 ps from it (sign-off run S40), and 10.7 ps
+all the clock's registers, so the lead is asked as 24 ps at SS: in R20 the
+receive registers sit 21.3 ps before the mean at SS, the farthest register
+on a ``clk`` port path 29.3 ps from it (sign-off run S46), and 10.1 ps
 before it at FF, since the delay cells lose more of their
 delay from SS to FF than the tree's buffers. The rest of the shortfall,
 about 11 ps, is taken by hold buffers on the port bits. The lead costs hold
 on the aligner's outgoing paths, whose registers launch early into a later
 domain, and setup on the input paths.
 
-The SRAMs' clock buffers hang above those delay cells, one level above a
-register leaf, so the SRAMs arrive with the receive registers, before the
-rest of their domain: the registers beside them launch later into their
-address and enable pins, which gains hold there. The staging register is part
-of the rest of the ``axi_clk`` domain and arrives about 40 ps after the bank
-SRAMs' clocks at FF in the capture cycle, on the side of hold at the write
-data pins; it never changes at a functional write edge. In the capture cycle
+The SRAMs' clock buffers hang above those delay cells, wherever they stand
+on the path from the root to a register leaf, one level above that leaf: the
+buffers between the highest delay cell and the leaf are copied for the SRAM
+alone. So the SRAMs arrive with the receive registers, before the rest of
+their domain (in R20 the bank SRAMs' mean is 23.8 ps before the ``clk``
+registers' mean at SS, the latest SRAM 13.0 ps before it, and the receive
+registers 21.3 ps before it), and the own clock-tree check fails where an
+SRAM arrives after its domain's register mean in ``func`` at any corner. The
+registers beside the SRAMs launch later into their address and enable pins,
+which gains hold there. The staging register is part of the rest of the
+``axi_clk`` domain and arrives 47.8 ps after the bank SRAMs' clocks at FF in
+the capture cycle (R20, clock arrivals without derates), on the side of hold
+at the write data pins; it never changes at a functional write edge. In the capture cycle
 ``scan_clk`` drives both trees through the clock muxes, so its branch into
 the earlier tree's mux is delayed by the difference that the functional
 clocks have at the muxes, and the trees then line up as they do in the
