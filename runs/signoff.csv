@@ -17,20 +17,20 @@ station_correlator,timed_endpoints,73489
 station_correlator,wire_length_um,734919
 station_correlator_eco,bench_latency_cycles,8
 station_correlator_eco,bench_results_per_crossing,24
-station_correlator_eco,cell_area_um2,6486.7
+station_correlator_eco,cell_area_um2,6332.08
 station_correlator_eco,core_area_um2,55360.6
 station_correlator_eco,die_area_um2,57535.7
 station_correlator_eco,excepted_endpoints,4114
 station_correlator_eco,exceptions,19
-station_correlator_eco,hold_slack_ns,0.001084
+station_correlator_eco,hold_slack_ns,0.000874
 station_correlator_eco,latency_spread_cycles,0
 station_correlator_eco,max_delays_ns,2.673
 station_correlator_eco,period_ns,0.891
-station_correlator_eco,power_mw,130.873
-station_correlator_eco,setup_slack_ns,0.00521
+station_correlator_eco,power_mw,130.296
+station_correlator_eco,setup_slack_ns,0.010431
 station_correlator_eco,synth_cells,30408
 station_correlator_eco,timed_endpoints,73489
-station_correlator_eco,wire_length_um,737588
+station_correlator_eco,wire_length_um,735013
 station_correlator_sector_enable,bench_latency_cycles,8
 station_correlator_sector_enable,bench_results_per_crossing,24
 station_correlator_sector_enable,cell_area_um2,6510.89
