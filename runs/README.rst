@@ -901,3 +901,61 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a1_axi_reset.rst``
+   * - R20, E13, SE12
+     - 167f54d (``make gds``, ``make kit_update``, ``make
+       sector_enable_gds``): leaf drivers BUFx4 and BUFx6f, SRAMs above the
+       lead's delay cells; the sector-enable patch keeps the frozen read data
+       and the compares' number as nets, and layout nets may be driven anew
+     - final GDS of all three
+     -
+     -
+     - +0.89 at FF in the flow (E13)
+     - 0
+     - 0 (router)
+     - hold buffers 2,430 (200.5 um2), 2,436 and 2,439; SE12 adds 181
+       gates; power alone 130.17 / 130.30 / 130.34 mW at TT
+     - ``a2_layouts_mended.rst``
+   * - S46
+     - 167f54d (layout R20)
+     - ``signoff run signoff/station_correlator.toml -j 6 --record``:
+       SIGNOFF PASS, 28 checks, 152 minutes
+     - +3.7
+     - 0.0
+     - +1.20 at FF in ``func``, +0.47 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,329.6 um2 of cells; 130.17 mW at TT (release 1.1: 130.52)
+     - ``a2_layouts_mended.rst``
+   * - S47
+     - 167f54d (layout E13)
+     - ``signoff run signoff/station_correlator_eco.toml -j 14 --record``:
+       SIGNOFF PASS, 29 checks, 69 minutes
+     - +10.4
+     - 0.0
+     - +1.17 at FF in ``func``, +0.87 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,332.1 um2 of cells; 130.30 mW at TT (release 1.1: 130.65)
+     - ``a2_layouts_mended.rst``
+   * - O7
+     - 167f54d (layouts R20, E13, SE12)
+     - the own checks of ``make signoff`` besides its sign-offs, with the
+       sector-enable ECO's fault cases: 27 of 27 pass
+     -
+     -
+     -
+     -
+     -
+     - SLVT 6.43% / 6.43% / 6.48%; clock slew 62.0 / 66.4 / 73.4 ps at SS;
+       latest SRAM 13.0 / 11.7 / 12.3 ps before the ``clk`` mean at SS
+     - ``a2_layouts_mended.rst``
+   * - C7
+     - 167f54d in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 20 minutes, beside S46
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a2_layouts_mended.rst``

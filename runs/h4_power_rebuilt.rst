@@ -158,3 +158,10 @@ Q10 is not in the flow. Taking it in changes the tree stage of the frozen
 layout, so R19, E12 and SE11 would all be rebuilt and signed off again, which
 this record does not do. Its other checks, the kit update and the
 sector-enable ECO on top of it are not run.
+
+Taken into the flow
+-------------------
+
+Q9 and Q10 went into the clock-tree stage together (commits ``c6b708e`` and
+``167f54d``), and all three layouts were rebuilt and signed off again on them;
+record ``a2_layouts_mended.rst``.

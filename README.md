@@ -19,29 +19,26 @@ The placed design, with its macros, pins and placement density, is in
 [runs/layout.png](runs/layout.png), and the cells that the sector-enable ECO
 added, drawn alone over the macros, in
 [runs/layout_sector_enable.png](runs/layout_sector_enable.png). The pictures
-are of R19, built by make from the sources of commit `0727d3d`, and SE11,
-built from those of commit `f46c1bd` (`make picture picture_routed`, `make
-sector_enable_picture`).
+are of R20 and SE12, built by make from the sources of commit `167f54d`
+(`make picture picture_routed`, `make sector_enable_picture`).
 
-**Status.** The AXI reset now takes hold at the first `axi_clk` edge after
-its pin falls, the AXI port takes a transfer only where valid and ready are
-both high, and the shift mode times `scan_enable`
-([runs/a1_axi_reset.rst](runs/a1_axi_reset.rst)). All three layouts were
-rebuilt from these sources, with every ECO script and patch still in use:
-the frozen layout R19, the kit-update ECO E12 on it, whose ECO stage now
-leaves the frozen clock tree alone below the constraints' limit, and the
-sector-enable ECO SE11 on E12. The frozen layout gave SIGNOFF PASS in a whole
-run with `func`, `shift` and `capture` timed at every corner (S40,
-recorded), and so did the kit-update ECO (S44, recorded). The sector-enable
-ECO's whole run (S45, recorded) ended in SIGNOFF PASS as well, with setup at SS only +0.2 ps. The 27 own checks
-of `make signoff` pass on all three layouts (O6). Two items are open and
-listed in `signoff/pending`: the sector-enable ECO adds 379 gates against at
-most 200, and the three layouts draw more power at TT than release 1.1's
-(130.75 mW on the frozen layout against 130.52 mW). The cause of the power
-rise is placed, and a change of the clock-tree stage that brings a trial
-layout to 130.11 mW is not yet in the flow
-([runs/h4_power_rebuilt.rst](runs/h4_power_rebuilt.rst)). No release has
-been made from these layouts.
+**Status.** All three layouts were rebuilt by make from the sources of
+commit `167f54d` ([runs/a2_layouts_mended.rst](runs/a2_layouts_mended.rst)):
+the frozen layout R20, whose clock-tree stage now drives the register leaves
+with BUFx4 and BUFx6f alone and hangs every SRAM above the lead's delay cells
+wherever they stand, the kit-update ECO E13 on it, and the sector-enable ECO
+SE12 on E13, whose patch keeps the frozen read data and the compares' number
+and enable as nets and whose cone search may drive a layout net anew. The
+frozen layout gave SIGNOFF PASS in a whole run with `func`, `shift` and
+`capture` timed at every corner (S46, recorded), and so did the kit-update
+ECO (S47, recorded); the sector-enable ECO's whole sign-off (S48) is running, and its own checks and
+sign-off's power check alone pass. Power at TT is under release 1.1's in each
+configuration (130.17 / 130.30 / 130.34 mW against 130.52 / 130.65 /
+130.71 mW), the sector-enable ECO adds 181 gates against at most 200, and
+the bank SRAMs' clocks arrive 23.8 ps before the `clk` registers' mean at SS,
+with the receive registers. The 27 own checks of `make signoff` pass on all
+three layouts (O7). `signoff/pending` has no row left. No release has been
+made from these layouts.
 
 Release 1.2 is commit `2327156`
 ([runs/release_1_2.rst](runs/release_1_2.rst)): hold recovery, with the
@@ -63,43 +60,44 @@ change is a set of patches in `eco/sector_enable/` that make applies to
 copies under `build/`.
 
 Figures come from the runs named, whose records are in
-[runs/](runs/README.rst): R19, built by make from the sources of commit
-`0727d3d`, and E12 and SE11, built from those of commit `f46c1bd` (which
-rebuilt R19 bit for bit); S40, the frozen layout's whole sign-off, S44, the
-kit-update ECO's, and S45, the sector-enable ECO's; O6, the own checks, at
-commit `c5e574f` on those layouts. Every timing, power and IR
-figure rests on the typical-only SRAM views, so it is an estimate. The block
-is one flat level, so its flat timing is the sign-off timing itself.
-Release 1.2's figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
+[runs/](runs/README.rst): R20, E13 and SE12, built by make from the sources
+of commit `167f54d`; S46, the frozen layout's whole sign-off, S47, the
+kit-update ECO's, all at commit `167f54d`; the power
+checks alone of the three layouts before those runs; O7, the own checks, at
+commit `167f54d` on those layouts. Every timing, power and IR figure rests on
+the typical-only SRAM views, so it is an estimate. The block is one flat
+level, so its flat timing is the sign-off timing itself. Release 1.2's
+figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-| Target | Specification | Frozen design (R19) | Kit-update ECO (E12) | Sector-enable ECO (SE11) |
+| Target | Specification | Frozen design (R20) | Kit-update ECO (E13) | Sector-enable ECO (SE12) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +14.8 ps in `func` (S40; R18 +37.2 ps) | +5.2 ps in `func`, at the raised capacitance (S44) | +0.2 ps in `func` (S45) |
-| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +14.8 ps (S40) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.30 ps in `func`, `shift` and `capture` (S40) | +1.08 ps in every mode (S44) | +1.25 ps in every mode (S45) |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +839.3 ps, hold as above, crossings pass (S40) | setup +838.5 ps, hold as above, crossings pass (S44) | setup +838.5 ps, hold as above, crossings pass (S45) |
-| Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +34.3 ps at FF (O6), setup and hold met in `shift` (S40) | all 8,672 loads timed, hold +40.6 ps at FF (O6), met (S44) | all 8,696 loads timed, hold +41.0 ps at FF (O6), met (S45) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +3.7 ps in `func` (S46; R19 +14.8 ps) | +10.4 ps in `func`, at the raised capacitance (S47) | whole sign-off S48 running |
+| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +3.7 ps (S46) | spent on the update: timed without it | timed without it |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.20 ps in `func`, +0.47 ps in `shift` and `capture` (S46) | +1.17 ps in `func`, +0.87 ps in `shift` and `capture` (S47) | whole sign-off S48 running |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +842.6 ps, hold as above, crossings pass (S46) | setup +842.3 ps, hold as above, crossings pass (S47) | whole sign-off S48 running |
+| Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +37.0 ps at FF (O7), setup and hold met in `shift` (S46) | all 8,672 loads timed, hold +41.6 ps at FF (O7), met (S47) | all 8,696 loads timed, hold +39.6 ps at FF (O7) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
-| Throughput | 24 results per crossing | 24 (S40); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S44) | 24 with every sector enabled (S45), two per enabled sector (`make sim_sector_enable`) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S40) | 8 (S44) | 8 (S45) |
-| Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 49,112 routed without fill, of which 3,557 hold buffers (R19, O6) | 23 of 49,112 moved or removed, none added, 44 majority cells replaced (E12, O6) | 437 added (24 flip-flops, 284 logic gates, 95 inverters, 34 buffers), 241 removed, 22 resized, 1 moved (SE11, O6) |
-| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,484.7 um2; 130.75 mW: power open (S40) | 6,486.7 um2; 130.87 mW: power open (S44) | 6,510.9 um2; 130.92 mW: power open (S45) |
-| SLVT share | at most 25% | 5.74% routed (O6) | 5.74% (O6) | 5.75% (O6) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.3% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O6, S40) | outline unchanged (S44) | outline unchanged (S45) |
-| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O6) | pins unchanged (S44, frozen check) | pins unchanged (S45, frozen check) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S40) | passes (S44) | passes (S45) |
-| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O6) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O6) |
-| Static IR drop | 3% per rail | 1.69% (S40) | 1.69% (S44) | 1.69% (S45) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S40) | pass (S44) | pass (S45) |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 67.4 ps at SS (O6), 36.4 ps at TT (S40) | 71.1 ps at SS (O6), 38.2 ps at TT (S44) | 76.0 ps at SS (O6), 52.3 ps at TT (S45) |
-| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 34.8 ps on `clk` and 41.4 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 84.1 ps against 500 ps (S40) | 36.0 ps on `clk` and 41.1 ps on `axi_clk` at SS; 82.7 ps in `shift` (S44) | 36.1 ps on `clk` and 41.3 ps on `axi_clk` at SS; 81.7 ps in `shift` (S45) |
-| `axi_clk` against `clk` at the crossing registers | 20 ps | +0.2 ps at SS (O6) | -3.3 ps at SS (O6) | -0.1 ps at SS (O6) |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O6) | 16 of 16 (O6) | 16 of 16 (O6) |
-| DRC, LVS | no class beyond a stock block's | pass (S40) | pass (S44) | pass (S45) |
-| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S44); no macro and 23 of 49,112 cells moved or removed (O6) | no banned cell (O6) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (S45 and `make sector_enable_equivalence`, O6); no macro and 0 pins moved, 1 of 49,112 cells moved (O6); frozen check passes with the 24 flip-flops as its only exceptions (S45); 379 gates added: open |
-| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 3,557, 299.4 um2 (R19; R18: 2,588) | 3,557 | 3,563 |
-| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.59 ps at most (`make flow_slacks` against S40) | 0.21 ps at most (against S44) | 0.26 ps at most (against S45) |
+| Throughput | 24 results per crossing | 24 (S46); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S47) | two per enabled sector (`make sim_sector_enable`) |
+| Latency | fixed, at most 9 cycles | 8 in every run (S46) | 8 (S47) | whole sign-off S48 running |
+| Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 47,884 routed without fill, of which 2,430 hold buffers (R20, O7) | 26 of 47,884 moved or removed, 6 added (1 repair and 5 hold buffers), 44 majority cells replaced (E13, O7) | 212 added (24 flip-flops, 131 logic gates, 50 inverters, 7 buffers), 76 removed, 21 resized, 9 moved (SE12, O7) |
+| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,329.6 um2; 130.17 mW (S46) | 6,332.1 um2; 130.30 mW (S47) | whole sign-off S48 running; 130.34 mW in sign-off's power check alone |
+| SLVT share | at most 25% | 6.43% routed (O7) | 6.43% (O7) | 6.48% (O7) |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.0% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O7, S46) | outline unchanged (S47) | whole sign-off S48 running |
+| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O7) | pins unchanged (S47, frozen check) | 0 of 2,141 pins changed (O7) |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S46) | passes (S47) | whole sign-off S48 running |
+| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O7) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O7) |
+| Static IR drop | 3% per rail | 1.69% (S46) | 1.76% (S47) | whole sign-off S48 running |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S46) | pass (S47) | whole sign-off S48 running |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 62.0 ps at SS (O7), 42.1 ps at TT (S46) | 66.4 ps at SS (O7), 43.9 ps at TT (S47) | 73.4 ps at SS (O7), 56.5 ps at TT (O7) |
+| SRAM clocks | with the receive registers, before the rest of their domain (specification) | bank SRAMs' mean 23.8 ps and the latest SRAM 13.0 ps before the `clk` register mean at SS, receive registers 21.3 ps before it (O7, `make port_register_groups`) | latest SRAM 11.7 ps before the mean at SS (O7) | latest SRAM 12.3 ps before the mean at SS (O7) |
+| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 29.3 ps on `clk` and 35.9 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 73.2 ps against 500 ps (S46) | 30.6 ps on `clk` and 35.0 ps on `axi_clk` at SS; 70.9 ps in `shift` (S47) | whole sign-off S48 running |
+| `axi_clk` against `clk` at the crossing registers | 20 ps | -7.2 ps at SS (O7) | -10.2 ps at SS (O7) | -5.5 ps at SS (O7) |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O7) | 16 of 16 (O7) | 16 of 16 (O7) |
+| DRC, LVS | no class beyond a stock block's | pass (S46) | pass (S47) | whole sign-off S48 running |
+| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S47); no macro and 26 of 47,884 cells moved or removed (O7) | no banned cell (O7) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (`make sector_enable_equivalence`, O7); no macro and 0 pins moved, 9 of 47,890 cells moved (O7); 181 gates added (O7) |
+| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,430, 200.5 um2 (R20, O7; R19: 3,557) | 2,436 (sign-off's power table) | 2,439 (sign-off's power table) |
+| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.71 ps at most (`make flow_slacks` against S46) | 0.44 ps at most (against S47) | not yet compared (needs S48) |
 
 ## Closed and open
 
@@ -117,10 +115,14 @@ synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill,
 GDS and the ECO stage, with hold repaired in all three modes; the hand-off
 views, with a timing model per mode and corner and their read-back check;
 the kit-update ECO; the sector-enable ECO with its own check, equivalence and
-scan shift; the rebuilt layouts R19, E12 and SE11, with the kit update's
-ECO stage keeping the frozen clock tree; the whole sign-offs of all three in
-all three modes at every corner (S40, S44, S45, each SIGNOFF PASS and
-recorded); the design review's release 1.1 findings R16 to R19
+scan shift; the rebuilt layouts R20, E13 and SE12, with the kit update's
+ECO stage keeping the frozen clock tree, the tree's leaf drivers held to
+BUFx4 and BUFx6f, every SRAM's clock above the lead's delay cells and the
+own clock-tree check failing on an SRAM that arrives after its domain's
+register mean (with its fault case); power at TT under release 1.1's in all
+three; the sector-enable ECO at 181 gates; the whole sign-offs of
+the frozen and kit-update layouts in all three modes at every corner (S46, S47, each
+SIGNOFF PASS and recorded); the design review's release 1.1 findings R16 to R19
 and release 1.2 findings R20 to R24, each with its test or run; the table
 reload bench after scan test; the sector-enable bench's cases around slot 0
 and the model's link-word cycle; the comparison of the flow's hold figure
@@ -131,60 +133,30 @@ fault case; release 1.2 (commit `2327156`), with its three layouts rebuilt
 bit for bit and signed off under the release bars from a clean checkout
 (S36, S37, S38).
 
-Open: `signoff/pending` lists two items:
+Open: `signoff/pending` has no row. The sector-enable ECO's gate count
+(181 against 200, SE12) and power at TT (S46, S47; SE12 by the power check alone) now meet their targets,
+and their rows were removed.
 
-- `sector_enable_gates`: the sector-enable ECO adds 379 gates besides its 24
-  flip-flops and repair buffers (SE11, as SE10; 323 on SE9, 318 in SE5 and
-  SE6), against at most 200. The aligner's reference load now reads the
-  theta events and SECTOR_ENABLE together, so the reference number and every
-  per-sector compare behind it are new functions, and the patched synthesis
-  builds the AXI read multiplexer anew. Reusing nets that a proof shows equal
-  to layout nets (438 gates), keeping proved gates of the layout's own logic
-  (363) and single-gate joins with layout nets (322 on E3, 318 on E7) were
-  the three attempts.
-- `power_tt`: the rebuilt layouts draw more at TT than release 1.1's: the
-  frozen layout 130.75 mW (S40) against 130.52 mW, the kit-update ECO
-  130.87 mW (S44) against 130.65 mW and the sector-enable ECO 130.92 mW
-  (S45) against 130.71 mW; R18 of release 1.2 drew 130.34 mW. The rise is
-  in the free-running part of the `clk` tree: on R19's placement the tree
-  builder made fewer, larger leaf clusters and drove them with larger cells
-  (108 of its free-running buffers are BUFx12f, against 20 in R18), and the
-  clock tree draws 3.225 mW in S40's per-instance table
-  against 2.759 mW in R18's (R18 rebuilt and power-checked again, run Q7).
-  Hanging the SRAMs' clocks above the lead's delay cells (Q9) left the power
-  at 130.79 mW. Limiting the tree builder's leaf drivers to BUFx4 and BUFx6f
-  (Q10) gave 130.11 mW on a layout built in a scratch copy to the last hold
-  session, whose `clocks`, `slack` and `electrical` checks pass in a partial
-  sign-off; it is not in the flow, and taking it in means rebuilding and
-  signing off all three layouts again
-  ([runs/h4_power_rebuilt.rst](runs/h4_power_rebuilt.rst)).
+Running: S48, the whole sign-off of SE12 (`--record`). Until it ends, the
+integration notes give the figures of R19, E12 and SE11 (S40, S44, S45).
 
 Not yet run: the release run (`--release`) of these layouts.
 
 Known weaknesses, each with its figure and cause:
 
-- The bank SRAMs' clock buffers are meant to hang above the delay cells
-  that build the receive registers' lead, so that the SRAMs arrive with the
-  receive registers, before the rest of their domain (R13). In R19 the
-  SRAMs arrive 35.5 ps after the mean of the `clk` registers at SS (own
-  clock-tree check, O5 and O6), and 635 hold buffers sit on SRAM pins, against 113
-  in R18 and 1,360 in R6. The tree stage skips only the delay cells that
-  stand directly in front of a leaf's driver, and in R19 most of the lead's
-  cells stand two levels higher, in front of subtree roots, so 15 of the 18
-  SRAMs hang below one or two of them (up to 70 ps at SS). Copying the
-  buffers below the highest delay cell for each SRAM (Q9) cut the hold
-  buffers from 3,557 to 3,195 on a scratch layout; it is not in the flow.
-- The input ports' bits still carry 2,410 hold buffers (R19; 2,143 in R18,
-  4,957 in R6). The receive registers sit 10.7 ps before the mean at FF
-  (`make port_register_groups`, R19): the window for registers on port paths
+- The input ports' bits still carry 2,037 hold buffers (R20; 2,410 in R19,
+  2,143 in R18, 4,957 in R6). The receive registers sit 10.1 ps before the
+  mean at FF (`make port_register_groups`, R20): the window for registers on port paths
   (44.55 ps around the mean at SS) and the spread of the leaves after
-  routing (the farthest `clk` register on a port path 34.8 ps from the mean at
-  SS in S40) leave no room for more lead.
+  routing (the farthest `clk` register on a port path 29.3 ps from the mean at
+  SS in S46) leave no room for more lead.
 - Setup at SS in `func` moves between rebuilds: +10.0 ps on R17 (S31),
-  +37.2 ps on R18 (S32) and +14.8 ps on R19 (S40), all with the claim-loop
-  margin, and the sector-enable ECO on top of them has only +0.2 ps left
-  without it (SE11, S45; +28.3 ps on SE9); the paths of R17, R19 and SE11
-  were not read.
+  +37.2 ps on R18 (S32), +14.8 ps on R19 (S40) and +3.7 ps on R20 (S46), all
+  with the claim-loop margin. On R20 the worst path runs from the aligner's
+  slot counter into the road-select SRAM, whose clock now arrives before the
+  register mean; the SRAMs' earlier clocks take period from every path into
+  their pins. The sector-enable ECO is not yet timed by a whole sign-off (S48 running). The paths of R17, R19 and the
+  sector-enable layouts were not read.
 - The lead's delay cells and the evening of the leaves work on placement
   estimates at SS; the routes move leaves by up to about 17 ps against them.
   Evening on the routed parasitics, as the crossing balance already does,
@@ -273,17 +245,18 @@ and scan check, the check that every load of `scan_enable` is timed in the
 shift mode on the placed design, and the fault cases of these checks. It ends
 with a line that counts the steps that passed and failed. `.ci/run` with an
 empty HOME passed 24 of 24 steps in a clean clone of commit `5ce6811` in 14
-minutes with nothing else running (run C6), and of commit `c5e574f` in 15
-minutes beside a sign-off (run C5).
+minutes with nothing else running (run C6), and of commit `167f54d` in 20
+minutes beside a sign-off and the own checks (run C7).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), most of it in the constraint audit; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
+about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), 152 minutes on R20 with 6 jobs (S46, whose third constraint audit waited for the first two) and 69 minutes on E13 with 14 (S47), most of it in the constraint audits; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
-trees and the balance of `axi_clk` against `clk`, the timing of every load
+trees, each SRAM's clock against its domain's register mean (failing where one
+arrives after it) and the balance of `axi_clk` against `clk`, the timing of every load
 of `scan_enable` in the shift mode at SS and FF, the SLVT share, the scan
 shift through every chain on the routed netlist, the table reload after scan
 test on the routed netlists of the frozen and kit-update layouts, the
