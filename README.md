@@ -144,6 +144,19 @@ Not yet run: the release run (`--release`) of these layouts.
 
 Known weaknesses, each with its figure and cause:
 
+- The cone search's step that drives layout nets anew has no fault case of
+  its own: the search's fault cases (a missing or failing solver, a claimed
+  proof without its file, a solution without values, a library without a
+  function) stop it in the first search for equal nets, before that step.
+  Its moves are proved register by register, and sign-off's equivalence check
+  and `make sector_enable_equivalence` judge the routed netlist as a whole.
+- The staging register's arrival after the bank SRAMs' (47.8 ps at FF in
+  `capture`, R20) was read by a scratch script; no own check holds it, and
+  only sign-off's hold check in `capture` judges the paths it serves.
+- The sector-enable patch keeps three nets (`read_data_next`,
+  `compare_number`, `compare_enable`) with `keep` attributes so that its
+  synthesis has nets that the layout's logic can be kept with; the patched
+  RTL is shaped by the ECO there, not only by the function.
 - The input ports' bits still carry 2,037 hold buffers (R20; 2,410 in R19,
   2,143 in R18, 4,957 in R6). The receive registers sit 10.1 ps before the
   mean at FF (`make port_register_groups`, R20): the window for registers on port paths
