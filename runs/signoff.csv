@@ -33,17 +33,17 @@ station_correlator_eco,timed_endpoints,73489
 station_correlator_eco,wire_length_um,735013
 station_correlator_sector_enable,bench_latency_cycles,8
 station_correlator_sector_enable,bench_results_per_crossing,24
-station_correlator_sector_enable,cell_area_um2,6510.89
+station_correlator_sector_enable,cell_area_um2,6353.15
 station_correlator_sector_enable,core_area_um2,55360.6
 station_correlator_sector_enable,die_area_um2,57535.7
 station_correlator_sector_enable,excepted_endpoints,4114
 station_correlator_sector_enable,exceptions,19
-station_correlator_sector_enable,hold_slack_ns,0.001251
+station_correlator_sector_enable,hold_slack_ns,0.00108
 station_correlator_sector_enable,latency_spread_cycles,0
 station_correlator_sector_enable,max_delays_ns,2.673
 station_correlator_sector_enable,period_ns,0.891
-station_correlator_sector_enable,power_mw,130.923
-station_correlator_sector_enable,setup_slack_ns,0.000177
-station_correlator_sector_enable,synth_cells,29829
+station_correlator_sector_enable,power_mw,130.338
+station_correlator_sector_enable,setup_slack_ns,0.006932
+station_correlator_sector_enable,synth_cells,29746
 station_correlator_sector_enable,timed_endpoints,73657
-station_correlator_sector_enable,wire_length_um,750475
+station_correlator_sector_enable,wire_length_um,740717
