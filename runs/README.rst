@@ -937,6 +937,18 @@ sign-off's record check compares later runs with it.
      - 0 (deck)
      - 6,332.1 um2 of cells; 130.30 mW at TT (release 1.1: 130.65)
      - ``a2_layouts_mended.rst``
+   * - S48
+     - 167f54d (layout SE12), started at f24d44a
+     - ``signoff run signoff/station_correlator_sector_enable.toml -j 14
+       --record``: SIGNOFF PASS, 29 checks, 72 minutes; ``make flow_slacks``
+       against it fails in ``func`` (2.70 ps, 17 of 100 ends over 1 ps)
+     - +6.9
+     - 0.0
+     - +1.36 at FF in ``func``, +1.08 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,353.1 um2 of cells; 130.34 mW at TT (release 1.1: 130.71)
+     - ``a2_layouts_mended.rst``
    * - O7
      - 167f54d (layouts R20, E13, SE12)
      - the own checks of ``make signoff`` besides its sign-offs, with the

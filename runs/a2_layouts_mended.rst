@@ -237,8 +237,46 @@ on ``axi_clk`` at SS (70.9 ps in ``shift``). The frozen check holds ports,
 pins, outline and clock tree to R20. ``make flow_slacks`` against S47 puts the
 flow's hold within 0.44 ps of sign-off's on each mode's worst 100 ends.
 
-S48, the whole sign-off of SE12 with ``--record`` and ``-j 14``, was started at
-commit ``f24d44a`` (sources as ``167f54d``) and had not ended when this record was written.
+S48 is ``make signoff_sector_enable THREADS=14 SIGNOFF_ARGS=--record``
+(``signoff run signoff/station_correlator_sector_enable.toml -j 14 --record``)
+on SE12, started at commit ``f24d44a``, whose sources are those of
+``167f54d``: SIGNOFF PASS, 29 checks passed, 72 minutes.
+
+::
+
+   figures: ... synth_cells=29746 ... cell_area_um2=6353.1 ... power_mw=130.34
+            period_ns=0.891 setup_slack_ns=0.006932 hold_slack_ns=0.00108 ...
+   SIGNOFF PASS station_correlator_sector_enable: 29 passed; not applicable:
+   antenna, rebuilt, levels, faults, record
+
+Setup at SS in ``func`` is +6.9 ps without the claim-loop margin, from
+``u_axi_port.sector_enable[8]``, a flip-flop that the ECO added, into
+``u_aligner.link_error_flag[10][0]``. Hold at FF is +1.36 ps in ``func`` and
++1.08 ps in ``shift`` and ``capture``, power 130.34 mW at TT, cell area
+6,353.1 um2, IR drop 1.76%, clock-pin slew 50.8 ps at TT (at
+``u_axi_port.sector_enable[2]``, against 60), and the registers on port paths
+within 30.2 ps of the mean on ``clk`` and 35.3 ps on ``axi_clk`` at SS
+(70.4 ps in ``shift``). The frozen check holds ports, pins, outline and clock
+tree to E13, with the 24 new flip-flops as the only exceptions.
+
+``make flow_slacks`` against S48 (``LAYOUT_DIR=build/pnr_sector_enable``, the
+update kit, no claim-loop margin) fails in ``func``: 17 of sign-off's worst
+100 hold ends at FF are more than 1 ps apart, the largest +2.70 ps at
+``u_aligner.g_sector[10].g_buffer[1].theta_word[89]`` (flow 6.09 ps,
+sign-off 3.40 ps), all on theta and phi inputs; ``shift`` and ``capture``
+pass within 0.18 ps. A scratch script in the router, with one corner loaded
+as the check loads it, printed the reference pin that the constraints'
+``at_mean_arrival`` takes for each clock on the three layouts at SS and FF.
+On SE12 at FF it is the clock pin of ``g_tile[7].u_tile.u_sram_b.u_ram``
+(midway arrival 229.82 ps against a mean of 229.80 ps over 8,216 pins, the
+SRAMs among them); sign-off's timing of S48 takes
+``u_aligner.event_theta_number[9][0]``. The SRAM pin's early arrival is
+213.9 ps, the register's 211.7 ps, so the flow launches the input data later
+and reads more hold slack. In every other case printed the reference is a
+register. The router reports the SRAM instances as no macro (the Liberty
+views carry no macro flag), and the helper's branch for the router leaves out
+macros by that flag, where its branch for sign-off's timer uses the LEF
+class. The item is in ``signoff/pending`` as a tool item.
 
 Own checks and CI
 -----------------

@@ -31,14 +31,14 @@ SE12 on E13, whose patch keeps the frozen read data and the compares' number
 and enable as nets and whose cone search may drive a layout net anew. The
 frozen layout gave SIGNOFF PASS in a whole run with `func`, `shift` and
 `capture` timed at every corner (S46, recorded), and so did the kit-update
-ECO (S47, recorded); the sector-enable ECO's whole sign-off (S48) is running, and its own checks and
-sign-off's power check alone pass. Power at TT is under release 1.1's in each
+ECO (S47, recorded) and the sector-enable ECO (S48, recorded). Power at TT is under release 1.1's in each
 configuration (130.17 / 130.30 / 130.34 mW against 130.52 / 130.65 /
 130.71 mW), the sector-enable ECO adds 181 gates against at most 200, and
 the bank SRAMs' clocks arrive 23.8 ps before the `clk` registers' mean at SS,
 with the receive registers. The 27 own checks of `make signoff` pass on all
-three layouts (O7). `signoff/pending` has no row left. No release has been
-made from these layouts.
+three layouts (O7). `signoff/pending` has one row, a tool item
+(`flow_slacks` on SE12, under Closed and open). No release has been made
+from these layouts.
 
 Release 1.2 is commit `2327156`
 ([runs/release_1_2.rst](runs/release_1_2.rst)): hold recovery, with the
@@ -62,8 +62,7 @@ copies under `build/`.
 Figures come from the runs named, whose records are in
 [runs/](runs/README.rst): R20, E13 and SE12, built by make from the sources
 of commit `167f54d`; S46, the frozen layout's whole sign-off, S47, the
-kit-update ECO's, all at commit `167f54d`; the power
-checks alone of the three layouts before those runs; O7, the own checks, at
+kit-update ECO's, and S48, the sector-enable ECO's, all at commit `167f54d`; O7, the own checks, at
 commit `167f54d` on those layouts. Every timing, power and IR figure rests on
 the typical-only SRAM views, so it is an estimate. The block is one flat
 level, so its flat timing is the sign-off timing itself. Release 1.2's
@@ -71,33 +70,33 @@ figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 | Target | Specification | Frozen design (R20) | Kit-update ECO (E13) | Sector-enable ECO (SE12) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +3.7 ps in `func` (S46; R19 +14.8 ps) | +10.4 ps in `func`, at the raised capacitance (S47) | whole sign-off S48 running |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +3.7 ps in `func` (S46; R19 +14.8 ps) | +10.4 ps in `func`, at the raised capacitance (S47) | +6.9 ps in `func` (S48) |
 | Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +3.7 ps (S46) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.20 ps in `func`, +0.47 ps in `shift` and `capture` (S46) | +1.17 ps in `func`, +0.87 ps in `shift` and `capture` (S47) | whole sign-off S48 running |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +842.6 ps, hold as above, crossings pass (S46) | setup +842.3 ps, hold as above, crossings pass (S47) | whole sign-off S48 running |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.20 ps in `func`, +0.47 ps in `shift` and `capture` (S46) | +1.17 ps in `func`, +0.87 ps in `shift` and `capture` (S47) | +1.36 ps in `func`, +1.08 ps in `shift` and `capture` (S48) |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +842.6 ps, hold as above, crossings pass (S46) | setup +842.3 ps, hold as above, crossings pass (S47) | setup +842.3 ps, hold as above, crossings pass (S48) |
 | Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +37.0 ps at FF (O7), setup and hold met in `shift` (S46) | all 8,672 loads timed, hold +41.6 ps at FF (O7), met (S47) | all 8,696 loads timed, hold +39.6 ps at FF (O7) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
 | Throughput | 24 results per crossing | 24 (S46); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S47) | two per enabled sector (`make sim_sector_enable`) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S46) | 8 (S47) | whole sign-off S48 running |
+| Latency | fixed, at most 9 cycles | 8 in every run (S46) | 8 (S47) | 8 (S48) |
 | Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 47,884 routed without fill, of which 2,430 hold buffers (R20, O7) | 26 of 47,884 moved or removed, 6 added (1 repair and 5 hold buffers), 44 majority cells replaced (E13, O7) | 212 added (24 flip-flops, 131 logic gates, 50 inverters, 7 buffers), 76 removed, 21 resized, 9 moved (SE12, O7) |
-| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,329.6 um2; 130.17 mW (S46) | 6,332.1 um2; 130.30 mW (S47) | whole sign-off S48 running; 130.34 mW in sign-off's power check alone |
+| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,329.6 um2; 130.17 mW (S46) | 6,332.1 um2; 130.30 mW (S47) | 6,353.1 um2; 130.34 mW (S48) |
 | SLVT share | at most 25% | 6.43% routed (O7) | 6.43% (O7) | 6.48% (O7) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.0% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O7, S46) | outline unchanged (S47) | whole sign-off S48 running |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.0% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O7, S46) | outline unchanged (S47) | outline unchanged, 58.1% (S48) |
 | Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O7) | pins unchanged (S47, frozen check) | 0 of 2,141 pins changed (O7) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S46) | passes (S47) | whole sign-off S48 running |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S46) | passes (S47) | passes (S48) |
 | Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O7) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O7) |
-| Static IR drop | 3% per rail | 1.69% (S46) | 1.76% (S47) | whole sign-off S48 running |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S46) | pass (S47) | whole sign-off S48 running |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 62.0 ps at SS (O7), 42.1 ps at TT (S46) | 66.4 ps at SS (O7), 43.9 ps at TT (S47) | 73.4 ps at SS (O7), 56.5 ps at TT (O7) |
+| Static IR drop | 3% per rail | 1.69% (S46) | 1.76% (S47) | 1.76% (S48) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S46) | pass (S47) | pass (S48) |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 62.0 ps at SS (O7), 42.1 ps at TT (S46) | 66.4 ps at SS (O7), 43.9 ps at TT (S47) | 73.4 ps at SS (O7), 50.8 ps at TT (S48) |
 | SRAM clocks | with the receive registers, before the rest of their domain (specification) | bank SRAMs' mean 23.8 ps and the latest SRAM 13.0 ps before the `clk` register mean at SS, receive registers 21.3 ps before it (O7, `make port_register_groups`) | latest SRAM 11.7 ps before the mean at SS (O7) | latest SRAM 12.3 ps before the mean at SS (O7) |
-| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 29.3 ps on `clk` and 35.9 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 73.2 ps against 500 ps (S46) | 30.6 ps on `clk` and 35.0 ps on `axi_clk` at SS; 70.9 ps in `shift` (S47) | whole sign-off S48 running |
+| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 29.3 ps on `clk` and 35.9 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 73.2 ps against 500 ps (S46) | 30.6 ps on `clk` and 35.0 ps on `axi_clk` at SS; 70.9 ps in `shift` (S47) | 30.2 ps on `clk` and 35.3 ps on `axi_clk` at SS; 70.4 ps in `shift` (S48) |
 | `axi_clk` against `clk` at the crossing registers | 20 ps | -7.2 ps at SS (O7) | -10.2 ps at SS (O7) | -5.5 ps at SS (O7) |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O7) | 16 of 16 (O7) | 16 of 16 (O7) |
-| DRC, LVS | no class beyond a stock block's | pass (S46) | pass (S47) | whole sign-off S48 running |
+| DRC, LVS | no class beyond a stock block's | pass (S46) | pass (S47) | pass (S48) |
 | Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S47); no macro and 26 of 47,884 cells moved or removed (O7) | no banned cell (O7) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (`make sector_enable_equivalence`, O7); no macro and 0 pins moved, 9 of 47,890 cells moved (O7); 181 gates added (O7) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (`make sector_enable_equivalence`, O7; S48); no macro and 0 pins moved, 9 of 47,890 cells moved (O7); 181 gates added (O7) |
 | Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,430, 200.5 um2 (R20, O7; R19: 3,557) | 2,436 (sign-off's power table) | 2,439 (sign-off's power table) |
-| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.71 ps at most (`make flow_slacks` against S46) | 0.44 ps at most (against S47) | not yet compared (needs S48) |
+| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.71 ps at most (`make flow_slacks` against S46) | 0.44 ps at most (against S47) | missed: 2.70 ps in `func`, 17 of 100 ends over 1 ps; 0.18 ps in `shift` and `capture` (against S48; tool item in `signoff/pending`) |
 
 ## Closed and open
 
@@ -121,8 +120,8 @@ BUFx4 and BUFx6f, every SRAM's clock above the lead's delay cells and the
 own clock-tree check failing on an SRAM that arrives after its domain's
 register mean (with its fault case); power at TT under release 1.1's in all
 three; the sector-enable ECO at 181 gates; the whole sign-offs of
-the frozen and kit-update layouts in all three modes at every corner (S46, S47, each
-SIGNOFF PASS and recorded); the design review's release 1.1 findings R16 to R19
+the frozen, kit-update and sector-enable layouts in all three modes at every
+corner (S46, S47, S48, each SIGNOFF PASS and recorded); the design review's release 1.1 findings R16 to R19
 and release 1.2 findings R20 to R24, each with its test or run; the table
 reload bench after scan test; the sector-enable bench's cases around slot 0
 and the model's link-word cycle; the comparison of the flow's hold figure
@@ -133,12 +132,22 @@ fault case; release 1.2 (commit `2327156`), with its three layouts rebuilt
 bit for bit and signed off under the release bars from a clean checkout
 (S36, S37, S38).
 
-Open: `signoff/pending` has no row. The sector-enable ECO's gate count
-(181 against 200, SE12) and power at TT (S46, S47; SE12 by the power check alone) now meet their targets,
-and their rows were removed.
-
-Running: S48, the whole sign-off of SE12 (`--record`). Until it ends, the
-integration notes give the figures of R19, E12 and SE11 (S40, S44, S45).
+Open: `signoff/pending` has one row, `flow_slacks`, a tool item. On SE12
+the flow's hold slack at FF in `func` is up to 2.70 ps above sign-off's on
+the theta and phi inputs (17 of the worst 100 ends over the 1 ps allowed,
+`make flow_slacks` against S48). The constraints take the port budgets from
+sign-off's helper `at_mean_arrival`, which leaves the SRAMs out of a clock's
+registers by their LEF class in sign-off's timer but by the Liberty's macro
+flag in the router's sessions; the kit's SRAM views carry no such flag, and
+at FF on SE12 the router's sessions take an SRAM's clock pin as the
+reference, whose early arrival is later than that of the register sign-off
+takes. On R20 and E13 the reference is a register at every corner. Sign-off's
+own hold check passes on SE12 (+1.36 ps in `func`, S48). `make flow_slacks`
+is the own check that stands in. The project's mend, a macro flag in the
+flow's run-time copies of the SRAM views, changes the flow's timing from the
+clock-tree stage on and so every layout, and is not yet made. The
+sector-enable ECO's gate count (181 against 200, SE12) and power at TT (S46,
+S47, S48) meet their targets.
 
 Not yet run: the release run (`--release`) of these layouts.
 
@@ -168,8 +177,10 @@ Known weaknesses, each with its figure and cause:
   with the claim-loop margin. On R20 the worst path runs from the aligner's
   slot counter into the road-select SRAM, whose clock now arrives before the
   register mean; the SRAMs' earlier clocks take period from every path into
-  their pins. The sector-enable ECO is not yet timed by a whole sign-off (S48 running). The paths of R17, R19 and the
-  sector-enable layouts were not read.
+  their pins. On E13 (+10.4 ps, S47) it runs from the claim's live mask into
+  a tile's winner register, and on SE12 (+6.9 ps, S48) from a SECTOR_ENABLE
+  bit, which the ECO added, into the aligner's link-error flags. The paths of
+  R17 and R19 were not read.
 - The lead's delay cells and the evening of the leaves work on placement
   estimates at SS; the routes move leaves by up to about 17 ps against them.
   Evening on the routed parasitics, as the crossing balance already does,
@@ -264,7 +275,7 @@ minutes beside a sign-off and the own checks (run C7).
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), 152 minutes on R20 with 6 jobs (S46, whose third constraint audit waited for the first two) and 69 minutes on E13 with 14 (S47), most of it in the constraint audits; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
+about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), 152 minutes on R20 with 6 jobs (S46, whose third constraint audit waited for the first two), 69 minutes on E13 and 72 on SE12 with 14 (S47, S48), most of it in the constraint audits; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
