@@ -971,3 +971,13 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a2_layouts_mended.rst``
+   * - C8
+     - 6b8e758 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 16 minutes, nothing else running
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a2_layouts_mended.rst``

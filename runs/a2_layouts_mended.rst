@@ -296,3 +296,6 @@ output registers 3.5 ps and 3.1 ps before it.
 
 C7 is ``.ci/run`` with an empty HOME in a clean clone of commit ``167f54d``:
 24 of 24 steps pass in 20 minutes (1,221 s), beside S46 and the own checks.
+C8 is the same in a clean clone of commit ``6b8e758``, which adds the
+records of S48, the integration notes and the ``flow_slacks`` row: 24 of 24
+steps pass in 16 minutes with nothing else running.
