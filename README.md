@@ -270,7 +270,8 @@ shift mode on the placed design, and the fault cases of these checks. It ends
 with a line that counts the steps that passed and failed. `.ci/run` with an
 empty HOME passed 24 of 24 steps in a clean clone of commit `5ce6811` in 14
 minutes with nothing else running (run C6), and of commit `167f54d` in 20
-minutes beside a sign-off and the own checks (run C7).
+minutes beside a sign-off and the own checks (run C7), and of commit
+`6b8e758` in 16 minutes with nothing else running (run C8).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
