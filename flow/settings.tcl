@@ -48,6 +48,24 @@ proc read_libraries {} {
   foreach lib $::liberty_files {
     read_liberty $lib
   }
+  check_macro_flags
+}
+
+# The port budgets of the constraints leave the macros out of a clock's registers, here by
+# the Liberty cell's macro flag, which the kit views set on the SRAMs. Without it the SRAM
+# clock pins would count in the mean and could become the budgets' reference.
+proc check_macro_flags {} {
+  foreach master [list $::bank_master $::table_master] {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] == 0} {
+      error "no Liberty cell $master"
+    }
+    foreach cell $cells {
+      if {[get_property $cell is_macro] != 1} {
+        error "no macro flag on the Liberty cell [get_full_name $cell]"
+      }
+    }
+  }
 }
 
 # floorplan
@@ -244,6 +262,7 @@ proc read_corner_libraries {} {
       read_liberty -corner [string tolower $corner] $lib
     }
   }
+  check_macro_flags
   set_mode func
 }
 

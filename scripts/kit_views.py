@@ -52,6 +52,24 @@ def copy_plain(source, target):
     return target
 
 
+def copy_macro(source, target, name):
+    # The kit's SRAM views carry no macro flag. The port budgets of the constraints leave
+    # the macros out of a clock's registers by that flag in the router's sessions (and by
+    # the LEF class in sign-off's timer), so the flow's copies set it in the cell group.
+    text = source.read_text()
+    head = re.compile(r"^(\s*)cell\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{[^\n]*\n", re.M)
+    found = list(head.finditer(text))
+    if len(found) != 1:
+        raise KitError(f"{source}: {len(found)} cell groups named {name}")
+    if re.search(r"^\s*is_macro_cell\s*:", text, re.M):
+        raise KitError(f"{source}: already has is_macro_cell")
+    at = found[0].end()
+    indent = found[0].group(1) + "    "
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text[:at] + f"{indent}is_macro_cell : true;\n" + text[at:])
+    return target
+
+
 def cell_names(liberty):
     pattern = re.compile(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)")
     with open(liberty, encoding="utf-8", errors="replace") as text:
@@ -151,7 +169,7 @@ def build(platform, variant, out):
     macro_lefs, macro_libs = [], []
     for macro in MACROS:
         macro_lefs.append(copy_plain(lef_dir / f"{macro}.lef", out / "lef" / f"{macro}.lef"))
-        macro_libs.append(copy_plain(lib_dir / f"{macro}.lib", out / "lib" / f"{macro}.lib"))
+        macro_libs.append(copy_macro(lib_dir / f"{macro}.lib", out / "lib" / f"{macro}.lib", macro))
 
     libs = {}
     for corner in CORNERS:

@@ -21,13 +21,25 @@ expect_stop() {
   else
     cp $good/3_scan_swap.odb $results/
   fi
-  FLOW_RESULTS=$results FLOW_SDC=$case_sdc $LAYOUT_RUN flow/place_global.tcl > $results/place_global.log 2>&1
+  FLOW_RESULTS=$results FLOW_SDC=$case_sdc FLOW_KIT=${CASE_KIT:-${FLOW_KIT:-build/kit/frozen}} \
+    $LAYOUT_RUN flow/place_global.tcl > $results/place_global.log 2>&1
   judge_case $name "$message" $results/place_global.log $?
+}
+
+# kit views whose bank SRAM view is the kit's own, without the macro flag
+unflagged_kit() {
+  local kit=$work/unflagged_kit
+  mkdir -p $work
+  rm -rf $kit
+  cp -r ${FLOW_KIT:-build/kit/frozen} $kit
+  cp $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $kit/lib/fakeram7_64x256.lib
+  echo $kit
 }
 
 expect_stop unconstrained "unconstrained endpoints" tests/cases/func_unconstrained.sdc ""
 expect_stop unmatched "warnings while reading" tests/cases/func_unmatched.sdc ""
 expect_stop illegal_macro "illegal macros" $sdc tests/cases/layout_bad_macro.tcl
 expect_stop unconnected_supply "unconnected supply" $sdc tests/cases/layout_bad_supply.tcl
+CASE_KIT=$(unflagged_kit) expect_stop unflagged_sram "no macro flag" $sdc ""
 
 end_cases
