@@ -981,3 +981,74 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a2_layouts_mended.rst``
+   * - R21, E14, SE13
+     - 9429fd0 (``make gds``, ``make kit_update``, ``make
+       sector_enable_gds``): the flow's SRAM views carry the Liberty macro
+       flag, so the router's sessions leave the SRAMs out of the port
+       budgets' registers
+     - final GDS of all three
+     -
+     -
+     - +1.2 at FF in the flow (R21)
+     - 0
+     - 0 (router)
+     - DEFs and netlists byte for byte those of R20, E13 and SE12 (a build of
+       2a00dde compared)
+     - ``a3_macro_flag.rst``
+   * - S49
+     - 9429fd0 (layout R21)
+     - ``signoff run signoff/station_correlator.toml -j 8 --record``:
+       SIGNOFF PASS, 28 checks, 36 minutes; ``make flow_slacks`` within
+       0.71 ps
+     - +3.7
+     - 0.0
+     - +1.20 at FF in ``func``, +0.47 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,329.6 um2 of cells; 130.17 mW at TT; record as S46's
+     - ``a3_macro_flag.rst``
+   * - S50
+     - 9429fd0 (layout E14)
+     - ``signoff run signoff/station_correlator_eco.toml -j 10 --record``:
+       SIGNOFF PASS, 29 checks, 36 minutes; ``make flow_slacks`` within
+       0.45 ps
+     - +10.4
+     - 0.0
+     - +1.17 at FF in ``func``, +0.87 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,332.1 um2 of cells; 130.30 mW at TT; record as S47's
+     - ``a3_macro_flag.rst``
+   * - S51
+     - 9429fd0 (layout SE13)
+     - ``signoff run signoff/station_correlator_sector_enable.toml -j 8
+       --record``: SIGNOFF PASS, 29 checks, 36 minutes; ``make flow_slacks``
+       within 0.49 ps (2.70 ps against S48)
+     - +6.9
+     - 0.0
+     - +1.36 at FF in ``func``, +1.08 in ``shift`` and ``capture``
+     - 0
+     - 0 (deck)
+     - 6,353.1 um2 of cells; 130.34 mW at TT; record as S48's
+     - ``a3_macro_flag.rst``
+   * - O8
+     - 9429fd0 (layouts R21, E14, SE13)
+     - the own checks of ``make signoff`` besides its sign-offs, with the
+       sector-enable ECO's fault cases: 27 of 27 pass
+     -
+     -
+     -
+     -
+     -
+     - every figure as O7's
+     - ``a3_macro_flag.rst``
+   * - C9
+     - 9429fd0 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 8 minutes, beside S51
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a3_macro_flag.rst``
