@@ -700,7 +700,10 @@ ends of each mode within 1 ps. The kit's HB delay cells are free for hold
 repair alone, because they give a buffer's delay in less area. The flow reads
 the constraints again after every extraction and every change to the trees,
 so that the port budgets' reference register is the one nearest the mean as
-timed.
+timed. The SRAMs count among no clock's registers there, as in sign-off's
+timer: the flow's copies of the SRAM views carry the Liberty macro flag, by
+which the router's sessions leave a macro out of the mean and out of the
+candidates, and every library read of the flow stops without it.
 The ``axi_clk`` tree is balanced to the ``clk`` tree within 20 ps at the
 registers that cross. Clock-path transition is limited to 80 ps, and the tree
 is built with the SS libraries to meet it, which leaves about 55 ps at the
