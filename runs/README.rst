@@ -992,8 +992,8 @@ sign-off's record check compares later runs with it.
      - +1.2 at FF in the flow (R21)
      - 0
      - 0 (router)
-     - DEFs and netlists byte for byte those of R20, E13 and SE12 (a build of
-       2a00dde compared)
+     - DEFs and netlists byte for byte those of a build of 2a00dde, the
+       sources of R20, E13 and SE12
      - ``a3_macro_flag.rst``
    * - S49
      - 9429fd0 (layout R21)

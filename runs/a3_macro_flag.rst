@@ -7,8 +7,9 @@ sign-off's worst 100 hold ends at FF were more than 1 ps apart, the largest
 ``a2_layouts_mended.rst``). One change of the flow mends the cause, and make
 rebuilt all three layouts from the sources of commit ``9429fd0``: the frozen
 layout R21, the kit-update ECO E14 on it and the sector-enable ECO SE13 on
-E14. Their DEFs and netlists are those of R20, E13 and SE12 byte for byte,
-so no ECO script or metal change was needed and none was set aside.
+E14. Their DEFs and netlists are byte for byte those that the sources before
+the mend build (R20, E13 and SE12's flow, built again below), so no ECO
+script or metal change was needed and none was set aside.
 
 Cause
 -----

@@ -21,7 +21,7 @@ added, drawn alone over the macros, in
 [runs/layout_sector_enable.png](runs/layout_sector_enable.png). The pictures
 are of R20 and SE12, built by make from the sources of commit `167f54d`
 (`make picture picture_routed`, `make sector_enable_picture`); R21 and SE13
-have the same DEFs byte for byte.
+have the same DEFs as a build of those sources.
 
 **Status.** All three layouts were rebuilt by make from the sources of
 commit `9429fd0` ([runs/a3_macro_flag.rst](runs/a3_macro_flag.rst)), whose
@@ -30,9 +30,11 @@ that the router's sessions leave the SRAMs out of a clock's registers when
 the constraints take the port budgets' mean and reference, as sign-off's
 timer does: the frozen layout R21, the kit-update ECO E14 on it and the
 sector-enable ECO SE13 on E14. Their DEFs and netlists are byte for byte
-those of R20, E13 and SE12 ([runs/a2_layouts_mended.rst](runs/a2_layouts_mended.rst)),
-built from commit `167f54d` before the mend; what changed is what the flow
-reads. Each layout gave SIGNOFF PASS in a whole run with `func`, `shift` and
+those that the sources before the mend build (commit `2a00dde`, whose flow
+is that of R20, E13 and SE12 in
+[runs/a2_layouts_mended.rst](runs/a2_layouts_mended.rst), built again on the
+same machine), and every recorded sign-off figure equals R20's, E13's and
+SE12's; what changed is what the flow reads. Each layout gave SIGNOFF PASS in a whole run with `func`, `shift` and
 `capture` timed at every corner (S49, S50, S51, recorded), and `make
 flow_slacks` puts the flow's hold within 0.71, 0.45 and 0.49 ps of
 sign-off's on each mode's worst 100 ends (on SE12 it had missed by
