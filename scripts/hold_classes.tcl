@@ -23,6 +23,7 @@ read_db $::env(HOLD_DB)
 foreach lib [concat $kit(lib,$corner,LVT) $kit(lib,$corner,RVT) $kit(lib,$corner,SLVT) $kit(macro_libs)] {
   read_liberty $lib
 }
+check_macro_flags
 set constraints [mode_sdc_file $mode]
 set ::clock_tree_built 1
 read_sdc $constraints
