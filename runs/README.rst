@@ -1052,3 +1052,13 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a3_macro_flag.rst``
+   * - C10
+     - ae2ef21 in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 8 minutes, nothing else running
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a3_macro_flag.rst``

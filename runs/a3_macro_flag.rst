@@ -40,6 +40,10 @@ Commit ``9429fd0``:
   checks that time with the constraints reads its libraries, stop with "no
   macro flag on the Liberty cell" unless every Liberty cell of the two SRAM
   masters reads ``is_macro`` 1.
+- ``scripts/hold_classes.tcl`` (``make hold_report``), which reads its
+  libraries itself, makes the same stop (commit ``ae2ef21``); ``make
+  hold_report`` on R21 then gave 2,430 hold buffers in each of its six runs,
+  as O8.
 - ``tests/place_global_bad.sh`` has a fifth fault case, ``unflagged_sram``:
   global placement with kit views whose bank SRAM view is the kit's own must
   stop with that message.
@@ -139,3 +143,5 @@ buffer (181 gates against at most 200).
 C9 is ``.ci/run`` with an empty HOME in a clean clone of commit
 ``9429fd0``: 24 of 24 steps pass in 8 minutes (469 s) beside S51, among them
 the global placement's five fault cases with ``unflagged_sram``.
+C10 is the same in a clean clone of commit ``ae2ef21``: 24 of 24 steps pass
+in 8 minutes (468 s) with nothing else running.

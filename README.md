@@ -275,7 +275,8 @@ empty HOME passed 24 of 24 steps in a clean clone of commit `5ce6811` in 14
 minutes with nothing else running (run C6), and of commit `167f54d` in 20
 minutes beside a sign-off and the own checks (run C7), and of commit
 `6b8e758` in 16 minutes with nothing else running (run C8), and of commit
-`9429fd0` in 8 minutes beside S51 (run C9).
+`9429fd0` in 8 minutes beside S51 (run C9), and of commit `ae2ef21` in 8
+minutes with nothing else running (run C10).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
