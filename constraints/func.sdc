@@ -95,12 +95,16 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 # 40 ps more setup uncertainty, so that the kit update's extra wire
 # capacitance and replaced majority cells still meet the clock (design
 # review R10). CLAIM_LOOP_MARGIN lets the kit-update ECO time without it.
+# In sign-off's timer an uncertainty set on a pin stands in place of its
+# clock's at setup and at hold, so these pins are given the clock's 8 ps of
+# hold uncertainty as well.
 set claim_loop_margin 40
 if {[info exists ::env(CLAIM_LOOP_MARGIN)]} {
   set claim_loop_margin $::env(CLAIM_LOOP_MARGIN)
 }
 set claim_loop_clock_pins [get_pins {*u_claim.live_mask*/CLK *u_tile.winner_count*/CLK *u_tile.winner_clear*/CLK}]
 set_clock_uncertainty -setup [expr {25 + $claim_loop_margin}] $claim_loop_clock_pins
+set_clock_uncertainty -hold 8 $claim_loop_clock_pins
 
 # staging to the bank SRAMs
 # The AXI port takes no STAGING write while a table access is outstanding, so
