@@ -1062,3 +1062,76 @@ sign-off's record check compares later runs with it.
      -
      -
      - ``a3_macro_flag.rst``
+   * - R22, E15, SE14
+     - 201960c (``make gds``, ``make kit_update``, ``make
+       sector_enable_gds``): the claim loop's 583 endpoint clock pins carry
+       the clock's 8 ps of hold uncertainty beside their setup uncertainty
+     - final GDS of all three
+     -
+     -
+     - +1.73 ps at FF in the flow at the claim loop's registers (R22)
+     - 0
+     - 0 (router)
+     - DEFs and netlists byte for byte those of a build of 418be97, the
+       sources of R21, E14 and SE13
+     - ``a4_claim_hold_uncertainty.rst``
+   * - S52
+     - 201960c (layout R22)
+     - ``signoff run signoff/station_correlator.toml -j 8 --record``:
+       SIGNOFF PASS, 28 checks, 39 minutes; ``make flow_slacks`` within
+       0.71 ps
+     - +3.7
+     - 0.0
+     - +1.20 at FF in ``func``, +0.47 in ``shift`` and ``capture``; +1.74
+       at the claim loop's registers
+     - 0
+     - 0 (deck)
+     - 6,329.6 um2 of cells; 130.17 mW at TT; record as S49's
+     - ``a4_claim_hold_uncertainty.rst``
+   * - S53
+     - 201960c (layout E15)
+     - ``signoff run signoff/station_correlator_eco.toml -j 10 --record``:
+       SIGNOFF PASS, 29 checks, 40 minutes; ``make flow_slacks`` within
+       0.45 ps
+     - +10.4
+     - 0.0
+     - +1.17 at FF in ``func``, +0.87 in ``shift`` and ``capture``; +1.86
+       at the claim loop's registers
+     - 0
+     - 0 (deck)
+     - 6,332.1 um2 of cells; 130.30 mW at TT; record as S50's
+     - ``a4_claim_hold_uncertainty.rst``
+   * - S54
+     - 201960c (layout SE14)
+     - ``signoff run signoff/station_correlator_sector_enable.toml -j 8
+       --record``: SIGNOFF PASS, 29 checks, 44 minutes beside C11; ``make
+       flow_slacks`` within 0.49 ps
+     - +6.9
+     - 0.0
+     - +1.36 at FF in ``func``, +1.08 in ``shift`` and ``capture``; +1.86
+       at the claim loop's registers
+     - 0
+     - 0 (deck)
+     - 6,353.1 um2 of cells; 130.34 mW at TT; record as S51's
+     - ``a4_claim_hold_uncertainty.rst``
+   * - O9
+     - 201960c (layouts R22, E15, SE14)
+     - the own checks of ``make signoff`` besides its sign-offs, with the
+       sector-enable ECO's fault cases: 27 of 27 pass
+     -
+     -
+     -
+     -
+     -
+     - every figure as O8's
+     - ``a4_claim_hold_uncertainty.rst``
+   * - C11
+     - 201960c in a clean clone, empty HOME
+     - ``.ci/run``: 24 of 24 steps pass in 10 minutes, beside S54
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a4_claim_hold_uncertainty.rst``
