@@ -321,8 +321,8 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.def $(call content,scripts/pin
 views: $(VIEW_FILES)
 
 # generated parts of the integration notes, from the frozen layout's views and the sign-off record
-DOC_LAYOUT_RUN := R21
-DOC_RECORD_RUNS := $(TOP)=frozen:S49 $(TOP)_eco=kit-update:S50 $(TOP)_sector_enable=sector-enable:S51
+DOC_LAYOUT_RUN := R22
+DOC_RECORD_RUNS := $(TOP)=frozen:S52 $(TOP)_eco=kit-update:S53 $(TOP)_sector_enable=sector-enable:S54
 
 integration_doc:
 	$(call need_layout,$(addprefix $(VIEWS_DIR)/$(TOP),_pins.csv _scan_chains.txt .lef _TT.lib))

@@ -16,14 +16,14 @@ built from the RTL with the frozen kit. The layout after the kit-update ECO
 which bars the full-adder, half-adder and majority cells and raises the wire
 capacitance of M1 to M7 by 10%. The ECO replaced the 44 majority cells and
 added 6 cells (1 repair and 5 hold buffers), and 26 of the 47,884 standard
-cells moved or were removed (run E14, own check in run O8). It is timed without the
+cells moved or were removed (run E15, own check in run O9). It is timed without the
 40 ps claim-loop margin that the frozen design kept for the update. The
 sector-enable layout (``build/pnr_sector_enable``, since release 1.1) is the
 kit-update layout with the SECTOR_ENABLE register added by a functional ECO
-(run SE13): 212 cells added, 76 removed, 21 resized and 9 moved, 24 of the
+(run SE14): 212 cells added, 76 removed, 21 resized and 9 moved, 24 of the
 added cells flip-flops in the scan chains. Ports, pin positions and layers and
 the outline are the same in all three, as sign-off's frozen checks show (runs
-S50 and S51), so the top's floorplan and connections do not depend on the
+S53 and S54), so the top's floorplan and connections do not depend on the
 choice. The clock tree of the kit-update layout is the frozen one, and that
 of the sector-enable layout differs from it only by the 24 new flip-flops on
 existing leaves.
@@ -108,7 +108,7 @@ scan pairs are on M5 along the south edge. The north edge has no pins.
 
 .. generated pins: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R21): the block measures 337.176 x
+From the pin map of the frozen layout (run R22): the block measures 337.176 x
 170.640 um and has 2139 signal pins (1945 west, 145 south, 49 east).
 
 .. list-table::
@@ -988,9 +988,9 @@ The 20 ps between ``axi_clk`` and ``clk`` are the top's to keep at the block's
 pins. The block's constraints add them to the uncertainty of every path
 between the two clocks, in both directions and at setup and hold. Inside the
 block the ``axi_clk`` tree meets the ``clk`` tree within 20 ps at the
-registers that cross (7.2 ps at SS in run R21, 10.2 ps after the kit-update
-ECO in run E14 and 5.5 ps after the sector-enable ECO in run SE13, from the
-own clock-tree check, run O8). The insertion delay of the trees is part of the timing
+registers that cross (7.2 ps at SS in run R22, 10.2 ps after the kit-update
+ECO in run E15 and 5.5 ps after the sector-enable ECO in run SE14, from the
+own clock-tree check, run O9). The insertion delay of the trees is part of the timing
 models' arcs.
 
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
@@ -1040,7 +1040,7 @@ follows:
 2. Shift on ``scan_clk`` at up to 100 MHz. Each chain takes one bit per
    rising edge from its ``scan_in`` and gives one on its ``scan_out``. The
    project's shift test, which passed through all 16 chains of the routed
-   netlist of each layout (runs R21, E14 and SE13), changes the inputs and
+   netlist of each layout (runs R22, E15 and SE14), changes the inputs and
    reads the outputs at the falling edge.
 3. For each capture cycle, set ``scan_enable`` to 0 within 3 ns after a
    rising edge of ``scan_clk`` (its budget, under Port budgets), give the
@@ -1087,7 +1087,7 @@ leaves the ``axi_clk`` chain shorter than the others.
 
 .. generated chains: scripts/integration_doc.py, make integration_doc
 
-From the scan chain view of the frozen layout (run R21): 16 chains, 8,556
+From the scan chain view of the frozen layout (run R22): 16 chains, 8,556
 flip-flops.
 
 .. list-table::
@@ -1208,7 +1208,7 @@ on M1 and M2.
 
 .. generated supplies: scripts/integration_doc.py, make integration_doc
 
-From the pin map of the frozen layout (run R21).
+From the pin map of the frozen layout (run R22).
 
 .. list-table::
    :header-rows: 1
@@ -1250,34 +1250,34 @@ estimates, because they rest on the typical-only SRAM views.
      - Power at TT on the workload (mW)
      - Supply current at 0.70 V (mA)
    * - frozen
-     - run S49
+     - run S52
      - 130.2
      - 186
    * - kit-update
-     - run S50
+     - run S53
      - 130.3
      - 186
    * - sector-enable
-     - run S51
+     - run S54
      - 130.3
      - 186
 
 .. end of generated power
 
-The figures above are averages over the simulated workload. In run S49,
+The figures above are averages over the simulated workload. In run S52,
 122.8 mW of the 130.2 mW were in the SRAMs as their views state it. The
 records hold no peak current and no figure at SS or FF. From its M9 pins to
 the cells the block's grid adds a static drop of 1.69% of the supply on
-``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S49,
-estimate), 1.76% and 1.41% after the kit-update ECO (run S50) and 1.76% and
-1.41% after the sector-enable ECO (run S51), against the
+``VDD`` and 1.41% on ``VSS``, about 11.8 mV and 9.8 mV at 0.70 V (run S52,
+estimate), 1.76% and 1.41% after the kit-update ECO (run S53) and 1.76% and
+1.41% after the sector-enable ECO (run S54), against the
 specification's 3% per rail. The top's own drop to the M9 pins comes on
 top of it.
 
 Over the block the top may run only ``VDD`` and ``VSS``, on M8 and M9, and
 must not short the block's own mesh there. No signal of the top crosses the
 block. The block keeps its signals on M1 to M7 (sign-off's routing check, top
-signal layer M7 in runs S49, S50 and S51), and its abstract obstructs M1 to M9 over
+signal layer M7 in runs S52, S53 and S54), and its abstract obstructs M1 to M9 over
 the whole outline.
 
 Port budgets
