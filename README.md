@@ -20,30 +20,28 @@ The placed design, with its macros, pins and placement density, is in
 added, drawn alone over the macros, in
 [runs/layout_sector_enable.png](runs/layout_sector_enable.png). The pictures
 are of R20 and SE12, built by make from the sources of commit `167f54d`
-(`make picture picture_routed`, `make sector_enable_picture`); R21 and SE13
-have the same DEFs as a build of those sources.
+(`make picture picture_routed`, `make sector_enable_picture`); R21, SE13,
+R22 and SE14 have the same DEFs as a build of those sources.
 
 **Status.** All three layouts were rebuilt by make from the sources of
-commit `9429fd0` ([runs/a3_macro_flag.rst](runs/a3_macro_flag.rst)), whose
-flow sets the Liberty macro flag in its run-time copies of the SRAM views, so
-that the router's sessions leave the SRAMs out of a clock's registers when
-the constraints take the port budgets' mean and reference, as sign-off's
-timer does: the frozen layout R21, the kit-update ECO E14 on it and the
-sector-enable ECO SE13 on E14. Their DEFs and netlists are byte for byte
-those that the sources before the mend build (commit `2a00dde`, whose flow
-is that of R20, E13 and SE12 in
-[runs/a2_layouts_mended.rst](runs/a2_layouts_mended.rst), built again on the
-same machine), and every recorded sign-off figure equals R20's, E13's and
-SE12's; what changed is what the flow reads. Each layout gave SIGNOFF PASS in a whole run with `func`, `shift` and
-`capture` timed at every corner (S49, S50, S51, recorded), and `make
+commit `201960c` ([runs/a4_claim_hold_uncertainty.rst](runs/a4_claim_hold_uncertainty.rst)),
+whose `func` constraints give the claim loop's 583 endpoint clock pins the
+clock's 8 ps of hold uncertainty beside their raised setup uncertainty: the
+frozen layout R22, the kit-update ECO E15 on it and the sector-enable ECO
+SE14 on E15. Their DEFs and netlists are byte for byte those that the
+sources of commit `418be97` build on the same machine (R21, E14 and SE13 in
+[runs/a3_macro_flag.rst](runs/a3_macro_flag.rst)), and every recorded
+sign-off figure equals S49's, S50's and S51's. Each layout gave SIGNOFF PASS
+in a whole run with `func`, `shift` and `capture` timed at every corner
+(S52, S53, S54, recorded); the worst hold among the claim loop's registers
+is +1.74, +1.86 and +1.86 ps at FF in `func`, with the 8 ps. `make
 flow_slacks` puts the flow's hold within 0.71, 0.45 and 0.49 ps of
-sign-off's on each mode's worst 100 ends (on SE12 it had missed by
-2.70 ps against S48). Power at TT is under release 1.1's in each
-configuration (130.17 / 130.30 / 130.34 mW against 130.52 / 130.65 /
-130.71 mW), the sector-enable ECO adds 181 gates against at most 200, and
-the bank SRAMs' clocks arrive 23.8 ps before the `clk` registers' mean at SS,
-with the receive registers. The 27 own checks of `make signoff` pass on all
-three layouts (O8). No item is pending, so the project has no
+sign-off's on each mode's worst 100 ends. Power at TT is under release
+1.1's in each configuration (130.17 / 130.30 / 130.34 mW against 130.52 /
+130.65 / 130.71 mW), the sector-enable ECO adds 181 gates against at most
+200, and the bank SRAMs' clocks arrive 23.8 ps before the `clk` registers'
+mean at SS, with the receive registers. The 27 own checks of `make signoff`
+pass on all three layouts (O9). No item is pending, so the project has no
 `signoff/pending` file. No release has been made from these layouts.
 
 Release 1.2 is commit `2327156`
@@ -66,44 +64,45 @@ change is a set of patches in `eco/sector_enable/` that make applies to
 copies under `build/`.
 
 Figures come from the runs named, whose records are in
-[runs/](runs/README.rst): R21, E14 and SE13, built by make from the sources
-of commit `9429fd0`; S49, the frozen layout's whole sign-off, S50, the
-kit-update ECO's, and S51, the sector-enable ECO's, all at commit `9429fd0`;
-O8, the own checks, at commit `9429fd0` on those layouts. Their figures
-equal those of S46, S47, S48 and O7 on R20, E13 and SE12. Every timing, power and IR figure rests on
-the typical-only SRAM views, so it is an estimate. The block is one flat
-level, so its flat timing is the sign-off timing itself. Release 1.2's
-figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
+[runs/](runs/README.rst): R22, E15 and SE14, built by make from the sources
+of commit `201960c`; S52, the frozen layout's whole sign-off, S53, the
+kit-update ECO's, and S54, the sector-enable ECO's, all at commit `201960c`;
+O9, the own checks, at commit `201960c` on those layouts. Their figures
+equal those of S49, S50, S51 and O8 on R21, E14 and SE13. Every timing,
+power and IR figure rests on the typical-only SRAM views, so it is an
+estimate. The block is one flat level, so its flat timing is the sign-off
+timing itself. Release 1.2's figures are in
+[runs/release_1_2.rst](runs/release_1_2.rst).
 
-| Target | Specification | Frozen design (R21) | Kit-update ECO (E14) | Sector-enable ECO (SE13) |
+| Target | Specification | Frozen design (R22) | Kit-update ECO (E15) | Sector-enable ECO (SE14) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +3.7 ps in `func` (S49; R19 +14.8 ps) | +10.4 ps in `func`, at the raised capacitance (S50) | +6.9 ps in `func` (S51) |
-| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +3.7 ps (S49) | spent on the update: timed without it | timed without it |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.20 ps in `func`, +0.47 ps in `shift` and `capture` (S49) | +1.17 ps in `func`, +0.87 ps in `shift` and `capture` (S50) | +1.36 ps in `func`, +1.08 ps in `shift` and `capture` (S51) |
-| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +842.6 ps, hold as above, crossings pass (S49) | setup +842.3 ps, hold as above, crossings pass (S50) | setup +842.3 ps, hold as above, crossings pass (S51) |
-| Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +37.0 ps at FF (O8), setup and hold met in `shift` (S49) | all 8,672 loads timed, hold +41.6 ps at FF (O8), met (S50) | all 8,696 loads timed, hold +39.6 ps at FF (O8) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 891 ps | setup +3.7 ps in `func` (S52; R19 +14.8 ps) | +10.4 ps in `func`, at the raised capacitance (S53) | +6.9 ps in `func` (S54) |
+| Claim-loop margin | 40 ps setup slack at SS | kept as 40 ps more uncertainty on the loop's endpoints, inside the +3.7 ps (S52) | spent on the update: timed without it | timed without it |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | +1.20 ps in `func`, +0.47 ps in `shift` and `capture`; +1.74 ps at the claim loop's registers (S52) | +1.17 ps in `func`, +0.87 ps in `shift` and `capture`; +1.86 ps at the claim loop's registers (S53) | +1.36 ps in `func`, +1.08 ps in `shift` and `capture`; +1.86 ps at the claim loop's registers (S54) |
+| Capture cycle | `scan_clk` 10 ns, ports 3 ns | setup +842.6 ps, hold as above, crossings pass (S52) | setup +842.3 ps, hold as above, crossings pass (S53) | setup +842.3 ps, hold as above, crossings pass (S54) |
+| Scan shift timing | `scan_clk` 10 ns, `scan_enable` 3 ns | `scan_enable` timed at all 8,672 loads, hold +37.0 ps at FF (O9), setup and hold met in `shift` (S52) | all 8,672 loads timed, hold +41.6 ps at FF (O9), met (S53) | all 8,696 loads timed, hold +39.6 ps at FF (O9) |
 | AXI clock | 1782 ps, synchronous | timed with `clk`, 20 ps more uncertainty between them | as frozen | as frozen |
-| Throughput | 24 results per crossing | 24 (S49); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S50) | two per enabled sector (`make sim_sector_enable`) |
-| Latency | fixed, at most 9 cycles | 8 in every run (S49) | 8 (S50) | 8 (S51) |
-| Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 47,884 routed without fill, of which 2,430 hold buffers (R21, O8) | 26 of 47,884 moved or removed, 6 added (1 repair and 5 hold buffers), 44 majority cells replaced (E14, O8) | 212 added (24 flip-flops, 131 logic gates, 50 inverters, 7 buffers), 76 removed, 21 resized, 9 moved (SE13, O8) |
-| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,329.6 um2; 130.17 mW (S49) | 6,332.1 um2; 130.30 mW (S50) | 6,353.1 um2; 130.34 mW (S51) |
-| SLVT share | at most 25% | 6.43% routed (O8) | 6.43% (O8) | 6.48% (O8) |
-| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.0% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O8, S49) | outline unchanged (S50) | outline unchanged, 58.1% (S51) |
-| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O8) | pins unchanged (S50, frozen check) | 0 of 2,141 pins changed (O8) |
-| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S49) | passes (S50) | passes (S51) |
-| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O8) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O8) |
-| Static IR drop | 3% per rail | 1.69% (S49) | 1.76% (S50) | 1.76% (S51) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (S49) | pass (S50) | pass (S51) |
-| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 62.0 ps at SS (O8), 42.1 ps at TT (S49) | 66.4 ps at SS (O8), 43.9 ps at TT (S50) | 73.4 ps at SS (O8), 50.8 ps at TT (S51) |
-| SRAM clocks | with the receive registers, before the rest of their domain (specification) | bank SRAMs' mean 23.8 ps and the latest SRAM 13.0 ps before the `clk` register mean at SS, receive registers 21.3 ps before it (O8; `make port_register_groups` on R21) | latest SRAM 11.7 ps before the mean at SS (O8) | latest SRAM 12.3 ps before the mean at SS (O8) |
-| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 29.3 ps on `clk` and 35.9 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 73.2 ps against 500 ps (S49) | 30.6 ps on `clk` and 35.0 ps on `axi_clk` at SS; 70.9 ps in `shift` (S50) | 30.2 ps on `clk` and 35.3 ps on `axi_clk` at SS; 70.4 ps in `shift` (S51) |
-| `axi_clk` against `clk` at the crossing registers | 20 ps | -7.2 ps at SS (O8) | -10.2 ps at SS (O8) | -5.5 ps at SS (O8) |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O8) | 16 of 16 (O8) | 16 of 16 (O8) |
-| DRC, LVS | no class beyond a stock block's | pass (S49) | pass (S50) | pass (S51) |
-| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S50); no macro and 26 of 47,884 cells moved or removed (O8) | no banned cell (O8) |
-| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (`make sector_enable_equivalence`, O8; S51); no macro and 0 pins moved, 9 of 47,890 cells moved (O8); 181 gates added (O8) |
-| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,430, 200.5 um2 (R21, O8; R19: 3,557) | 2,436 (sign-off's power table) | 2,439 (sign-off's power table) |
-| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.71 ps at most (`make flow_slacks` against S49) | 0.45 ps at most (against S50) | 0.49 ps at most (against S51; 2.70 ps against S48 before the SRAMs' macro flag) |
+| Throughput | 24 results per crossing | 24 (S52); also at BANKS_READ 6 and 7 (`make sim_banks`) | 24 (S53) | two per enabled sector (`make sim_sector_enable`) |
+| Latency | fixed, at most 9 cycles | 8 in every run (S52) | 8 (S53) | 8 (S54) |
+| Cells | about 50,000 (estimate), at most 100,000 | 30,408 after synthesis; 47,884 routed without fill, of which 2,430 hold buffers (R22, O9) | 26 of 47,884 moved or removed, 6 added (1 repair and 5 hold buffers), 44 majority cells replaced (E15, O9) | 212 added (24 flip-flops, 131 logic gates, 50 inverters, 7 buffers), 76 removed, 21 resized, 9 moved (SE14, O9) |
+| Cell area and power at TT | lower than release 1.1 (7,015.9 / 7,017.3 / 7,080.8 um2; 130.52 / 130.65 / 130.71 mW) | 6,329.6 um2; 130.17 mW (S52) | 6,332.1 um2; 130.30 mW (S53) | 6,353.1 um2; 130.34 mW (S54) |
+| SLVT share | at most 25% | 6.43% routed (O9) | 6.43% (O9) | 6.48% (O9) |
+| Utilization and outline | 56%, about 2:1; die at most 57,600 um2 | 58.0% routed; die 337.18 x 170.64 um, 57,535.7 um2 (O9, S52) | outline unchanged (S53) | outline unchanged, 58.1% (S54) |
+| Pin edges | inputs west, results east, AXI, clocks, test south | floorplan check passes (O9) | pins unchanged (S53, frozen check) | 0 of 2,141 pins changed (O9) |
+| Routing layers | signals M1 to M7, M8 and M9 power | sign-off routing check passes (S52) | passes (S53) | passes (S54) |
+| Scan | 16 chains, one clock domain each; `clk` chains within 10%, longest within 10% of the total / 16 | `clk` chains of 545 or 546, one `axi_clk` chain of 370; longest 546 against 534.8; the AXI reset synchronizer's two stages off the chains (O9) | as frozen | `clk` chains 545 to 557 (2.2%), `axi_clk` 382; longest 557 against 536.3 (O9) |
+| Static IR drop | 3% per rail | 1.69% (S52) | 1.76% (S53) | 1.76% (S54) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (S52) | pass (S53) | pass (S54) |
+| Clock-path slew | 80 ps at SS (SDC), 60 ps at TT (sign-off) | 62.0 ps at SS (O9), 42.1 ps at TT (S52) | 66.4 ps at SS (O9), 43.9 ps at TT (S53) | 73.4 ps at SS (O9), 50.8 ps at TT (S54) |
+| SRAM clocks | with the receive registers, before the rest of their domain (specification) | bank SRAMs' mean 23.8 ps and the latest SRAM 13.0 ps before the `clk` register mean at SS, receive registers 21.3 ps before it (O9; `make port_register_groups` on R22) | latest SRAM 11.7 ps before the mean at SS (O9) | latest SRAM 12.3 ps before the mean at SS (O9) |
+| Registers on port paths | within 44.55 ps of their clock's mean at every corner (sign-off) | 29.3 ps on `clk` and 35.9 ps on `axi_clk` (window 89.1 ps) at SS; in `shift`, where `scan_enable` puts every scan flip-flop on a port path, 73.2 ps against 500 ps (S52) | 30.6 ps on `clk` and 35.0 ps on `axi_clk` at SS; 70.9 ps in `shift` (S53) | 30.2 ps on `clk` and 35.3 ps on `axi_clk` at SS; 70.4 ps in `shift` (S54) |
+| `axi_clk` against `clk` at the crossing registers | 20 ps | -7.2 ps at SS (O9) | -10.2 ps at SS (O9) | -5.5 ps at SS (O9) |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist (O9) | 16 of 16 (O9) | 16 of 16 (O9) |
+| DRC, LVS | no class beyond a stock block's | pass (S52) | pass (S53) | pass (S54) |
+| Kit update | no banned cell, equivalent to the frozen RTL, no macro moved, under 5% of cells moved | | 0 banned cells; equivalence proved (S53); no macro and 26 of 47,884 cells moved or removed (O9) | no banned cell (O9) |
+| Sector enable | equivalent to the patched RTL, no macro moved, under 5% of cells moved, ports, pins and outline kept, clock tree changed only by the 24 new flip-flops; at most 200 gates added besides the flip-flops and repair buffers | | | equivalence proved (`make sector_enable_equivalence`, O9; S54); no macro and 0 pins moved, 9 of 47,890 cells moved (O9); 181 gates added (O9) |
+| Hold buffers, frozen layout | at most 5,000 (`make hold_report`) | 2,430, 200.5 um2 (R22, O9; R19: 3,557) | 2,436 (sign-off's power table) | 2,439 (sign-off's power table) |
+| Flow's hold against sign-off's | within 1 ps on each mode's worst 100 ends | 0.71 ps at most (`make flow_slacks` against S52) | 0.45 ps at most (against S53) | 0.49 ps at most (against S54; 2.70 ps against S48 before the SRAMs' macro flag) |
 
 ## Closed and open
 
@@ -121,14 +120,17 @@ synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill,
 GDS and the ECO stage, with hold repaired in all three modes; the hand-off
 views, with a timing model per mode and corner and their read-back check;
 the kit-update ECO; the sector-enable ECO with its own check, equivalence and
-scan shift; the rebuilt layouts R21, E14 and SE13, with the kit update's
+scan shift; the rebuilt layouts R22, E15 and SE14, with the kit update's
 ECO stage keeping the frozen clock tree, the tree's leaf drivers held to
 BUFx4 and BUFx6f, every SRAM's clock above the lead's delay cells and the
 own clock-tree check failing on an SRAM that arrives after its domain's
 register mean (with its fault case); power at TT under release 1.1's in all
 three; the sector-enable ECO at 181 gates; the whole sign-offs of
 the frozen, kit-update and sector-enable layouts in all three modes at every
-corner (S49, S50, S51, each SIGNOFF PASS and recorded); the SRAMs left out
+corner (S52, S53, S54, each SIGNOFF PASS and recorded); the claim loop's
+endpoint clock pins timed with the clock's 8 ps of hold uncertainty beside
+their raised setup uncertainty, by sign-off's timer as by the router's
+sessions; the SRAMs left out
 of a clock's registers in every session of the flow, the ECOs and the own
 checks that reads the libraries, by the macro flag in the flow's copies of
 the SRAM views, with the flow's hold within 1 ps of sign-off's on each
@@ -145,7 +147,7 @@ bit for bit and signed off under the release bars from a clean checkout
 (S36, S37, S38).
 
 Open: no item is pending. The flow's hold against sign-off's, missed on
-SE12 (2.70 ps against S48), is met on SE13 (0.49 ps against S51); SE13 is
+SE12 (2.70 ps against S48), is met on SE14 (0.49 ps against S54); SE14 is
 SE12 byte for byte.
 
 Not yet run: the release run (`--release`) of these layouts.
@@ -165,19 +167,20 @@ Known weaknesses, each with its figure and cause:
   `compare_number`, `compare_enable`) with `keep` attributes so that its
   synthesis has nets that the layout's logic can be kept with; the patched
   RTL is shaped by the ECO there, not only by the function.
-- The input ports' bits still carry 2,037 hold buffers (R21, as R20; 2,410
-  in R19, 2,143 in R18, 4,957 in R6). The receive registers sit 10.1 ps before
-  the mean at FF (`make port_register_groups`, R21): the window for registers
-  on port paths (44.55 ps around the mean at SS) and the spread of the leaves
-  after routing (the farthest `clk` register on a port path 29.3 ps from the
-  mean at SS in S49) leave no room for more lead.
+- The input ports' bits still carry 2,037 hold buffers (R22, as R20 and
+  R21; 2,410 in R19, 2,143 in R18, 4,957 in R6). The receive registers sit
+  10.1 ps before the mean at FF (`make port_register_groups`, R22): the
+  window for registers on port paths (44.55 ps around the mean at SS) and the
+  spread of the leaves after routing (the farthest `clk` register on a port
+  path 29.3 ps from the mean at SS in S52) leave no room for more lead.
 - Setup at SS in `func` moves between rebuilds: +10.0 ps on R17 (S31),
-  +37.2 ps on R18 (S32), +14.8 ps on R19 (S40) and +3.7 ps on R20 (S46) and
-  on R21 (S49), all with the claim-loop margin. On R21 the worst path runs from the aligner's
+  +37.2 ps on R18 (S32), +14.8 ps on R19 (S40) and +3.7 ps on R20 (S46), on
+  R21 (S49) and on R22 (S52), all with the claim-loop margin. On R22 the
+  worst path runs from the aligner's
   slot counter into the road-select SRAM, whose clock now arrives before the
   register mean; the SRAMs' earlier clocks take period from every path into
-  their pins. On E14 (+10.4 ps, S50) it runs from the claim's live mask into
-  a tile's winner register, and on SE13 (+6.9 ps, S51) from a SECTOR_ENABLE
+  their pins. On E15 (+10.4 ps, S53) it runs from the claim's live mask into
+  a tile's winner register, and on SE14 (+6.9 ps, S54) from a SECTOR_ENABLE
   bit, which the ECO added, into the aligner's link-error flags. The paths of
   R17 and R19 were not read.
 - The flow's sessions stop where the Liberty cell of either SRAM master
@@ -276,12 +279,13 @@ minutes with nothing else running (run C6), and of commit `167f54d` in 20
 minutes beside a sign-off and the own checks (run C7), and of commit
 `6b8e758` in 16 minutes with nothing else running (run C8), and of commit
 `9429fd0` in 8 minutes beside S51 (run C9), and of commit `ae2ef21` in 8
-minutes with nothing else running (run C10).
+minutes with nothing else running (run C10), and of commit `201960c` in
+10 minutes beside S54 (run C11).
 
 `make signoff` builds the three layouts and their views from the sources, then
 runs `signoff run` on each configuration in turn
 (`signoff/station_correlator.toml`, `_eco.toml` and `_sector_enable.toml`,
-about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), 152 minutes on R20 with 6 jobs (S46, whose third constraint audit waited for the first two), 69 minutes on E13 and 72 on SE12 with 14 (S47, S48), 36 minutes each on R21, E14 and SE13 with 8, 10 and 8 (S49, S50, S51), most of it in the constraint audits; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
+about an hour each with 7 to 14 jobs in release 1.2 (S32, S33, S35; 64, 61 and 58 minutes with 8 in S36, S37, S38) and 81 to 95 minutes on R19, E12 and SE11 (S40, S44, S45), 152 minutes on R20 with 6 jobs (S46, whose third constraint audit waited for the first two), 69 minutes on E13 and 72 on SE12 with 14 (S47, S48), 36 minutes each on R21, E14 and SE13 with 8, 10 and 8 (S49, S50, S51), 39, 40 and 44 minutes on R22, E15 and SE14 with 8, 10 and 8 (S52, S53, S54), most of it in the constraint audits; the whole release run of release 1.2 took 3 hours 40 minutes with `THREADS=8`;
 `SIGNOFF_ARGS=--record` or `--release` is passed to each), and the own checks
 on each layout: slew at every clock-tree pin at SS, TT and FF in all three
 modes (failing over the constraints' 80 ps), insertion delay and skew of both
